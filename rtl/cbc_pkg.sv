@@ -23,7 +23,7 @@ package cbc_pkg;
 
   // Queue and buffer depths
   localparam int REQ_QUEUE_DEPTH = 8;
-  localparam int PWB_DEPTH = 12;
+  localparam int PWB_DEPTH = 14;
   localparam int RET_QUEUE_DEPTH = 4;
   localparam int SKID_DEPTH = 4;
   localparam int FILL_FIFO_DEPTH = 6;
