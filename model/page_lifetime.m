@@ -1,0 +1,574 @@
+-- Page lifetime of the constant-buffer cache, one message per rule
+
+const
+  TAGS: 2;
+  RANGES: 2;
+  PAGES: 3;
+  BEATS: 2;
+  READS: 2;
+  FIFO_DEPTH: 2;
+  COMMANDS: 2;
+
+  -- 0 as specified, 1 done as a level (design review R3),
+  -- 2 draw-end in mid-fill stops the streamer and the page is freed
+  -- without waiting for prefetches (design review R4),
+  -- 3 draw-end before done stops the streamer and acts on the tag's
+  -- rename entries (design review S2),
+  -- 4 free without waiting for prefetches, draw-end only after done
+  VARIANT: 0;
+  EARLY_END: (VARIANT = 2 | VARIANT = 3);
+  FREE_IGNORES_PREFETCHES: (VARIANT = 2 | VARIANT = 4);
+
+type
+  tag_t: scalarset(TAGS);
+  range_t: 0..RANGES-1;
+  page_t: scalarset(PAGES);
+  beat_t: 0..BEATS-1;
+  read_t: 0..READS-1;
+  mask_t: array [range_t] of boolean;
+
+  -- identity of one draw, kept only for the checks
+  draw_t: record
+    tag: tag_t;
+    generation: boolean;
+  end;
+
+  kind_t: enum { DRAW_BEGIN, DRAW_END, BEAT };
+
+  transfer_t: record
+    kind: kind_t;
+    tag: tag_t;
+    mask: mask_t;
+    generation: boolean;
+    page: page_t;
+    beat: beat_t;
+    issuer: draw_t;
+  end;
+
+  phase_t: enum { IDLE, BEGIN_SENT, LAUNCHED };
+
+  command_t: record
+    tag: tag_t;
+    mask: mask_t;
+    generation: boolean;
+  end;
+
+  started_t: record
+    active: boolean;
+    mask: mask_t;
+    generation: boolean;
+    pulsed: boolean;
+  end;
+
+  page_state_t: record
+    allocated: boolean;
+    owner: draw_t;
+    ending: boolean;
+    reads: 0..READS;
+    prefetches: 0..BEATS;
+    beats: 0..BEATS;
+    -- a word is true when it holds its owner's data
+    word: array [beat_t] of boolean;
+  end;
+
+  prefetch_t: record
+    valid: boolean;
+    issuer: draw_t;
+  end;
+
+  read_state_t: record
+    valid: boolean;
+    page: page_t;
+    draw: draw_t;
+  end;
+
+  streamer_t: record
+    active: boolean;
+    tag: tag_t;
+    range: range_t;
+    beat: beat_t;
+  end;
+
+var
+  -- scheduler and collector
+  phase: array [tag_t] of phase_t;
+  generation: array [tag_t] of boolean;
+  draw_mask: array [tag_t] of mask_t;
+  reads: array [read_t] of read_state_t;
+
+  -- fill interface and L1
+  fifo: array [0..FIFO_DEPTH-1] of transfer_t;
+  fifo_count: 0..FIFO_DEPTH;
+  l1: array [page_t] of array [beat_t] of prefetch_t;
+
+  -- top
+  command: array [0..COMMANDS-1] of command_t;
+  command_count: 0..COMMANDS;
+  started: array [tag_t] of started_t;
+  streamer: streamer_t;
+  rename: array [tag_t] of array [range_t] of page_t;
+  page: array [page_t] of page_state_t;
+
+-- a draw marks its first ranges
+function mask_of(count: 1..RANGES): mask_t;
+var result: mask_t;
+begin
+  for r: range_t do
+    result[r] := (r < count);
+  end;
+  return result;
+end;
+
+function range_count(mask: mask_t): 0..RANGES;
+var count: 0..RANGES;
+begin
+  count := 0;
+  for r: range_t do
+    if mask[r] then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function free_count(): 0..PAGES;
+var count: 0..PAGES;
+begin
+  count := 0;
+  for p: page_t do
+    if !page[p].allocated then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function draw_of(t: tag_t; g: boolean): draw_t;
+var d: draw_t;
+begin
+  d.tag := t;
+  d.generation := g;
+  return d;
+end;
+
+-- every beat of the top's started draw of tag t is dispatched
+function complete(t: tag_t): boolean;
+begin
+  for r: range_t do
+    if started[t].mask[r] then
+      if page[rename[t][r]].beats != BEATS then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+-- every word of the scheduler's current draw of tag t holds its own data
+function filled(t: tag_t): boolean;
+begin
+  for r: range_t do
+    if draw_mask[t][r] then
+      for b: beat_t do
+        if !page[rename[t][r]].allocated then
+          return false;
+        end;
+        if page[rename[t][r]].owner != draw_of(t, generation[t]) | !page[rename[t][r]].word[b] then
+          return false;
+        end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+procedure push(entry: transfer_t);
+begin
+  fifo[fifo_count] := entry;
+  fifo_count := fifo_count + 1;
+end;
+
+procedure pop();
+begin
+  for i: 0..FIFO_DEPTH-2 do
+    fifo[i] := fifo[i + 1];
+  end;
+  undefine fifo[FIFO_DEPTH-1];
+  fifo_count := fifo_count - 1;
+end;
+
+procedure launch(t: tag_t);
+begin
+  assert started[t].generation = generation[t] "launched on the done of another draw";
+  assert filled(t) "launched before its data was complete";
+  phase[t] := LAUNCHED;
+end;
+
+procedure next_range(t: tag_t; r: range_t);
+var found: boolean;
+begin
+  found := false;
+  for next: range_t do
+    if !found & next > r & started[t].mask[next] then
+      found := true;
+      streamer.range := next;
+      streamer.beat := 0;
+    end;
+  end;
+  if !found then
+    undefine streamer;
+    streamer.active := false;
+  end;
+end;
+
+startstate
+begin
+  for t: tag_t do
+    phase[t] := IDLE;
+    generation[t] := false;
+    undefine draw_mask[t];
+    undefine started[t];
+    started[t].active := false;
+    for r: range_t do
+      undefine rename[t][r];
+    end;
+  end;
+  for i: read_t do
+    undefine reads[i];
+    reads[i].valid := false;
+  end;
+  for i: 0..FIFO_DEPTH-1 do
+    undefine fifo[i];
+  end;
+  fifo_count := 0;
+  for p: page_t do
+    for b: beat_t do
+      undefine l1[p][b];
+      l1[p][b].valid := false;
+    end;
+    undefine page[p];
+    page[p].allocated := false;
+  end;
+  for i: 0..COMMANDS-1 do
+    undefine command[i];
+  end;
+  command_count := 0;
+  undefine streamer;
+  streamer.active := false;
+end;
+
+-- scheduler
+
+ruleset t: tag_t; m: 1..RANGES do
+  rule "send draw-begin"
+    phase[t] = IDLE & fifo_count < FIFO_DEPTH
+  ==>
+  var entry: transfer_t;
+  begin
+    generation[t] := !generation[t];
+    draw_mask[t] := mask_of(m);
+    phase[t] := BEGIN_SENT;
+    undefine entry;
+    entry.kind := DRAW_BEGIN;
+    entry.tag := t;
+    entry.mask := mask_of(m);
+    entry.generation := generation[t];
+    push(entry);
+  end;
+end;
+
+ruleset t: tag_t do
+  rule "send draw-end"
+    (phase[t] = LAUNCHED | (EARLY_END & phase[t] = BEGIN_SENT)) & fifo_count < FIFO_DEPTH
+  ==>
+  var entry: transfer_t;
+  begin
+    phase[t] := IDLE;
+    undefine draw_mask[t];
+    undefine entry;
+    entry.kind := DRAW_END;
+    entry.tag := t;
+    push(entry);
+  end;
+end;
+
+ruleset t: tag_t; r: range_t; i: read_t do
+  rule "read"
+    phase[t] = LAUNCHED & draw_mask[t][r] & !reads[i].valid
+    & forall j: read_t do j < i -> reads[j].valid end
+  ==>
+  var p: page_t;
+  begin
+    p := rename[t][r];
+    if !page[p].allocated then
+      error "read of a free page";
+    end;
+    page[p].reads := page[p].reads + 1;
+    reads[i].valid := true;
+    reads[i].page := p;
+    reads[i].draw := draw_of(t, generation[t]);
+  end;
+end;
+
+ruleset i: read_t do
+  rule "return read"
+    reads[i].valid
+  ==>
+  var p: page_t;
+  begin
+    p := reads[i].page;
+    if !page[p].allocated | page[p].reads = 0 then
+      error "return for a page without reads";
+    end;
+    page[p].reads := page[p].reads - 1;
+    for j: read_t do
+      if j >= i & j < READS-1 then
+        reads[j] := reads[j + 1];
+      end;
+    end;
+    undefine reads[READS-1];
+    reads[READS-1].valid := false;
+  end;
+end;
+
+-- L1 returns beats in any order
+
+ruleset p: page_t; b: beat_t do
+  rule "return beat"
+    l1[p][b].valid & fifo_count < FIFO_DEPTH
+  ==>
+  var entry: transfer_t;
+  begin
+    undefine entry;
+    entry.kind := BEAT;
+    entry.page := p;
+    entry.beat := b;
+    entry.issuer := l1[p][b].issuer;
+    push(entry);
+    undefine l1[p][b];
+    l1[p][b].valid := false;
+  end;
+end;
+
+-- fill FIFO head
+
+-- In the faulty variants with an early draw-end a tag can have two draw-begins
+-- waiting, so a full command queue holds the FIFO head there instead of failing.
+rule "fill FIFO head"
+  fifo_count > 0
+  & !(EARLY_END & fifo[0].kind = DRAW_BEGIN & command_count = COMMANDS)
+==>
+var t: tag_t;
+var p: page_t;
+begin
+  switch fifo[0].kind
+  case DRAW_BEGIN:
+    t := fifo[0].tag;
+    if command_count = COMMANDS then
+      error "command queue overflow";
+    end;
+    command[command_count].tag := t;
+    command[command_count].mask := fifo[0].mask;
+    command[command_count].generation := fifo[0].generation;
+    command_count := command_count + 1;
+
+  case DRAW_END:
+    t := fifo[0].tag;
+    if started[t].active then
+      for r: range_t do
+        if started[t].mask[r] then
+          page[rename[t][r]].ending := true;
+        end;
+      end;
+      if EARLY_END & streamer.active & streamer.tag = t then
+        undefine streamer;
+        streamer.active := false;
+      end;
+      undefine started[t];
+      started[t].active := false;
+    elsif EARLY_END then
+      -- before its draw has started, the rename table still names the previous draw's pages
+      for r: range_t do
+        if !isundefined(rename[t][r]) then
+          if page[rename[t][r]].allocated then
+            page[rename[t][r]].ending := true;
+          end;
+        end;
+      end;
+    else
+      error "draw-end for a tag without a started draw";
+    end;
+
+  case BEAT:
+    p := fifo[0].page;
+    if !page[p].allocated then
+      error "beat for a free page";
+    end;
+    if page[p].prefetches = 0 | page[p].beats = BEATS then
+      error "beat for a page that expects none";
+    end;
+    page[p].word[fifo[0].beat] := (fifo[0].issuer = page[p].owner);
+    page[p].prefetches := page[p].prefetches - 1;
+    page[p].beats := page[p].beats + 1;
+  end;
+  pop();
+end;
+
+-- command queue head starts a draw; pages are taken in any order
+
+ruleset first: page_t; second: page_t do
+  rule "start draw"
+    command_count > 0 & !streamer.active
+    & free_count() >= range_count(command[0].mask)
+    & !page[first].allocated
+    & (range_count(command[0].mask) = 1 ? first = second : !page[second].allocated & first != second)
+  ==>
+  var t: tag_t;
+  var taken: 0..RANGES;
+  var p: page_t;
+  begin
+    t := command[0].tag;
+    if started[t].active then
+      error "draw-begin started while the tag's previous draw is mapped";
+    end;
+    taken := 0;
+    for r: range_t do
+      if command[0].mask[r] then
+        p := (taken = 0 ? first : second);
+        taken := taken + 1;
+        rename[t][r] := p;
+        page[p].allocated := true;
+        page[p].owner := draw_of(t, command[0].generation);
+        page[p].ending := false;
+        page[p].reads := 0;
+        page[p].prefetches := 0;
+        page[p].beats := 0;
+        for b: beat_t do
+          page[p].word[b] := false;
+        end;
+        if streamer.active = false then
+          streamer.active := true;
+          streamer.tag := t;
+          streamer.range := r;
+          streamer.beat := 0;
+        end;
+      end;
+    end;
+    started[t].active := true;
+    started[t].mask := command[0].mask;
+    started[t].generation := command[0].generation;
+    started[t].pulsed := false;
+    for i: 0..COMMANDS-2 do
+      command[i] := command[i + 1];
+    end;
+    undefine command[COMMANDS-1];
+    command_count := command_count - 1;
+  end;
+end;
+
+rule "issue prefetch"
+  streamer.active
+==>
+var t: tag_t;
+var r: range_t;
+var b: beat_t;
+var p: page_t;
+begin
+  t := streamer.tag;
+  r := streamer.range;
+  b := streamer.beat;
+  p := rename[t][r];
+  if l1[p][b].valid then
+    error "second prefetch outstanding on one fill id";
+  end;
+  l1[p][b].valid := true;
+  l1[p][b].issuer := draw_of(t, started[t].generation);
+  page[p].prefetches := page[p].prefetches + 1;
+  if b < BEATS-1 then
+    streamer.beat := b + 1;
+  else
+    next_range(t, r);
+  end;
+end;
+
+-- done pulse, or the level of the faulty variant
+
+ruleset t: tag_t do
+  rule "done pulse"
+    VARIANT != 1 & started[t].active & !started[t].pulsed & complete(t)
+  ==>
+  begin
+    started[t].pulsed := true;
+    if phase[t] != BEGIN_SENT then
+      error "done pulse while the scheduler waits for none";
+    end;
+    launch(t);
+  end;
+
+  rule "launch on done level"
+    VARIANT = 1 & phase[t] = BEGIN_SENT & started[t].active & complete(t)
+  ==>
+  begin
+    launch(t);
+  end;
+end;
+
+ruleset p: page_t do
+  rule "free page"
+    page[p].allocated & page[p].ending & page[p].reads = 0
+    & (page[p].prefetches = 0 | FREE_IGNORES_PREFETCHES)
+  ==>
+  begin
+    undefine page[p];
+    page[p].allocated := false;
+  end;
+end;
+
+-- checks
+
+invariant "rename names owned pages"
+  forall t: tag_t do
+    phase[t] = LAUNCHED ->
+    forall r: range_t do
+      draw_mask[t][r] ->
+      page[rename[t][r]].allocated
+      & page[rename[t][r]].owner.tag = t
+      & page[rename[t][r]].owner.generation = generation[t]
+      & !page[rename[t][r]].ending
+    end
+  end;
+
+invariant "read sees its own draw"
+  forall i: read_t do
+    reads[i].valid ->
+    page[reads[i].page].allocated
+    & page[reads[i].page].owner.tag = reads[i].draw.tag
+    & page[reads[i].page].owner.generation = reads[i].draw.generation
+    & forall b: beat_t do page[reads[i].page].word[b] end
+  end;
+
+liveness "every draw ends and every page is freed"
+  fifo_count = 0 & command_count = 0 & !streamer.active
+  & forall t: tag_t do phase[t] = IDLE & !started[t].active end
+  & forall p: page_t do !page[p].allocated end
+  & forall i: read_t do !reads[i].valid end;
+
+-- reached at least once, so the checks above are not vacuous
+cover "both tags launched"
+  forall t: tag_t do phase[t] = LAUNCHED end;
+
+cover "draw-begin waits for free pages"
+  command_count > 0 & !streamer.active
+  & free_count() < range_count(command[0].mask);
+
+cover "page of an ended draw still read"
+  exists p: page_t do page[p].allocated & page[p].ending & page[p].reads > 0 end;
+
+cover "two reads of one page outstanding"
+  exists p: page_t do page[p].allocated & page[p].reads = READS end;
+
+cover "draw-end and the next draw-begin of a tag in the fill FIFO"
+  exists t: tag_t do
+    fifo_count = 2 & fifo[0].kind = DRAW_END & fifo[1].kind = DRAW_BEGIN
+    & fifo[0].tag = t & fifo[1].tag = t
+  end;
