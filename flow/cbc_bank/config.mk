@@ -1,0 +1,35 @@
+# cbc_bank partition
+export DESIGN_NAME = cbc_bank
+export DESIGN_NICKNAME = cbc_bank
+export PLATFORM = asap7
+
+# Libraries
+export ASAP7_USE_VT = LVT SLVT RVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export SDC_FILE = constraints/cbc_bank_func.sdc
+
+# Floorplan: a margin of 20 sites and 4 rows leaves the supply pins to the M6 straps alone
+export DIE_AREA = 0 0 100.71 100.71
+export CORE_AREA = 1.08 1.08 99.63 99.63
+export FOOTPRINT_TCL = flow/cbc_bank/pins.tcl
+export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = flow/cbc_bank/macro_place.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = flow/cbc_bank/pdn.tcl
+export POST_PDN_TCL = flow/scripts/check_supplies.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100

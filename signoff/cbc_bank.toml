@@ -1,0 +1,33 @@
+# Bank partition sign-off
+include = "signoff/cbc_bank.limits.toml"
+design = "designs/cbc_bank.json"
+
+[files]
+synth = "build/flow-bank/synth/cbc_bank.v"
+def = "build/flow-bank/placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cbc_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cbc_bank_shift.sdc"]
+
+# Partition port budgets: the top's registers sit beside the edge
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after a first placement"
