@@ -1,0 +1,151 @@
+=========================
+Henna-CBC design review
+=========================
+
+Before design work began, the plan was given with the requirements to
+reviewers who had no part in it. They worked concrete cases through it,
+recomputed its budgets and reported only faults that they could show with a
+failing case. The plan was fixed, and the changed plan was reviewed again in
+the same way, which found cases S1 to S4.
+
+Each row names the bench run (``+test=NAME``), model or run record that covers
+the case. A row counts as covered only once that run passes, and the results
+are kept in the run records.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The return skid had two entries behind a registered ready, so two
+       entries were already on their way when it filled. Port 0 alternating
+       between a late return from bank 1 and a stream from bank 2 put a third
+       entry into bank 2's skid and lost it, with up to eight collector tags,
+       and the page's read count never reached zero.
+     - high
+     - Four skid entries per bank and four ``ret_credit`` credits held by the
+       partition, over a four-cycle loop. The four-entry return queue absorbs
+       the reads in C4 to C6 while the credits are out.
+     - ``+test=skid_overflow`` (no skid overflow, seen at the ports),
+       ``+test=workload`` (reads per cycle)
+   * - R2
+     - A read matched pending-write entry 5 in C4. In C5 the sub-bank was
+       idle, entry 5 drained and a new fill took it, so C6 forwarded another
+       slot's data or an empty entry.
+     - high
+     - The matched entry's data is registered in C5 beside the SRAM data, and
+       C6 only selects.
+     - ``model/pending_write.m``, ``+test=pending_reuse``
+   * - R3
+     - Draw readiness was a level per tag. With draw-end A and draw-begin E
+       of one tag waiting behind a low ``fill_ready``, the collector saw A's
+       level still high and E's reads used A's pages.
+     - high
+     - ``req_draw_done`` is a one-cycle pulse per draw, and a draw launches
+       only after the pulse that follows its own draw-begin.
+     - ``+test=draw_reuse``, ``model/page_lifetime.m``
+   * - R4
+     - A page was freed at draw-end once its reads drained, while its
+       prefetches were outstanding. It was given to a new draw, the old beats
+       (same ``fill_id``) landed in it and counted for the new draw, whose
+       done pulse came early with the old constants.
+     - high
+     - A page is freed only when it is ending, its reads have drained and
+       every prefetch sent for it has returned. The L1 side of the fill
+       interface is reset with the block.
+     - ``+test=draw_reuse``, ``model/page_lifetime.m``
+   * - R5
+     - ``req_ready`` and ``fill_ready`` were registered, so they stayed high
+       for a cycle after ``rst_n`` fell, and a request, beat or draw-begin was
+       taken into a register that was then cleared. ``pf_valid`` also stayed
+       high into reset.
+     - medium
+     - The readies and valids are forced low from the first edge that samples
+       ``rst_n`` low, and the readies stay low until the partitions' reset
+       has released.
+     - ``+test=reset``
+   * - R6
+     - ``fill_ready`` came from each bank's buffer level through a five-beat
+       loop, and out-of-order beats can all hit one bank pair, so about half
+       of the 12 entries had to be held in reserve. Sustained fill dropped
+       under read-heavy draws.
+     - high
+     - A six-entry fill FIFO at the top drives ``fill_ready``. The top keeps
+       one pending-write credit per entry for each bank, returned by
+       ``fill_credit`` on an SRAM write or a drain, so every entry can hold
+       blocked fills.
+     - ``+test=fill_pressure``, ``+test=workload``
+   * - R7
+     - ``req_credit`` came back per queue entry freed, but a read that
+       bypasses an empty queue frees none. Eight uncontended reads of bank 0
+       took all eight credits, and port 0 stopped for good.
+     - high
+     - ``req_credit`` pulses for every read of the port that leaves C4,
+       queued or bypassed, and ``req_ready`` needs two credits at every bank.
+     - ``+test=credits``
+   * - R8
+     - The partition needs 84 um of SRAM, a 2 um halo and a 15 um strip,
+       101 um in all, but the plan revisited the floorplan only under 95 um.
+       An 8-entry buffer gives a square of 96.5 to 98 um that would have been
+       frozen with too thin a strip. The SRAMs' address pins also lay 80 um
+       from the arbiter.
+     - medium
+     - The floorplan is revisited under 101 um, with the request queues moved
+       into the column as the fallback, settled before freeze. The SRAMs are
+       placed in R180 (even) and MX (odd), so that their address and clock
+       pins face the arbiter.
+     - first synthesis count and the partition floorplan run, runs/ records,
+       and placed timing of C4
+   * - S1
+     - After page reuse, an old pending write of page 9 still waited in
+       bank 4's buffer for the odd sub-bank. A beat of the new draw for the
+       same index found the sub-bank idle and was written straight to the
+       SRAM. The old entry then drained over it, and reads of the new draw
+       returned the old draw's constant.
+     - high
+     - Fill ordering: a fill is written straight to its sub-bank only when
+       the sub-bank has no read and the buffer holds no entry for that
+       sub-bank. Otherwise it enters the buffer, so each sub-bank is written
+       in arrival order.
+     - ``+test=pending_reuse``, ``model/pending_write.m``
+   * - S2
+     - A draw-end that arrived before its draw was filled acted on the pages
+       that the rename table held for the tag. While the draw-begin still
+       waited in the command queue, those were the previous draw's pages, by
+       then given to another draw, whose pages were freed under it.
+     - high
+     - The scheduler sends a draw-end only after that draw's done pulse, and
+       a draw-end never stops the streamer.
+     - ``+test=draw_reuse``, ``model/page_lifetime.m``
+   * - S3
+     - ``fill_credit`` was one bit. A direct fill into one sub-bank and a
+       drain into the other in the same cycle sent one pulse for two writes,
+       so the top lost a pending-write credit each time, and the bank pair
+       took no more fills once they were gone.
+     - high
+     - ``fill_credit`` has one bit per sub-bank, and the top adds both.
+     - ``+test=fill_pressure``, ``+test=workload``
+   * - S4
+     - With ``rst_n`` low for one cycle, the top left reset before the
+       partitions' registered reset had reached them. Credits and return
+       entries that the partitions sent in between entered the top's fresh
+       counters and skids, which then held more credits than entries, or a
+       return for no read.
+     - high
+     - The top holds its internal reset from the first edge that samples
+       ``rst_n`` low until a stretch counter expires, at least 8 cycles after
+       ``rst_n`` is sampled high, so the partitions have been reset and their
+       old outputs have passed first.
+     - ``+test=reset`` (includes a one-cycle reset)
+
+The reviewers also recomputed these budgets and found that they hold: the
+1,573 top pins on the south edge (about 6,250 M7 tracks under the south row),
+the 436 x 291 um outline at 1.50 to 1, C5 at about 330 ps, the south-edge port
+budgets with about 110 um of M7 from pin to register, eight request credits
+against a five-cycle loop, and about 1.3% of top IR drop with a 40 um bump
+grid.

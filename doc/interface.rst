@@ -1,0 +1,749 @@
+====================
+Henna-CBC interface
+====================
+
+Henna-CBC is seen from the shader core through four interfaces on its south
+edge: eight request ports, eight return ports, the fill interface from L1 and
+the prefetch request port to L1, together with ``clk``, ``rst_n`` and the scan
+pins. This specification gives what is seen at every port of ``henna_cbc`` and
+of its partition ``cbc_bank``, fully enough to verify the block from its ports.
+The reasons behind the sizes are in the `Henna-CBC plan <plan.rst>`__.
+
+
+Conventions
+===========
+
+There is one clock, ``clk``, and every port is sampled at its rising edge.
+Edge k is the rising edge that ends cycle k-1. A transfer happens in a cycle in
+which both the valid and the ready of an interface are high, and the block
+takes it at the following edge. The return interface has no ready.
+
+Buses of several ports are packed vectors, and port p's field of a width W
+is ``[W*p +: W]``. For example, ``req_slot[8*p +: 8]`` is port p's slot.
+
+Every output of ``henna_cbc`` is driven straight from a register.
+
+
+Ports of ``henna_cbc``
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - the only clock, 1.0 GHz in operation, 100 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low
+   * - ``req_valid``
+     - in
+     - 8
+     - port p presents a read
+   * - ``req_ready``
+     - out
+     - 8
+     - port p can take a read this cycle (registered)
+   * - ``req_draw``
+     - in
+     - 16
+     - draw tag of the read, 2 bits per port
+   * - ``req_range``
+     - in
+     - 16
+     - range of the draw, 2 bits per port
+   * - ``req_slot``
+     - in
+     - 64
+     - slot offset in the range, 8 bits per port
+   * - ``req_tag``
+     - in
+     - 32
+     - collector tag, 4 bits per port, echoed with the return
+   * - ``req_draw_done``
+     - out
+     - 4
+     - one-cycle pulse per draw tag when that draw is completely filled
+   * - ``ret_valid``
+     - out
+     - 8
+     - a return for port p this cycle
+   * - ``ret_tag``
+     - out
+     - 32
+     - the collector tag of the read, 4 bits per port
+   * - ``ret_data``
+     - out
+     - 1024
+     - the slot, 128 bits per port
+   * - ``fill_valid``
+     - in
+     - 1
+     - a fill beat or configuration packet is presented
+   * - ``fill_ready``
+     - out
+     - 1
+     - the fill interface can take a transfer this cycle (registered)
+   * - ``fill_config``
+     - in
+     - 1
+     - the transfer is a configuration packet
+   * - ``fill_id``
+     - in
+     - 11
+     - {page[3:0], beat[6:0]} of a beat, copied from the ``pf_id`` of its
+       prefetch
+   * - ``fill_data``
+     - in
+     - 256
+     - two slots of a beat, or a configuration packet
+   * - ``pf_valid``
+     - out
+     - 1
+     - a prefetch request is presented
+   * - ``pf_ready``
+     - in
+     - 1
+     - L1 takes the prefetch this cycle
+   * - ``pf_addr``
+     - out
+     - 43
+     - L1 address of 32 bytes, byte address bits [47:5]
+   * - ``pf_id``
+     - out
+     - 11
+     - {page[3:0], beat[6:0]}, to be returned as ``fill_id``
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, 0 in operation
+   * - ``scan_in``
+     - in
+     - 16
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - scan chain outputs
+
+There are 1,573 pins.
+
+
+Address map
+===========
+
+A slot is 128 bits (16 bytes). A draw names a range by its 2-bit draw tag and
+2-bit range number, and a slot inside the 4 KB range by an 8-bit offset. The
+rename table maps {tag, range} to one of 16 physical pages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - bank
+     - ``slot[2:0]``
+   * - sub-bank inside the bank
+     - ``page[0]``, 0 for even and 1 for odd
+   * - SRAM address inside the sub-bank
+     - {``page[3:1]``, ``slot[7:3]``}
+   * - L1 byte address of slot s of range r
+     - base_r x 32 + s x 16
+   * - beat b of a range
+     - slots 2b and 2b+1, from ``pf_addr`` = base_r + b (modulo 2^43)
+   * - banks written by beat b
+     - bank (2b mod 8) from ``fill_data[127:0]`` and bank (2b+1 mod 8) from
+       ``fill_data[255:128]``, both at index {page, ``b[6:2]``}
+
+For example, beat 22 of page 9 carries slots 44 and 45. It writes bank 4 and
+bank 5, in their odd sub-banks, at SRAM address {3'b100, 5'b00101}.
+
+
+Configuration packets
+=====================
+
+A transfer with ``fill_config`` high is a configuration packet. Its
+``fill_id`` is ignored, and so are the bits of ``fill_data`` not listed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Field
+     - Bits of ``fill_data``
+     - Meaning
+   * - kind
+     - [0]
+     - 0 draw-begin, 1 draw-end
+   * - draw tag
+     - [2:1]
+     - the draw
+   * - range mask
+     - [6:3]
+     - bit r marks range r (draw-begin only)
+   * - base of range 0
+     - [50:8]
+     - L1 address of the range in 32-byte units (draw-begin only)
+   * - base of range 1
+     - [98:56]
+     - as above
+   * - base of range 2
+     - [146:104]
+     - as above
+   * - base of range 3
+     - [194:152]
+     - as above
+
+In general, the base of range r lies at ``fill_data[8 + 48*r +: 43]``. A
+draw-end uses only the kind and the tag.
+
+
+Request and return
+==================
+
+Handshake
+---------
+
+Port p transfers a read in a cycle with ``req_valid[p]`` and ``req_ready[p]``
+high. While ``req_ready[p]`` is low, the port takes nothing, and the outside
+may hold, change or withdraw its request.
+
+Each transfer is answered exactly once by a cycle with ``ret_valid[p]`` high,
+in which ``ret_tag[4*p +: 4]`` is the request's tag and
+``ret_data[128*p +: 128]`` is the slot. The return port has no back-pressure,
+and the collector takes every return. While ``ret_valid[p]`` is low,
+``ret_tag`` and ``ret_data`` of port p carry no meaning.
+
+Latency
+-------
+
+A read transferred in cycle 0 that meets no other traffic at its bank returns
+in cycle 8, whichever bank it reads. Reads from several ports to one slot,
+presented in the same cycle with no other traffic at that bank or for those
+ports, all return in cycle 8. Under contention a read returns later, and no
+upper bound is specified.
+
+Ordering
+--------
+
+The returns of one port are in request order among reads of one bank. Between
+reads of different banks the order is free, and the tag tells them apart.
+
+Readiness
+---------
+
+The top keeps 8 request credits for each port and bank. A read takes one credit
+of its bank at the second edge after its transfer and gets it back when it
+leaves the bank's queue. ``req_ready[p]`` is high only while every bank holds
+at least two credits for port p. One port can therefore keep one read per cycle
+going to any mix of banks when it meets no contention, and eight ports can
+together sustain eight reads per cycle. ``req_ready`` never drops for any
+reason other than credits and reset.
+
+
+Fill
+====
+
+Handshake
+---------
+
+L1 transfers a fill beat or a configuration packet in a cycle with
+``fill_valid`` and ``fill_ready`` high. ``fill_ready`` is registered and
+depends only on the occupancy of the six-entry fill FIFO, so a transfer taken
+while it is high always fits.
+
+Every transfer enters the fill FIFO, and transfers are handled in the order in
+which they arrived. At the head of the FIFO:
+
+* a beat is dispatched to its two banks when the top holds a pending-write
+  credit at both. Otherwise it waits, and everything behind it waits too.
+* a draw-begin moves into the four-entry command queue at once.
+* a draw-end acts at once and marks the pages of its tag as ending.
+
+When the beats of a draw spread over the banks and the read traffic leaves
+the sub-banks idle cycles, the fill interface takes one transfer per cycle,
+32 bytes of fill per cycle.
+
+A beat's ``fill_id`` must be the ``pf_id`` of the prefetch it answers. Beats
+of different prefetches may come back in any order, with any delay.
+
+Draw completion
+---------------
+
+``req_draw_done[t]`` pulses high for exactly one cycle once every beat of
+every marked range of the draw of tag t has been dispatched to the banks. This
+is at least two cycles after the last beat of the draw was transferred. A
+draw-begin with an empty mask gets its pulse as soon as it starts.
+
+The first pulse of ``req_draw_done[t]`` after the cycle in which a draw-begin
+of tag t was transferred belongs to that draw. A read transferred in the cycle
+of that pulse or later sees the draw's data, because the last beat reaches its
+bank's C4 stage at least one cycle before such a read does.
+
+Draw start and allocation
+-------------------------
+
+Draw-begins wait in the command queue in the order in which they arrived. The
+head starts when the prefetch streamer is idle and at least as many pages are
+free as its mask marks. It then takes one free page per marked range, writes
+the rename table, and the streamer sends the draw's prefetches. Page choice
+prefers the parity that the previous draw did not use. Otherwise it is free,
+and it is seen outside only in ``pf_id``.
+
+A page is freed when it is ending, no read of it is outstanding, and every
+prefetch sent for it has been answered by a beat that was dispatched.
+
+
+Prefetch
+========
+
+The streamer presents one prefetch at a time. ``pf_valid`` stays high, with
+``pf_addr`` and ``pf_id`` unchanged, until a cycle with ``pf_ready`` high,
+which is the transfer. The next prefetch can follow in the cycle after a
+transfer, so the streamer sends up to one prefetch per cycle. For each marked
+range, in ascending order of range, it requests beats 0 to 127, with
+``pf_addr`` = base_r + beat and ``pf_id`` = {page, beat}. The prefetches of one
+draw are all sent before those of the next draw start. While ``pf_valid`` is
+low, ``pf_addr`` and ``pf_id`` carry no meaning.
+
+L1 must answer each prefetch transfer with exactly one beat on the fill
+interface, carrying the 32 bytes at ``pf_addr`` (lower address in
+``fill_data[127:0]``) and ``fill_id`` equal to ``pf_id``.
+
+
+Scheduler rules
+===============
+
+The following are obligations of the shader core's scheduler and of L1. The
+testbench checks them with assertions on its own stimulus.
+
+1. Reads of a draw use only the ranges marked in its draw-begin, and are
+   transferred from the cycle of its done pulse up to the cycle before its
+   draw-end is transferred.
+2. A draw-end of tag t is transferred only after the done pulse of the draw of
+   tag t.
+3. A draw-begin of tag t is transferred only after the draw-end of the
+   previous draw of tag t. After reset, every tag may begin.
+4. L1 returns exactly one beat for each prefetch transfer, in any order, and
+   nothing for a prefetch transferred before a reset (the L1 side is reset
+   together with the block).
+5. The collector takes every return.
+
+A read that breaks rule 1 because its draw has not had its done pulse yet is
+still answered exactly once with its tag, at the usual latency. Its data is
+undefined. It may be the page's old contents, part of the new fill, or, in
+simulation, unknown where the SRAM word was never written. If any other rule
+is broken, the block's behaviour is undefined until the next reset.
+
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - two or more ports read one slot
+     - Each read is answered once, with its own port's tag and the slot's
+       data. Reads that stand at the heads of their queues in one bank in the
+       same cycle share one SRAM read (a merge). One merged entry may be
+       delivered to its ports in different cycles, since each port takes at
+       most one bank per cycle.
+   * - two ports read different slots of one bank in one cycle
+     - The bank serves one slot per cycle, choosing among the ports in
+       round-robin order. The other read returns at least one cycle later. The
+       order between the two ports is free.
+   * - one port reads one slot twice
+     - Two SRAM reads, answered in request order.
+   * - two reads of one bank that fall in different sub-banks
+     - Still one read per cycle, since the bank serves one slot per cycle.
+   * - a read and a fill of one slot reach the bank's C4 stage in the same
+       cycle
+     - The read returns the data held before that fill. Under rule 1 this
+       cannot happen at the top's ports, since a legal read reaches C4 at
+       least one cycle after the last beat of its draw.
+   * - a read and a fill of one sub-bank in the same cycle, different slots
+     - The read wins the SRAM. The fill is held in the pending-write buffer
+       and written in a later cycle in which the sub-bank has no read. This is
+       seen outside only through ``fill_ready``, when the bank's pending-write
+       credits run out and the beat at the FIFO head waits.
+   * - a read and a pending-write drain of one slot
+     - The read returns the youngest write of that slot that reached C4 before
+       the read did, whether it is still in the buffer or already in the SRAM.
+       The matched entry's data is registered at the end of the match cycle,
+       so a drain or reuse of that entry in the next cycle does not change
+       the result.
+       A drain and a read never use one sub-bank in the same cycle, since the
+       read wins.
+   * - two fills of one slot (a reused page)
+     - They are written in the order in which they reached the bank. A fill is
+       written straight to its sub-bank only when the sub-bank has no read and
+       the buffer holds no entry for that sub-bank, so it never overtakes an
+       older pending write.
+   * - a fill and a draw-end
+     - Handled in arrival order at the FIFO head. Under rule 2 no beat of the
+       ending draw can follow its draw-end. A draw-end never stops the
+       streamer.
+   * - a draw-end and reads of the same draw
+     - Reads transferred before the draw-end (rule 1) return the draw's data,
+       since its pages stay allocated until their outstanding reads are zero.
+   * - tag reuse
+     - The rename entries of tag t are written when the new draw starts. Reads
+       of the new draw wait for the first pulse of ``req_draw_done[t]`` after
+       its draw-begin was transferred, which cannot be the previous draw's.
+   * - page reuse
+     - A freed page can be given to the next draw at once. No beat of the old
+       draw can land in it, because it was freed only after every prefetch
+       sent for it was answered, and its old pending writes reach the SRAM
+       before the new draw's writes.
+   * - a read of a draw that has not had its done pulse
+     - Answered once with its tag and undefined data, as in Scheduler rules.
+   * - a reset in mid-traffic
+     - As in Reset below.
+   * - a draw-begin that finds the streamer busy or too few free pages
+     - It waits in the command queue. The fill interface keeps taking beats
+       and packets behind it.
+   * - a request and a configuration packet in one cycle
+     - Independent. The packet acts in its turn at the FIFO head.
+
+Back-pressure
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Interface
+     - Back-pressure
+   * - request
+     - ``req_ready[p]`` low when a bank holds fewer than two credits for port
+       p, and in reset
+   * - return
+     - none, the collector takes every return
+   * - fill
+     - ``fill_ready`` low when the fill FIFO is full, which follows a beat
+       waiting at the head for pending-write credits, and in reset
+   * - prefetch
+     - ``pf_ready`` low holds the prefetch with ``pf_addr`` and ``pf_id``
+       unchanged
+
+
+Reset
+=====
+
+The block has one clock and one reset. No part of it can be reset alone.
+
+Let cycle r be the first cycle in which ``rst_n`` is low, so that edge r+1 is
+the first edge to sample it low. Let cycle h be the first cycle after that in
+which ``rst_n`` is high again. The pulse may be as short as one cycle.
+
+* From cycle r+1, ``req_ready``, ``fill_ready``, ``pf_valid`` and
+  ``ret_valid`` are low. ``req_draw_done`` is low from cycle r+2. A pulse in
+  cycle r+1 belongs to a draw from before the reset, and the outside ignores
+  it.
+* Every transfer made in cycle r or earlier whose answer has not appeared by
+  cycle r is lost. No return of such a read appears from cycle r+1 on, and no
+  done pulse of such a draw from cycle r+2 on. A transfer in cycle r itself,
+  which the readies may still allow, is lost too. The outside forgets its
+  outstanding reads and prefetches.
+* ``req_ready`` and ``fill_ready`` stay low while the internal reset is held,
+  which is at least until cycle h+8, and they are high again by cycle h+16.
+  A ``rst_n`` low sample during that time starts the reset again.
+* A transfer in the first cycle in which a ready is high again is taken
+  normally. A read returns at the usual latency, with undefined data until a
+  draw has been filled.
+
+After reset all request, pending-write and return credits are full, the fill
+FIFO and command queue are empty, the streamer is idle and all 16 pages are
+free. No draw is mapped.
+
+
+Scan and modes
+==============
+
+In operation ``scan_en`` is held low. In scan shift ``scan_en`` is high,
+``clk`` runs at 100 MHz, and each of the 16 chains shifts from ``scan_in[k]``
+to ``scan_out[k]``. Chains 2b and 2b+1 pass through partition ``u_bank<b>``,
+each after a slice of the top's registers. Every clock gate is open while
+``scan_en`` is high. The chain order comes from the stitched netlist.
+
+
+Registers seen at the ports
+===========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Output
+     - In reset
+     - Driven by
+   * - ``req_ready[p]``
+     - 0
+     - register, high when every bank will hold at least two credits for port
+       p after this cycle's credit take
+   * - ``req_draw_done[t]``
+     - 0
+     - register, one-cycle pulse per draw
+   * - ``ret_valid``, ``ret_tag``, ``ret_data``
+     - valid 0
+     - return output register of each port (C8)
+   * - ``fill_ready``
+     - 0
+     - register, from the fill FIFO's occupancy
+   * - ``pf_valid``, ``pf_addr``, ``pf_id``
+     - valid 0
+     - prefetch output register
+   * - ``scan_out[k]``
+     - any
+     - the last flop of chain k
+
+Data outputs (``ret_tag``, ``ret_data``, ``pf_addr``, ``pf_id``) are not
+reset and carry no meaning while their valid is low. No control output is
+unknown after reset.
+
+Internal state shows at the ports only as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - State
+     - Seen through
+   * - request credits, 8 per port and bank
+     - ``req_ready``
+   * - fill FIFO, 6 entries
+     - ``fill_ready``
+   * - pending-write credits, 12 per bank
+     - ``fill_ready``, when a beat waits at the FIFO head
+   * - command queue, 4 entries
+     - the order and timing of prefetches
+   * - free list and page allocation
+     - ``pf_id``
+   * - rename table
+     - the data that reads return
+   * - return skids and return credits
+     - return latency only
+
+
+South-edge pin order
+====================
+
+All pins leave the south edge. From west to east they stand in this order:
+port groups 0 to 3, the centre group, then port groups 4 to 7. Where a row
+below names several buses, each bus comes whole before the next, and inside a
+bus the lowest bit lies furthest west.
+
+.. list-table:: Port group p (151 pins)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Pins, west to east
+     - Bits
+   * - ``req_valid``, ``req_ready``
+     - [p]
+   * - ``req_draw``, ``req_range``
+     - [2p] to [2p+1]
+   * - ``req_slot``
+     - [8p] to [8p+7]
+   * - ``req_tag``
+     - [4p] to [4p+3]
+   * - ``ret_valid``
+     - [p]
+   * - ``ret_tag``
+     - [4p] to [4p+3]
+   * - ``ret_data``
+     - [128p] to [128p+127]
+
+.. list-table:: Centre group (365 pins)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Pins, west to east
+     - Bits
+   * - ``scan_in``, ``scan_out``
+     - [0] to [7]
+   * - ``req_draw_done``
+     - [0] to [3]
+   * - ``fill_valid``, ``fill_ready``, ``fill_config``
+     -
+   * - ``fill_id``
+     - [0] to [10]
+   * - ``fill_data``
+     - [0] to [127]
+   * - ``rst_n``, ``clk``, ``scan_en``
+     -
+   * - ``fill_data``
+     - [128] to [255]
+   * - ``pf_valid``, ``pf_ready``
+     -
+   * - ``pf_id``
+     - [0] to [10]
+   * - ``pf_addr``
+     - [0] to [42]
+   * - ``scan_in``, ``scan_out``
+     - [8] to [15]
+
+The clock pin thus lies near the middle of the edge, in the centre channel. A
+pin-order file in the flow holds this order, and a script checks the placed
+pins against it.
+
+
+Ports of ``cbc_bank``
+=====================
+
+The partition is instantiated as ``u_bank0`` to ``u_bank7`` with no parameter
+overridden. Its ports are seen only inside ``henna_cbc``, and the testbench
+reaches them through the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - clock
+   * - ``rst_n``
+     - in
+     - 1
+     - the top's registered, stretched reset, registered again at the pin
+       edge
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 2
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 2
+     - scan chain outputs, tied low in the RTL and driven by the chains
+       stitched in the layout
+   * - ``req_valid``
+     - in
+     - 8
+     - a read of port p, high only at the addressed bank
+   * - ``req_index``
+     - in
+     - 72
+     - 9 bits per port, {page[3:0], slot[7:3]}
+   * - ``req_tag``
+     - in
+     - 32
+     - 4 bits per port, the collector tag
+   * - ``req_credit``
+     - out
+     - 8
+     - one pulse for each read of port p that leaves C4, queued or bypassed
+   * - ``fill_valid``
+     - in
+     - 1
+     - a fill slot for this bank
+   * - ``fill_index``
+     - in
+     - 9
+     - {page[3:0], slot[7:3]}
+   * - ``fill_data``
+     - in
+     - 128
+     - the slot. Even banks get beat lane 0 (``fill_data[127:0]`` of the
+       beat), odd banks lane 1
+   * - ``fill_credit``
+     - out
+     - 2
+     - bit s pulses once for every SRAM write of sub-bank s from a fill,
+       direct or drained. Both bits may pulse in one cycle
+   * - ``ret_valid``
+     - out
+     - 1
+     - a return entry is presented
+   * - ``ret_mask``
+     - out
+     - 8
+     - the ports served by this entry
+   * - ``ret_tag``
+     - out
+     - 32
+     - the collector tag of port p at ``[4*p +: 4]`` where ``ret_mask[p]``
+       is set
+   * - ``ret_page``
+     - out
+     - 4
+     - the page of the read, for the top's per-page read counts
+   * - ``ret_data``
+     - out
+     - 128
+     - the slot
+   * - ``ret_credit``
+     - in
+     - 1
+     - one pulse when an entry of this bank leaves the top's skid buffer
+
+Inside the bank, ``index[5]`` (``page[0]``) selects ``u_sram_even`` or
+``u_sram_odd``, and the SRAM address is {``index[8:6]``, ``index[4:0]``}.
+
+Timing at the partition
+-----------------------
+
+For a read transferred at the top's pins in cycle 0 that meets no contention:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - At the bank's pins
+   * - 2
+     - ``req_valid[p]``, ``req_index``, ``req_tag`` (from the top's
+       distribution register)
+   * - 4
+     - ``req_credit[p]`` high (the SRAM sampled the read at edge 4)
+   * - 6
+     - ``ret_valid`` high with the entry (return queue empty and a credit
+       held)
+   * - 8
+     - ``ret_credit`` high (every port in the mask took the entry at edge 8)
+
+The partition's rules at its ports are these.
+
+* ``req_credit[p]`` is high in cycle k for a read of port p that left C4 at
+  edge k, as a lone read or as part of a merge. The top adds it back to the
+  count at edge k+2.
+* ``fill_credit[s]`` is high in cycle k for each SRAM write of sub-bank s at
+  edge k. A fill that arrives at the pins in cycle d and finds its sub-bank
+  free is written at edge d+2.
+* The bank holds 4 return credits after reset. It presents an entry, with
+  ``ret_valid`` high for one cycle, only while it holds a credit, and at most
+  one entry per cycle. A ``ret_credit`` pulse in cycle k lets the bank present
+  an entry with that credit in cycle k+2 at the earliest.
+
+The top's obligations toward the bank are these.
+
+* At most 8 reads of each port are outstanding at a bank, counted from the
+  cycle they appear at the bank's pins until their ``req_credit``.
+* At most as many fills as the pending-write buffer has entries (12 as
+  planned) are outstanding at a bank, counted until their ``fill_credit``.
+* ``ret_credit`` pulses once for each entry that the bank presented, and only
+  after every port in its mask has taken it.
+* ``req_valid[p]`` and ``fill_valid`` are high only at the bank that the
+  index addresses.
+
+The partition's pins lie on its south edge in the order of the flow's
+partition pin-order file.

@@ -1,0 +1,736 @@
+=================
+Henna-CBC plan
+=================
+
+Henna-CBC is the constant-buffer cache of one GPU shader core. It keeps the
+uniform constants of up to four draws in sixteen physical pages of 4 KB and
+answers eight operand-collector ports with one 128-bit slot each per cycle,
+while it fills from L1 at 32 bytes per cycle. It is built in ASAP7 at 1.0 GHz
+as one hardened bank partition, ``cbc_bank``, placed eight times around a
+crossbar top, ``henna_cbc``. Every wide interface leaves the top's south edge,
+which faces the operand-collector and L1 strip of the shader core.
+
+The ports, packet formats and ordering rules are specified in
+`Henna-CBC interface <interface.rst>`__.
+
+
+Normal operation
+================
+
+Before a draw launches, the scheduler sends a draw-begin packet on the fill
+interface. It names the draw tag (0 to 3), marks up to four ranges of 4 KB and
+gives an L1 base address for each. The top takes one free page per marked
+range, writes the rename table entry {tag, range} with that page, and its
+prefetch streamer sends 128 L1 reads of 32 bytes per range. The beats come
+back in any order. Each beat names its page and beat number and carries two
+slots, which are written to a pair of neighbouring banks. Once every beat of
+the draw has been dispatched to the banks, ``req_draw_done[tag]`` pulses for
+one cycle, and the collector may read the draw's constants.
+
+A read names the draw tag, the range and a slot offset (0 to 255). The rename
+table turns {tag, range} into a page, the low three bits of the slot select
+the bank, and inside the bank ``page[0]`` selects the even or odd sub-bank.
+Reads of one slot by several ports are merged into one SRAM read whose data is
+broadcast to all of them. Without contention a read returns 8 cycles after it
+was presented, for every bank. When the draw is finished the scheduler sends
+draw-end, and each page of the draw is freed once its reads have drained and
+every prefetch sent for it has returned.
+
+As an example, port 3 reads slot 0x2d of range 1 of draw 2, and the rename
+table holds page 9 for {2, 1}. The bank is 0x2d mod 8 = 5, the sub-bank is odd
+(page 9 is odd) and the SRAM address is {page[3:1], slot[7:3]} = {3'b100,
+5'b00101} = 0x85. That slot was written by beat 22 of page 9, which carried
+slots 44 and 45 into banks 4 and 5 at index {9, 22 >> 2}.
+
+While one draw is being read, the next one is usually being filled. Page
+allocation prefers the parity that the previous draw did not use, so the fill
+of the new draw writes the sub-bank that the reads of the running draw leave
+idle. A fill that does find its sub-bank busy with a read is held in the
+partition's pending-write buffer and written in a later idle cycle. Every read
+is matched against that buffer, in the way that the multi-context register
+file keeps write-back buffers and looks them up in parallel with each register
+read ("GPU Architecture with Multi-Context Register File", section 4.3.2,
+Context Mismatch between Pipeline Stages).
+
+
+Block structure
+===============
+
+The top holds everything that serves all banks.
+
+* The request path has a C1 input register per port, placed above that port's
+  pins, the rename table (16 entries of 4 bits), the bank decode, 64 request
+  credit counters (one per port and bank) and a distribution register along
+  each partition's pin edge.
+* The fill path has the six-entry fill FIFO, which alone drives
+  ``fill_ready``, the configuration decode, the four-entry command queue of
+  waiting draw-begins, the page allocator with its free list, the per-page
+  counters, the prefetch streamer and one pending-write credit counter per
+  bank. A beat at the head of the FIFO is dispatched to the distribution
+  registers of its two banks.
+* The return path has a four-entry skid buffer per bank at that bank's edge,
+  the return arbiter at the centre of the band, and for each port an 8:1 slot
+  select and output register above its pins.
+* The reset control registers ``rst_n``, stretches the internal reset and
+  sends a registered copy to the partitions.
+
+Each partition holds one bank.
+
+* C3 input registers at the pin edge for the eight request lanes, the fill
+  lane and ``ret_credit``.
+* One request queue of 8 entries per port, bypassed when empty.
+* The same-slot arbiter, which picks one index per cycle among the queue heads
+  in round-robin order of ports and serves every port whose head holds that
+  index.
+* The pending-write buffer, planned at 12 entries.
+* Two ``cbc_sram`` sub-banks of 256 x 128 bits, ``u_sram_even`` and
+  ``u_sram_odd``.
+* The C5 read data and forward registers, the C6 select and the four-entry
+  return queue, whose head register drives the return pins.
+* Registered ``req_credit`` and ``fill_credit`` outputs.
+
+
+Read pipeline
+=============
+
+Edge k is the rising edge that ends cycle k-1. A request presented at the top
+pins in cycle 0 returns at the top pins in cycle 8 when there is no contention,
+whichever bank it reads. The far banks get no extra stages, so the pipeline is
+set by the slowest wire, and every partition port is driven by or captured in
+a register next to the partition's edge.
+
+.. list-table:: Read pipeline
+   :header-rows: 1
+   :widths: 8 10 22 60
+
+   * - Edge
+     - Level
+     - Place
+     - Work
+   * - C1
+     - top
+     - band, above the port's pins
+     - request input register
+   * - C2
+     - top
+     - band centre, then the bank's edge
+     - rename lookup, bank decode, request credit check and take, distribution
+       register, which drives the bank's request pins in cycle 2
+   * - C3
+     - partition
+     - pin edge
+     - request and fill input registers
+   * - C4
+     - partition
+     - south strip
+     - queue write or bypass, same-slot arbiter, pending-write match. The
+       SRAM samples address and enable
+   * - C5
+     - partition
+     - top of the column, between the SRAMs
+     - SRAM read and sub-bank select into the read data register. The
+       matched buffer entry's data and hit flag are registered beside it
+   * - C6
+     - partition
+     - pin edge
+     - 2:1 forward select, return queue write. The queue head drives the
+       return pins in cycle 6
+   * - C7
+     - top
+     - band, at the bank's edge
+     - return skid buffer write, four entries per bank
+   * - C8
+     - top
+     - band, above the port's pins
+     - return arbiter, 8:1 slot select, return output register
+
+Fills enter the same partition pipeline at C3. A beat accepted at the fill
+pins in cycle f is written into the fill FIFO at edge f+1, dispatched at edge
+f+2 at the earliest, captured by its banks at edge f+3 and written to the SRAM
+at edge f+4 when the sub-bank is free.
+
+
+Sizes and margins
+=================
+
+All loops below are counted in cycles of 1 ns, from the edge at which a credit
+is taken to the edge at which it can be taken again.
+
+Request credits
+---------------
+
+The top keeps 8 credits for each port and bank. A credit is taken at edge 2,
+the request leaves C4 at edge 4, the partition's ``req_credit`` is high in
+cycle 4, the top captures it at edge 5 and adds it back at edge 6, and the
+next request can take it at edge 7. That is a five-cycle loop. At one request
+per cycle from one port to one bank, the credits taken at the last four edges
+are outside the counter, so 4 are out. ``req_ready`` is registered, and one
+request can sit in C1 before its credit is counted while another is being
+accepted, so ready needs 2 credits in hand at every bank. One request per cycle
+therefore needs 4 + 2 = 6 credits, and 8 leave 2 spare.
+
+The credits also bound the request queue. A credit is held from C2 until the
+request leaves C4, so the requests in C3 and in the queue never exceed 8, and
+the 8-entry queue cannot overflow when the arbiter serves other ports for a
+while.
+
+Return credits and skid buffer
+------------------------------
+
+An entry presented on the bank's return pins in cycle t is written into the
+skid at edge t+1 and can leave it at edge t+2. The top registers
+``ret_credit`` at that edge, so it is high in cycle t+2. The bank captures it
+at edge t+3 and can present the next entry with that credit in cycle t+4. The
+loop is four cycles, so four credits and four skid entries sustain one entry
+per cycle, and since the skid has one entry per credit it never overflows.
+That is the fix of review finding R1.
+
+Return queue
+------------
+
+The arbiter starts a read only when the return queue entries plus the reads
+in C5 and C6 leave room for it in the queue's four entries. At one read per
+cycle the queue holds one entry (its head, which drives the pins), and one
+read each is in C5 and C6, so a fourth place is free for the read being
+started. When the credits run out, the reads already started in C4 to C6 all
+find a place, and the arbiter holds further reads back. Four entries are
+therefore the least that keeps one read per cycle, and no read is ever lost.
+
+Fill FIFO
+---------
+
+``fill_ready`` is registered and may ignore the pop of the cycle in which it
+is computed, which keeps the credit check at the band centre out of the ready
+path. Three entries then sustain one beat per cycle: the beat written at the
+last edge, the beat being accepted, and room for the beat that the ready has
+already allowed. After a stall of the head, the three beats held carry the
+dispatch over the three cycles that the ready and the first new beat take to
+come back. We double that to six, so that a head waiting for pending-write
+credits for up to four cycles does not lower ``fill_ready``, and gaps in L1's
+returns overlap with such waits instead of adding to them.
+
+Command queue and pages
+-----------------------
+
+A tag alternates between draw-begin and draw-end, and the scheduler sends a
+draw-end only after that draw's done pulse. So at most one draw-begin per tag
+waits, four in all, and the command queue has four entries. Sixteen pages are
+exactly four draws of four ranges. A draw-begin that finds too few free pages
+waits at the head of the command queue while the pages of an ended draw drain.
+It never holds fill data behind it, because it leaves the fill FIFO at once.
+
+Pending-write buffer
+--------------------
+
+At the full fill rate of 32 bytes per cycle, two slots are written per cycle
+across eight banks, so each bank receives one fill every four cycles. A
+sub-bank that is read in every cycle therefore gains one buffer entry every
+four cycles. Twelve entries hold 48 cycles of such a read burst before fill
+stops. Eight entries hold 32 cycles and 14 hold 56. L1 returns out of order, so
+consecutive beats can also hit one bank pair, up to one per cycle, and 12
+entries then absorb 12 cycles.
+
+The top keeps one pending-write credit per entry for each bank. A beat takes
+one at each of its two banks at dispatch (edge d), it is written at edge d+2
+when its sub-bank is free, ``fill_credit`` is high in cycle d+2, the top
+captures it at edge d+3 and adds it at edge d+4, and the next dispatch can
+use it at edge d+5. This loop is five cycles, so one beat per cycle into one
+bank pair keeps 4 credits out and leaves 8 entries for blocked fills. Spread
+over the four bank pairs, about one credit per bank is out and 11 entries can
+hold blocked fills. Because the credits equal the depth, every entry can be
+filled and the buffer never overflows.
+
+The depth is the design's sizing parameter, planned at 12 and accepted from 8
+to 14. Below 12, sustained fill drops under read-heavy draws. Each entry adds
+about 140 flops and one 9-bit comparator to the C4 match, so the depth moves
+the partition's area and the C4 path more than anything else.
+
+**Chosen depth.** The first synthesis count is recorded in the run records.
+The depth is settled from that count, the partition outline below and the
+``+test=fill_pressure`` run, before the outline is frozen.
+
+Register count and scan chain length
+------------------------------------
+
+The registers that this plan names give the following estimate of the flop
+count. The first synthesis count is recorded in the run records.
+
+.. list-table:: Flops named by the plan (estimate)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Level
+     - Main register groups
+   * - ``cbc_bank``, about 3,900
+     - pending-write buffer 12 x 142, request queues 8 x 8 x 13, return
+       queue 4 x 173, input registers 251, C5 and C6 registers about 350
+   * - ``henna_cbc``, about 12,000
+     - skid buffers 8 x 4 x 172, distribution registers 8 x 250, fill FIFO
+       6 x 268, return output registers 8 x 133, command queue 4 x 178,
+       per-page counters 16 x 27, request credits 64 x 4, input registers
+       8 x 17, about 300 others
+
+Note that 12,000 flops at the top are a large share of its 18,000-cell
+estimate, so the top is likely to come out larger than estimated.
+
+
+Partition floorplan
+===================
+
+SRAM and its pins
+-----------------
+
+The kit's LEF gives ``fakeram_256x128`` an outline of 16.72 x 84 um. All its
+signal pins lie on one long edge on M4. In the macro's own frame, read data
+occupies the lowest 36.6 um, write data 39.2 to 75.8 um, and the address,
+write enable, chip enable and clock 78.4 to 83.6 um. Its power pins are M4
+straps across the macro.
+
+In the partition's frame, the even SRAM sits against the west edge in R180,
+so its pins face east, and the odd SRAM against the east edge in MX, so its
+pins face west. Both are flush with the north edge. In both orientations the
+address and clock pins come to the macro's south end, facing the arbiter in
+the south strip, and the read data pins come to its northern 36.6 um, facing
+each other across the column.
+
+Regions
+-------
+
+Each SRAM has a 2 um halo where it does not touch the outline. For a square
+of side S:
+
+* the column between the halos is S - 2 x (16.72 + 2) = S - 37.44 um wide,
+  62.6 um at S = 100. It holds the bit-sliced sub-bank select, the C5
+  registers, the pending-write buffer, the C6 select and the return queue,
+  with the read data registers at its north end.
+* the strip along the south edge, below the SRAM halos, is S - 84 - 2 =
+  S - 86 um tall. It holds the input registers, the request queues and the
+  arbiter, close to the SRAMs' address pins.
+
+The strip needs 15 um, so the SRAMs, the halo and the strip need 101 um. This
+is the minimum of review finding R8.
+
+Outline at 54% utilization
+--------------------------
+
+Standard cells (with scan), taps and the two SRAMs fill 54% of the core at the
+start, and that fixes the outline at RTL freeze. Halos are not counted. The
+SRAMs take 2 x 16.72 x 84 = 2,809 um2. For a standard-cell area A, the square
+side is::
+
+   S = sqrt((A + 2,809) / 0.54)
+
+.. list-table:: Partition side against standard-cell area
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Side S
+     - Cell area A
+     - At 21,000 cells
+   * - 100 um (trial)
+     - 2,591 um2
+     - 0.123 um2 per cell
+   * - 101 um (R8 minimum)
+     - 2,700 um2
+     - 0.129 um2 per cell
+
+The trial outline of 100 x 100 um is 1 um under the R8 minimum, with a 14 um
+strip. For scale, a scan flop of the kit takes 0.36 um2, so the 3,900 flops
+estimated above take about 1,420 um2, over half of what the trial leaves for
+standard cells.
+
+The rule at freeze is as follows. If the first synthesis count gives S of
+101 um or more, the square of that side is used with the 15 um strip. If it
+gives less, the request queues move into the column, the strip shrinks to
+S - 86 um, and the square of side S is used. The side is rounded up to a whole
+pair of rows (0.54 um), so that the mirrored copies keep their rails in
+place. The count and the chosen side are recorded in the run records.
+
+Pins
+----
+
+``cbc_bank`` has 441 pins, all on its south edge on M3 and M5, with ``clk``
+near the centre. The flow's partition pin-order file holds their order from
+west to east. The request lanes of ports 0 to 3 come first, then the return
+group, the clock, reset and scan pins, the fill group, and the request lanes
+of ports 4 to 7. The return and fill groups thus sit below the column, which
+holds their data paths. A 100 um edge has 2,777 M3 tracks and 2,083 M5
+tracks, so the pins use 9% of them. The partition routes on M1 to M6 and
+leaves M7 free for the top.
+
+
+Top floorplan
+=============
+
+Outline
+-------
+
+The partitions face the crossbar band in two rows of four. The north row
+(``u_bank0`` to ``u_bank3``) is placed in R0, and the south row (``u_bank4`` to
+``u_bank7``) in MX, so that every partition's pin edge faces the band. With
+S = 100 um, 12 um channels and a 91 um band::
+
+   width  = 4 x 100 + 3 x 12 = 436 um
+   height = 2 x 100 + 91     = 291 um
+
+and the ratio is 436 / 291 = 1.50. The ratio is exactly 1.5 at S = 100.5 um
+and changes by 0.0035 per um of S, so at S = 101 the top is 440 x 293 um and
+still 1.50. The partition pitch (width plus channel) is kept to a multiple of
+0.432 um, the least common multiple of the site width and the M3 and M5
+pitches, so that every copy lands on the same site and track phase.
+
+Channels
+--------
+
+Channels are 12 um at most and carry only buffers and wires. They carry the
+south-edge pins that fall between partitions, the clock, which enters through
+the centre channel, and the top's power. No partition pin faces a channel.
+
+Band
+----
+
+The band holds all of the top's logic and carries its horizontal buses. At
+the busiest cut, just beside the centre, about 2,250 wires cross: 1,344 from
+the eight skid heads to the port selects (8 x 168 bits of data, mask and
+tags), about 270 of the fill bus, 448 from C2 to the distribution registers of
+four banks, and about 190 of credits, arbitration and request lanes. In 91 um
+there are 1,895 M4 tracks and 1,421 M6 tracks, and about 1,210 of the M6
+tracks are left beside the power straps, so the buses take about 70% of M4
+and M6. M2 is left to local wiring. This is the tightest routing figure of the
+top, and the band's height is where we would add room.
+
+South-edge pins
+---------------
+
+All 1,573 top pins leave the south edge in the order given in
+`Henna-CBC interface <interface.rst>`__. Pins under the south row are on M7
+and run straight north over the partition to the band, about 110 um from pin
+to register. Pins in a channel are on M3 or M5.
+
+.. list-table:: Vertical tracks at the south edge
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Span
+     - Layer
+     - Pitch
+     - Tracks
+   * - under the south row, 4 x 100 um
+     - M7
+     - 0.064 um
+     - 6,250
+   * - channels, 3 x 12 um
+     - M3
+     - 0.036 um
+     - 1,000
+   * - channels, 3 x 12 um
+     - M5
+     - 0.048 um
+     - 750
+
+The pins take 1,573 of 8,000 tracks, about 20%. Spread evenly they stand
+0.277 um apart, 4.3 M7 tracks, and about 130 of them fall in the channels. We
+keep at least three M7 tracks (0.192 um) between pin centres, which leaves the
+pin script room to follow the strip's positions.
+
+
+Power grid
+==========
+
+The partition has M1 and M2 rails on every row, vertical M5 straps and
+horizontal M6 straps. Over the SRAMs, the M5 straps join the macros' M4 power
+pins. The M6 straps are the partition's power pins. They are laid out
+symmetrically about the partition's horizontal centre line, so that the R0 and
+MX copies present the same strap positions.
+
+The top's own cells in the band and channels get the same M1, M2, M5 and M6
+grid. Over the whole outline the top has a mesh of horizontal M8 and vertical
+M9 straps. Over each partition the M8 straps lie on the partition's M6 pin
+straps, at a multiple of their pitch, and are joined to them by stacked vias
+through M7. There are no M7 power straps over a partition, so that M7 stays
+free for the south-edge pin wires.
+
+The top is fed at a bump grid on M9 with one VDD and one VSS point per
+40 x 40 um, the VSS point 20 um east of the VDD point. Over 436 x 291 um that
+is 11 columns and 7 rows, 77 points per rail.
+
+The static IR-drop limit is 3% per rail. The drops of the two levels add, so
+it is divided as 1.0% for the partition, measured from its M6 pins, and 2.0%
+for the top, measured from the bumps to the partitions' pins and the top's
+cells. At 0.70 V (typical corner) that is 7 mV and 14 mV. Each SRAM counts
+3.5 mW while active, which is 5.0 mA. In the sustained workload both
+sub-banks of a bank work in most cycles (reads in one, fills in the other),
+so we count all 16 SRAMs as always active, 56 mW and 80 mA in all. The logic's
+current comes from the workload run's activity. The review's recomputation
+gave about 1.3% of top drop with the 40 um grid. The SRAM figures rest on the
+typical-only abstract model and are estimates.
+
+
+Clocking, reset and scan
+========================
+
+Clock
+-----
+
+There is one clock, ``clk``, at 1.0 GHz, and no asynchronous clock. The
+``clk`` pin lies in the centre channel, and the top's clock tree starts at the
+centre of the band. Each partition builds its own tree from its ``clk`` pin at
+the centre of its south edge. The SRAMs hang on the partition's register tree,
+not on a separate macro tree, so that they are clocked together with the
+registers that drive their address.
+
+The top's tree drives the top's registers and the eight partition ``clk``
+pins. The partition pins are reached earlier than the top's registers by the
+partition's insertion delay, as its timing views give it, so that the
+registers on both sides of every partition port see the same arrival. The
+views are written one corner per session. The flat timing run across both
+levels checks the result.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous. The top registers it, holds its
+internal reset until a stretch counter expires at least 8 cycles after
+``rst_n`` is sampled high, and sends a registered copy to the partitions,
+which register it again at their pin edge. The stretch makes sure the
+partitions have been reset and their old outputs have passed before the top
+leaves reset, however short the pulse (review case S4). The behaviour
+seen at the ports is specified in `Henna-CBC interface <interface.rst>`__.
+
+Scan
+----
+
+Scan is full scan with muxed scan flops. There are 16 chains, and chains 2b
+and 2b+1 pass through ``u_bank<b>``. Each chain is a slice of the top's
+registers followed by one chain of a partition. Where a chain crosses from
+the top's tree to a partition's tree, a lockup latch holds the bit for half a
+cycle, so that the skew between the trees cannot cause a hold miss in shift.
+The chains are stitched by location in the layout.
+
+The first estimate was about 2,000 flops per chain. With the register estimate
+above, a partition chain holds about 1,950 flops and the top's slice about
+750, so a chain is about 2,700 flops long, 27 us at the 100 MHz shift clock.
+The first synthesis count is recorded in the run records.
+
+Clock gates are ``cbc_clock_gate`` instances, built on the kit's ICG, on
+register arrays of 64 bits or more that load under an enable. Their test
+enable is ``scan_en``, so every register is clocked in shift.
+
+
+Timing budgets
+==============
+
+Clock and corners
+-----------------
+
+The clock period is 1,000 ps at SS, 0.63 V, 100 C, and hold is also checked at
+FF. Setup uncertainty is 30 ps and hold uncertainty 8 ps. Cells and nets carry
+5% OCV derates, early and late. The SRAM has only a typical timing view, so
+its delays are derated by 10%. Its 218 ps clock-to-output is timed as
+240 ps and its 50 ps setup as 55 ps. Every figure that depends on the SRAM model is
+an estimate.
+
+Critical stages
+---------------
+
+.. list-table:: Stage budgets (estimates before placement)
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Stage
+     - Path
+     - Budget
+   * - C4
+     - queue head or C3 register, 8-way arbiter, 9-bit compare of every head
+       with the winner, sub-bank and drain selection, to the SRAM address,
+       enable and write data pins. The 12-entry match runs beside it into
+       the C5 forward register
+     - 1,000 - 30 - 55 = 915 ps at the SRAM pins. The launching LVT flop's
+       60 ps clock-to-output, 63 ps derated, leaves 852 ps, about 811 ps of
+       nominal logic and wire
+   * - C5
+     - SRAM read, read data wire, 2:1 sub-bank select, read data register
+     - about 330 ps, so about 640 ps spare
+   * - C8
+     - far bank's skid head to the central arbiter and back to that skid's pop
+       logic, and the far bank's return entry (about 450 um of repeated wire,
+       about 250 ps) through the port's 8:1 select
+     - about 800 ps with uncertainty and OCV, about 200 ps spare
+   * - C2
+     - a port's C1 register to the rename table at the centre and on to the
+       farthest bank's distribution register, up to about 400 um of wire
+     - about 220 ps of wire plus the lookup and credit check
+
+C4 and C8 are the tight stages. The C4 figures use the derated SRAM setup and
+are estimates.
+
+The SRAM also needs 50 ps of hold on its inputs at every corner, 55 ps
+derated. Some paths into the SRAM are short, so hold repair adds delay cells
+on many of its 138 inputs at the fast corner, and we leave room for them in
+the strip and the column.
+
+South edge
+----------
+
+The south-edge budgets are the delays outside the block, counted from the mean
+clock arrival at the port registers. What is left of the period goes to the
+wire from the pin to the register, about 110 um of M7.
+
+.. list-table:: South-edge budgets of ``henna_cbc``
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Ports
+     - Outside
+     - Left inside (after 30 ps uncertainty)
+   * - request inputs, ``rst_n``
+     - 400 ps
+     - 570 ps to the C1 register
+   * - ``req_ready``, ``req_draw_done``, return outputs
+     - 400 ps
+     - 570 ps from the output register
+   * - fill inputs, ``fill_ready``
+     - 450 ps
+     - 520 ps to the fill FIFO, from the ready register
+   * - ``pf_ready``, prefetch outputs
+     - 500 ps
+     - 470 ps
+   * - scan pins in ``func``
+     - 500 ps
+     - 470 ps (they carry no data in this mode)
+
+The minimum delay outside is 0 ps on every port.
+
+Partition ports
+---------------
+
+Every partition input comes from a top register next to the partition's edge,
+and every partition output goes to a top register next to its edge. On the
+top's side a path is the register's 60 ps clock-to-output, at most about 30 um
+of wire from the register to the pin (about 20 ps) and perhaps one buffer,
+about 100 ps in all. On the partition's side it is at most about 20 um of wire
+through the strip and the hold buffers. Neither side needs much, so we split
+the period evenly.
+
+.. list-table:: Port budgets of ``cbc_bank``
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - Ports
+     - Outside (top)
+     - Inside (partition)
+   * - inputs: ``req_*``, ``fill_*``, ``ret_credit``, ``rst_n``,
+       ``scan_in``
+     - 500 ps max, 0 ps min
+     - 470 ps from pin to register, after 30 ps uncertainty
+   * - outputs: ``req_credit``, ``fill_credit``, ``ret_*``, ``scan_out``
+     - 500 ps max, 0 ps min
+     - 470 ps from register to pin
+
+The same budgets apply in ``shift``. The top's share covers its 100 ps with
+room for the difference between the two clock trees. In flat timing, hold
+inside a block reads a few ps worse than in the block alone, so the partition
+keeps about 10 ps of extra hold margin at its port registers.
+
+Threshold voltages
+------------------
+
+SLVT cells may make up at most 28% of the cells of each level. Flops and
+clock buffers are LVT, which keeps their clock-to-output and hold behaviour
+alike in both levels. Other logic is LVT, with SLVT only on the critical
+paths (C4, C8 and C2), and RVT where leakage can be recovered without losing
+slack.
+
+Modes
+-----
+
+.. list-table:: Timing modes
+   :header-rows: 1
+   :widths: 12 18 35 35
+
+   * - Mode
+     - Clock
+     - Case analysis
+     - Ports
+   * - ``func``
+     - ``clk``, 1,000 ps
+     - ``scan_en`` = 0, so the scan muxes take functional data and the
+       clock gates follow their enables
+     - budgets above
+   * - ``shift``
+     - ``clk``, 10,000 ps
+     - ``scan_en`` = 1, so every scan flop takes its scan input and every
+       clock gate is open
+     - every top port at 4,000 ps of the 10,000 ps period, partition ports
+       as in ``func``
+
+
+Targets
+=======
+
+.. list-table:: Targets
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Figure
+     - Target
+     - Judged by
+   * - clock
+     - 1.0 GHz at SS 0.63 V 100 C, hold also at FF, uncertainty 30 ps setup
+       and 8 ps hold, 5% OCV
+     - sign-off at each level, flat timing script
+   * - south-edge delays
+     - request in 400 ps, return out 400 ps, fill in 450 ps, prefetch out
+       500 ps
+     - sign-off of ``henna_cbc``
+   * - partition port budgets
+     - 500 ps outside on every port
+     - sign-off of ``cbc_bank``
+   * - read latency
+     - 8 cycles at most without contention, equal for all banks
+     - testbench (``+test=latency``)
+   * - throughput
+     - at least 7.6 reads and 30.4 fill bytes per cycle
+     - testbench (``+test=workload``)
+   * - cells
+     - about 21,000 per partition and 18,000 at the top (estimates)
+     - first synthesis, run records
+   * - partition utilization
+     - 54% at the start
+     - own script
+   * - channels
+     - 12 um at most
+     - own script
+   * - SLVT share
+     - 28% of cells at most
+     - own script
+   * - static IR drop
+     - 1.0% partition, 2.0% top, 3.5 mW per active SRAM
+     - sign-off
+   * - routing layers
+     - partition M1 to M6, top M1 to M7, power M8 and M9
+     - sign-off and own script
+   * - south-edge pin order
+     - as in `Henna-CBC interface <interface.rst>`__
+     - pin check script
+
+
+Verification
+============
+
+Two small Murphi models check the ordering rules that the block depends on.
+``model/page_lifetime.m`` covers
+draw-begin, fill, done, read, draw-end, drain and free, and
+``model/pending_write.m`` follows the pending-write buffer cycle by cycle. What
+they check, at what size, what they leave out and what they found is in
+`Model checking <model_checking.rst>`__.
+
+The self-checking testbench of ``henna_cbc`` is written from
+`Henna-CBC interface <interface.rst>`__, and the partition is tested where it
+stands, through the top. Its runs and the review cases that each one covers
+are listed in `Henna-CBC design review <design_review.rst>`__. The hand-off
+to the chip team is described in
+`Henna-CBC integration notes <integration.rst>`__.
+
+The SRAM-based timing, power and IR-drop figures in this plan rest on the
+kit's typical-only abstract model of the SRAM and are estimates.
