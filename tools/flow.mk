@@ -44,3 +44,6 @@ EQUIV_LIBS := $(foreach vt,LVT SLVT RVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_
 # Names that the top level's include uses
 SYNTHESIS := tools/synth_top.sh
 ROUTER_EXE := $(PNR_EXE)
+
+# Files that the equivalence step depends on
+EQUIV_INPUTS := tools/eqcheck/run.sh tools/eqcheck/job.yaml
