@@ -4,9 +4,10 @@
 include tools/flow.mk
 include model/model.mk
 
-.PHONY: all ci ci-signoff-bank bank synth-bank floorplan-bank place-bank check-bank-place timing-bank eqcheck-bank early-bank picture-bank views-bank FORCE
+.PHONY: all ci ci-signoff-bank bank synth-bank floorplan-bank place-bank check-bank-place timing-bank equivalence-bank early-bank picture-bank views-bank FORCE
+.PHONY: cts-bank grt-bank route-bank final-bank timing-bank-routed signoff-bank
 all: bank top
-bank: check-bank-place timing-bank eqcheck-bank early-bank views-bank picture-bank
+bank: check-bank-place timing-bank equivalence-bank early-bank views-bank timing-bank-routed picture-bank
 
 BANK := build/flow-bank
 BANK_FILES ?= rtl/bank.f
@@ -18,6 +19,8 @@ BANK_RESULTS := $(BANK_WORK)/results/asap7/cbc_bank/base
 BANK_NETLIST := $(BANK)/synth/cbc_bank.v
 BANK_FLOORPLAN := $(BANK)/floorplan.def
 BANK_PLACED := $(BANK)/placed.def
+BANK_FINAL := $(BANK)/final.def
+BANK_VIEWS := $(BANK)/views
 
 # Content key of a stage: $(call key,STAGE,FILES); the file changes only when the hash does
 define key
@@ -29,8 +32,10 @@ endef
 
 $(eval $(call key,synth,$(BANK_FILES) $(BANK_SOURCES) tools/synth.tcl tools/flow.mk $(BANK_SDC)))
 $(eval $(call key,floorplan,$(BANK_CONFIG) $(BANK_SDC) flow/cbc_bank/pins.tcl flow/cbc_bank/pin_order.txt \
-  flow/cbc_bank/macro_place.tcl flow/cbc_bank/pdn.tcl flow/scripts/scan_swap.tcl flow/scripts/check_supplies.tcl))
+  flow/cbc_bank/macro_place.tcl flow/cbc_bank/pdn.tcl flow/cbc_bank/wire_rc.tcl flow/scripts/scan_swap.tcl \
+  flow/scripts/check_supplies.tcl))
 $(eval $(call key,place,$(BANK_CONFIG) flow/scripts/scan_stitch.tcl))
+$(eval $(call key,cts,$(BANK_CONFIG) $(BANK_SDC) flow/scripts/sram_clock_detach.tcl flow/scripts/post_cts.tcl))
 
 # Synthesis
 synth-bank: $(BANK_NETLIST)
@@ -65,8 +70,8 @@ $(BANK)/timing_%.rpt: $(BANK_RESULTS)/3_place.odb constraints/cbc_bank_%.sdc flo
 	@grep -E "^(wns|tns|hold)" $@ | sed 's/^/$*: /'
 
 # Equivalence of the placed netlist with the RTL, scan held off
-eqcheck-bank: $(BANK)/equivalence/eqcheck.log
-$(BANK)/equivalence/eqcheck.log: $(BANK_RESULTS)/3_place.odb $(BANK)/keys/synth.sha tools/eqcheck/run.sh tools/eqcheck/job.yaml
+equivalence-bank: $(BANK)/equivalence/result.log
+$(BANK)/equivalence/result.log: $(BANK_RESULTS)/3_place.odb $(BANK)/keys/synth.sha $(EQUIV_INPUTS)
 	rm -rf $(BANK)/equivalence && mkdir -p $(BANK)/equivalence/in
 	$(call reference,cbc_bank,$(BANK_FILES),$(BANK)/equivalence/in/ref.v,scan_out)
 	ODB=$< NETLIST=$(BANK)/equivalence/in/placed.v $(call pnr,flow/scripts/write_netlist.tcl,$(BANK)/equivalence/netlist.log)
@@ -78,24 +83,82 @@ $(BANK)/equivalence/eqcheck.log: $(BANK_RESULTS)/3_place.odb $(BANK)/keys/synth.
 early-bank: $(BANK_PLACED)
 	signoff run signoff/cbc_bank.toml --early $(BANK_PLACED) --out $(BANK)/signoff-early
 
-# Early views for the top: abstract and slow-corner timing of the placed partition, before its clock tree
-views-bank: $(BANK)/views/cbc_bank_SS.lib
-$(BANK)/views/cbc_bank.lef: $(BANK)/views/cbc_bank_SS.lib
-$(BANK)/views/cbc_bank_SS.lib: $(BANK_RESULTS)/3_place.odb $(BANK_SDC) flow/scripts/write_views.tcl
-	FLOW_VIEWS=1 FLOW_SCAN_FREE=1 ODB=$< SDC=$(BANK_SDC) VIEWS=$(BANK)/views $(call pnr,flow/scripts/write_views.tcl,$(BANK)/views.log)
+# Clock tree from the clk pin, SRAMs on the register tree, then timing repair at both corners
+cts-bank: $(BANK)/cts.def
+$(BANK_RESULTS)/4_cts.odb: $(BANK_RESULTS)/3_place.odb $(BANK)/keys/cts.sha
+	rm -rf $(BANK_RESULTS)/4_* $(BANK_RESULTS)/5_* $(BANK_RESULTS)/6_*
+	$(call flow,$(BANK_CONFIG),$(BANK_WORK),$(abspath $(BANK_NETLIST)),do-cts)
+$(BANK)/cts.def: $(BANK_RESULTS)/4_cts.odb
+	ODB=$< DEF=$@ $(call pnr,flow/scripts/write_def.tcl,$(BANK)/cts_def.log)
 
-# Placement picture
-picture-bank: $(BANK)/placed.png
+# Global routing with repair on its wires
+grt-bank: $(BANK)/global_route.def
+$(BANK_RESULTS)/5_1_grt.odb: $(BANK_RESULTS)/4_cts.odb
+	rm -rf $(BANK_RESULTS)/5_* $(BANK_RESULTS)/6_*
+	$(call flow,$(BANK_CONFIG),$(BANK_WORK),$(abspath $(BANK_NETLIST)),do-5_1_grt)
+$(BANK)/global_route.def: $(BANK_RESULTS)/5_1_grt.odb
+	ODB=$< DEF=$@ $(call pnr,flow/scripts/write_def.tcl,$(BANK)/global_route_def.log)
+
+# Detailed routing and filler cells
+route-bank: $(BANK)/routed.def
+$(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/5_1_grt.odb
+	$(call flow,$(BANK_CONFIG),$(BANK_WORK),$(abspath $(BANK_NETLIST)),do-route)
+$(BANK)/routed.def: $(BANK_RESULTS)/5_route.odb
+	ODB=$< DEF=$@ $(call pnr,flow/scripts/write_def.tcl,$(BANK)/routed_def.log)
+
+# Final database, DEF and GDS
+final-bank: $(BANK_FINAL) $(BANK_VIEWS)/cbc_bank.gds
+$(BANK_RESULTS)/6_final.odb: $(BANK_RESULTS)/5_route.odb
+	$(call flow,$(BANK_CONFIG),$(BANK_WORK),$(abspath $(BANK_NETLIST)),do-finish)
+$(BANK_FINAL): $(BANK_RESULTS)/6_final.odb
+	ODB=$< DEF=$@ $(call pnr,flow/scripts/write_def.tcl,$(BANK)/final_def.log)
+$(BANK_VIEWS)/cbc_bank.gds: $(BANK_RESULTS)/6_final.odb
+	$(call flow,$(BANK_CONFIG),$(BANK_WORK),$(abspath $(BANK_NETLIST)),do-gds)
+	mkdir -p $(@D)
+	cp $(BANK_RESULTS)/6_final.gds $@
+
+# Routed timing with extracted wires, one corner a session
+timing-bank-routed: $(BANK)/timing/routed_func_SS.rpt $(BANK)/timing/routed_func_FF.rpt \
+  $(BANK)/timing/routed_shift_SS.rpt $(BANK)/timing/routed_shift_FF.rpt
+$(BANK)/timing/routed_%.rpt: $(BANK_RESULTS)/6_final.odb $(BANK_VIEWS)/cbc_bank.spef flow/scripts/report_stage.tcl \
+  flow/scripts/read_corner.tcl $(wildcard constraints/cbc_bank_*.sdc)
+	mkdir -p $(@D)
+	ODB=$< SPEF=$(BANK_VIEWS)/cbc_bank.spef SDC=constraints/cbc_bank_$(word 1,$(subst _, ,$*)).sdc \
+	  CORNER=$(word 2,$(subst _, ,$*)) REPORT=$@ $(call pnr,flow/scripts/report_stage.tcl,$(BANK)/timing/routed_$*.log)
+	@grep -E "^(wns|tns|hold) " $@ | sed 's/^/$*: /'
+
+# Views for the top and the hand-off: abstract, netlist, parasitics, GDS, and a timing view
+# for each corner from constraints without drivers
+views-bank: $(BANK_VIEWS)/cbc_bank.lef $(BANK_VIEWS)/cbc_bank.v $(BANK_VIEWS)/cbc_bank.spef \
+  $(BANK_VIEWS)/cbc_bank.gds $(BANK_VIEWS)/cbc_bank_SS.lib $(BANK_VIEWS)/cbc_bank_TT.lib $(BANK_VIEWS)/cbc_bank_FF.lib
+$(BANK_VIEWS)/cbc_bank.lef $(BANK_VIEWS)/cbc_bank.v $(BANK_VIEWS)/cbc_bank.spef &: $(BANK_RESULTS)/6_final.odb \
+  flow/scripts/write_handoff.tcl
+	ODB=$< VIEWS=$(BANK_VIEWS) $(call pnr,flow/scripts/write_handoff.tcl,$(BANK)/handoff.log)
+$(BANK_VIEWS)/cbc_bank_%.lib: $(BANK_RESULTS)/6_final.odb $(BANK_VIEWS)/cbc_bank.spef $(BANK_SDC) flow/scripts/write_views.tcl \
+  flow/scripts/read_corner.tcl
+	FLOW_VIEWS=1 FLOW_SCAN_FREE=1 CORNER=$* ODB=$< SDC=$(BANK_SDC) VIEWS=$(BANK_VIEWS) \
+	  $(call pnr,flow/scripts/write_views.tcl,$(BANK)/views_$*.log)
+
+# Placement and layout pictures
+picture-bank: $(BANK)/placed.png $(BANK)/routed.png
 $(BANK)/placed.png: $(BANK_PLACED) flow/scripts/picture.tcl
 	$(call picture,$(BANK_PLACED),$@,$(BANK)/picture.log)
 	convert $@ -colors 16 $@
+$(BANK)/routed.png: $(BANK_FINAL) flow/scripts/picture.tcl
+	$(call picture,$(BANK_FINAL),$@,$(BANK)/picture_routed.log)
+	convert $@ -colors 16 $@
+
+# Whole sign-off of the partition, from the sources to GDS and views;
+# BANK_SIGNOFF_FLAGS=--record renews the partition's row of runs/signoff.csv
+BANK_SIGNOFF_FLAGS ?=
+signoff-bank: final-bank views-bank
+	signoff run signoff/cbc_bank.toml $(BANK_SIGNOFF_FLAGS) > $(BANK)/signoff.log 2>&1; status=$$?; tail -60 $(BANK)/signoff.log; exit $$status
 
 # Sign-off of the sources and the bench, as continuous integration runs it
 ci-signoff-bank:
 	signoff run signoff/cbc_bank.toml --only lock,design,bench --out $(BANK)/signoff-ci
 
 # Top level, from its own include, which names its targets in TOP_TARGETS and TOP_CI_STEPS
-BANK_VIEWS := $(BANK)/views
 TOP_TARGETS ?=
 TOP_CI_STEPS ?=
 -include flow/henna_cbc/henna_cbc.mk
@@ -103,6 +166,6 @@ TOP_CI_STEPS ?=
 top: $(TOP_TARGETS)
 
 # Continuous integration: every step runs, and the run fails if one does
-CI_STEPS = ci-signoff-bank check-bank-place timing-bank eqcheck-bank early-bank $(TOP_CI_STEPS)
+CI_STEPS = ci-signoff-bank check-bank-place timing-bank equivalence-bank early-bank $(TOP_CI_STEPS)
 ci:
 	scripts/ci_checks.sh $(CI_STEPS)

@@ -129,7 +129,7 @@ The early sign-off on the placed DEF (``make early-bank``) gave::
 
 The netlist of the placed database, with the scan enable held at 0 and the scan
 outputs taken off both sides, was proved equivalent to the RTL
-(``make eqcheck-bank``, exit 0).
+(``make equivalence-bank``, exit 0).
 
 Not checked
 -----------

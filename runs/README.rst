@@ -26,3 +26,30 @@ Before the clock tree they rest on ideal clocks.
      - 0.099 (global placement)
      - not routed
      - 5,356 (cells, taps, SRAMs) in a 98.55 um square core
+   * - `2026-12-21-top-place <2026-12-21-top-place.rst>`_
+     - ``henna_cbc``
+     - global placement and one timing repair
+     - -28.1
+     - -28.1
+     - +29.4 (ideal clock)
+     - 741 tracks on 741 gcell edges (trial global route)
+     - not routed
+     - 88,053 (cells, taps, partitions) in a 437.67 x 293.22 um die
+   * - `2026-12-21-bank-sram-tracks <2026-12-21-bank-sram-tracks.rst>`_
+     - ``cbc_bank``
+     - global routing, stopped at the SRAM pins
+     - +79.5 (clock tree, estimated)
+     - 0
+     - +9.9 (FF, estimated)
+     - not reached
+     - not routed
+     - 2,747 (cells) in a 98.55 um square core
+   * - `2026-12-21-bank-route <2026-12-21-bank-route.rst>`_
+     - ``cbc_bank``
+     - GDS, views and whole sign-off (SIGNOFF PASS)
+     - +68.4 (SS, sign-off)
+     - 0
+     - +9.0 (FF, sign-off)
+     - 0 (global routing)
+     - 0 (16,410 stock markers)
+     - 2,778 (cells), 57.9% of the core with taps and SRAMs

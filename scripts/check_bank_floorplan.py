@@ -7,6 +7,7 @@ import os
 import re
 import sys
 
+M4_PITCH = 0.048
 TARGET_UTILIZATION = 54.0
 UTILIZATION_TOLERANCE = 1.0
 HALO_UM = 2.0
@@ -156,7 +157,9 @@ def main():
             wanted, flush = "S", abs(x - core[0]) < 0.001
         else:
             wanted, flush = "FS", abs(x + width - core[2]) < 0.001
-        north = abs(y + height - core[3]) < 0.001
+        # Flush north means within one M4 track: the macro is lowered onto the
+        # track grid so that its pins can be reached.
+        north = -0.001 < core[3] - (y + height) < M4_PITCH
         checker.check(orientation == wanted and flush and north,
                       "%s at (%.3f, %.3f) %s, wanted %s flush %s and north"
                       % (name, x, y, orientation, wanted, "west" if wanted == "S" else "east"))

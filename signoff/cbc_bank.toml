@@ -4,7 +4,8 @@ design = "designs/cbc_bank.json"
 
 [files]
 synth = "build/flow-bank/synth/cbc_bank.v"
-def = "build/flow-bank/placed.def"
+def = "build/flow-bank/final.def"
+gds = "build/flow-bank/views/cbc_bank.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,17 @@
+name,figure,value
+cbc_bank,bench_fill_bytes_per_cycle,31.787
+cbc_bank,bench_read_latency_max_cycles,8
+cbc_bank,bench_read_latency_min_cycles,8
+cbc_bank,bench_reads_per_cycle,8
+cbc_bank,cell_area_um2,2778.35
+cbc_bank,core_area_um2,9712.1
+cbc_bank,die_area_um2,10142.5
+cbc_bank,excepted_endpoints,0
+cbc_bank,exceptions,2
+cbc_bank,hold_slack_ns,0.009011
+cbc_bank,period_ns,1
+cbc_bank,power_mw,15.9231
+cbc_bank,setup_slack_ns,0.068389
+cbc_bank,synth_cells,11183
+cbc_bank,timed_endpoints,18388
+cbc_bank,wire_length_um,117683
