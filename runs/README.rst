@@ -53,3 +53,12 @@ Before the clock tree they rest on ideal clocks.
      - 0 (global routing)
      - 0 (16,410 stock markers)
      - 2,778 (cells), 57.9% of the core with taps and SRAMs
+   * - `2026-12-21-top-scan <2026-12-21-top-scan.rst>`_
+     - ``henna_cbc``
+     - global placement with 16 scan chains and one timing repair
+     - +59.7
+     - 0
+     - +40.4 (ideal clock)
+     - 686 tracks on 561 gcell edges (trial global route, WNS -22.6 on its wires)
+     - not routed
+     - 89,374 (cells, taps, partitions) in a 437.67 x 293.22 um die
