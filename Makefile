@@ -5,7 +5,7 @@ include tools/flow.mk
 include model/model.mk
 
 .PHONY: all ci ci-signoff-bank bank synth-bank floorplan-bank place-bank check-bank-place timing-bank equivalence-bank early-bank picture-bank views-bank FORCE
-.PHONY: cts-bank grt-bank route-bank final-bank timing-bank-routed signoff-bank
+.PHONY: ci-signoff-top check-bank-placed cts-bank grt-bank route-bank final-bank timing-bank-routed signoff-bank
 all: bank top
 bank: check-bank-place timing-bank equivalence-bank early-bank views-bank timing-bank-routed picture-bank
 
@@ -62,6 +62,12 @@ $(BANK_PLACED): $(BANK_RESULTS)/3_place.odb
 # Floorplan and scan targets
 check-bank-place: $(BANK_FLOORPLAN) $(BANK_PLACED)
 	python3 scripts/check_bank_floorplan.py --floorplan $(BANK_FLOORPLAN) --placed $(BANK_PLACED) --config $(BANK_CONFIG)
+
+# Placed database against its constraints (nothing unmatched or unconstrained), macros and supplies
+check-bank-placed: $(BANK)/check_placed.log
+$(BANK)/check_placed.log: $(BANK_RESULTS)/3_place.odb $(BANK_SDC) flow/scripts/check_placed.tcl flow/scripts/read_corner.tcl
+	CORNER=SS ODB=$< SDC=$(BANK_SDC) $(call pnr,flow/scripts/check_placed.tcl,$@.tmp)
+	mv $@.tmp $@
 
 # Placed timing in both modes, as sign-off reads the constraints
 timing-bank: $(BANK)/timing_func.rpt $(BANK)/timing_shift.rpt
@@ -155,8 +161,13 @@ signoff-bank: final-bank views-bank
 	signoff run signoff/cbc_bank.toml $(BANK_SIGNOFF_FLAGS) > $(BANK)/signoff.log 2>&1; status=$$?; tail -60 $(BANK)/signoff.log; exit $$status
 
 # Sign-off of the sources and the bench, as continuous integration runs it
+CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
+CI_SIGNOFF_CORES := 8
 ci-signoff-bank:
-	signoff run signoff/cbc_bank.toml --only lock,design,bench --out $(BANK)/signoff-ci
+	signoff run signoff/cbc_bank.toml -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) --out $(BANK)/signoff-ci
+
+ci-signoff-top:
+	signoff run signoff/henna_cbc.toml -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) --out build/signoff-ci/henna_cbc
 
 # Top level, from its own include, which names its targets in TOP_TARGETS and TOP_CI_STEPS
 TOP_TARGETS ?=
@@ -166,6 +177,6 @@ TOP_CI_STEPS ?=
 top: $(TOP_TARGETS)
 
 # Continuous integration: every step runs, and the run fails if one does
-CI_STEPS = ci-signoff-bank check-bank-place timing-bank equivalence-bank early-bank $(TOP_CI_STEPS)
+CI_STEPS = ci-signoff-bank ci-signoff-top check-bank-placed check-bank-place timing-bank equivalence-bank early-bank $(TOP_CI_STEPS)
 ci:
 	scripts/ci_checks.sh $(CI_STEPS)
