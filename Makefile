@@ -5,7 +5,7 @@ include tools/flow.mk
 include model/model.mk
 
 .PHONY: all ci ci-signoff-bank bank synth-bank floorplan-bank place-bank check-bank-place timing-bank equivalence-bank early-bank picture-bank views-bank FORCE
-.PHONY: ci-signoff-top check-bank-placed cts-bank grt-bank route-bank final-bank timing-bank-routed signoff-bank
+.PHONY: early-top-synth ci-signoff-top check-bank-placed cts-bank grt-bank route-bank final-bank timing-bank-routed signoff-bank
 all: bank top
 bank: check-bank-place timing-bank equivalence-bank early-bank views-bank timing-bank-routed picture-bank
 
@@ -171,10 +171,16 @@ ci-signoff-top:
 
 # Top level, from its own include, which names its targets in TOP_TARGETS and TOP_CI_STEPS
 TOP_TARGETS ?=
-TOP_CI_STEPS ?=
 -include flow/henna_cbc/henna_cbc.mk
 .PHONY: top
 top: $(TOP_TARGETS)
+
+# Early sign-off of the top on its synthesized netlist, with the partition's routed views
+early-top-synth: synth-top views-bank
+	signoff run signoff/henna_cbc.toml --early $(TOP_NETLIST) --out build/flow-top/signoff-early-synth \
+	  -D bank_views=$(BANK_VIEWS)
+
+TOP_CI_STEPS = early-top-synth
 
 # Continuous integration: every step runs, and the run fails if one does
 CI_STEPS = ci-signoff-bank ci-signoff-top check-bank-placed check-bank-place timing-bank equivalence-bank early-bank $(TOP_CI_STEPS)
