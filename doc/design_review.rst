@@ -8,9 +8,12 @@ recomputed its budgets and reported only faults that they could show with a
 failing case. The plan was fixed, and the changed plan was reviewed again in
 the same way, which found cases S1 to S4.
 
-Each row names the bench run (``+test=NAME``), model or run record that covers
-the case. A row counts as covered only once that run passes, and the results
-are kept in the run records.
+Each row names the bench runs (``+test=NAME``), models or run records that
+cover the case, with their result. Every bench run named here passes in
+Verilator and in the simulator. The models are those of
+`Model checking <model_checking.rst>`__, section Results, where the model of
+the design as specified finds no error and each variant that puts the fault
+back stops with its counterexample.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -20,7 +23,7 @@ are kept in the run records.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Covered by, result
    * - R1
      - The return skid had two entries behind a registered ready, so two
        entries were already on their way when it filled. Port 0 alternating
@@ -31,8 +34,8 @@ are kept in the run records.
      - Four skid entries per bank and four ``ret_credit`` credits held by the
        partition, over a four-cycle loop. The four-entry return queue absorbs
        the reads in C4 to C6 while the credits are out.
-     - ``+test=skid_overflow`` (no skid overflow, seen at the ports),
-       ``+test=workload`` (reads per cycle)
+     - ``+test=skid_overflow`` passes with no skid overflow seen at the
+       ports. ``+test=workload`` passes with 8.000 reads per cycle.
    * - R2
      - A read matched pending-write entry 5 in C4. In C5 the sub-bank was
        idle, entry 5 drained and a new fill took it, so C6 forwarded another
@@ -40,7 +43,9 @@ are kept in the run records.
      - high
      - The matched entry's data is registered in C5 beside the SRAM data, and
        C6 only selects.
-     - ``model/pending_write.m``, ``+test=pending_reuse``
+     - ``model/pending_write.m`` finds no error, and its variant 1 (data
+       taken in C6) gives the counterexample. ``+test=pending_reuse``
+       passes.
    * - R3
      - Draw readiness was a level per tag. With draw-end A and draw-begin E
        of one tag waiting behind a low ``fill_ready``, the collector saw A's
@@ -48,7 +53,9 @@ are kept in the run records.
      - high
      - ``req_draw_done`` is a one-cycle pulse per draw, and a draw launches
        only after the pulse that follows its own draw-begin.
-     - ``+test=draw_reuse``, ``model/page_lifetime.m``
+     - ``+test=draw_reuse`` and ``+test=random`` with seeds 1 and 2 pass.
+       ``model/page_lifetime.m`` finds no error, and its variant 1 (done as
+       a level) gives the counterexample.
    * - R4
      - A page was freed at draw-end once its reads drained, while its
        prefetches were outstanding. It was given to a new draw, the old beats
@@ -58,7 +65,11 @@ are kept in the run records.
      - A page is freed only when it is ending, its reads have drained and
        every prefetch sent for it has returned. The L1 side of the fill
        interface is reset with the block.
-     - ``+test=draw_reuse``, ``model/page_lifetime.m``
+     - ``+test=draw_reuse`` and ``+test=random`` with seeds 1 and 2 pass.
+       ``model/page_lifetime.m`` finds no error, and its variant 2 (draw-end
+       in mid-fill) gives the counterexample. While a draw-end follows its
+       done pulse, freeing without the prefetch count finds no error
+       (variant 4), so the count stays as a second guard.
    * - R5
      - ``req_ready`` and ``fill_ready`` were registered, so they stayed high
        for a cycle after ``rst_n`` fell, and a request, beat or draw-begin was
@@ -68,7 +79,8 @@ are kept in the run records.
      - The readies and valids are forced low from the first edge that samples
        ``rst_n`` low, and the readies stay low until the partitions' reset
        has released.
-     - ``+test=reset``
+     - ``+test=reset`` passes, with the valids held high through reset and
+       an access in the first cycle after the readies return.
    * - R6
      - ``fill_ready`` came from each bank's buffer level through a five-beat
        loop, and out-of-order beats can all hit one bank pair, so about half
@@ -79,7 +91,9 @@ are kept in the run records.
        one pending-write credit per entry for each bank, returned by
        ``fill_credit`` on an SRAM write or a drain, so every entry can hold
        blocked fills.
-     - ``+test=fill_pressure``, ``+test=workload``
+     - ``+test=fill_pressure`` passes, taking 62 beats (4 x 14 in the
+       buffers and 6 in the fill FIFO) before ``fill_ready`` falls, with no
+       loss. ``+test=workload`` passes with 31.787 fill bytes per cycle.
    * - R7
      - ``req_credit`` came back per queue entry freed, but a read that
        bypasses an empty queue frees none. Eight uncontended reads of bank 0
@@ -87,7 +101,8 @@ are kept in the run records.
      - high
      - ``req_credit`` pulses for every read of the port that leaves C4,
        queued or bypassed, and ``req_ready`` needs two credits at every bank.
-     - ``+test=credits``
+     - ``+test=credits`` passes, and every port's readiness returns when
+       the bench is idle.
    * - R8
      - The partition needs 84 um of SRAM, a 2 um halo and a 15 um strip,
        101 um in all, but the plan revisited the floorplan only under 95 um.
@@ -99,8 +114,14 @@ are kept in the run records.
        into the column as the fallback, settled before freeze. The SRAMs are
        placed in R180 (even) and MX (odd), so that their address and clock
        pins face the arbiter.
-     - first synthesis count and the partition floorplan run, runs/ records,
-       and placed timing of C4
+     - Run record
+       `2026-12-21-bank-place <../runs/2026-12-21-bank-place.rst>`__ passes:
+       first synthesis of 11,185 cells at depth 14, a 98.55 um core at 54.0%,
+       a 12.5 um strip with the queues and the arbiter spread into the
+       column, and C4 at +192.6 ps after placement. The routed C4 path signs
+       off at +68.4 ps in
+       `2026-12-21-bank-route <../runs/2026-12-21-bank-route.rst>`__
+       (estimates, through the SRAM).
    * - S1
      - After page reuse, an old pending write of page 9 still waited in
        bank 4's buffer for the odd sub-bank. A beat of the new draw for the
@@ -112,7 +133,9 @@ are kept in the run records.
        the sub-bank has no read and the buffer holds no entry for that
        sub-bank. Otherwise it enters the buffer, so each sub-bank is written
        in arrival order.
-     - ``+test=pending_reuse``, ``model/pending_write.m``
+     - ``+test=pending_reuse`` passes. ``model/pending_write.m`` finds no
+       error, and its variant 2 (direct write past an older entry) gives the
+       counterexample.
    * - S2
      - A draw-end that arrived before its draw was filled acted on the pages
        that the rename table held for the tag. While the draw-begin still
@@ -121,7 +144,9 @@ are kept in the run records.
      - high
      - The scheduler sends a draw-end only after that draw's done pulse, and
        a draw-end never stops the streamer.
-     - ``+test=draw_reuse``, ``model/page_lifetime.m``
+     - ``+test=draw_reuse`` passes. ``model/page_lifetime.m`` finds no
+       error, and its variant 3 gives the counterexample, whose shortest
+       form is a draw-end that overtakes the start of its own draw.
    * - S3
      - ``fill_credit`` was one bit. A direct fill into one sub-bank and a
        drain into the other in the same cycle sent one pulse for two writes,
@@ -129,7 +154,9 @@ are kept in the run records.
        took no more fills once they were gone.
      - high
      - ``fill_credit`` has one bit per sub-bank, and the top adds both.
-     - ``+test=fill_pressure``, ``+test=workload``
+     - ``+test=fill_pressure`` and ``+test=workload`` pass.
+       ``model/pending_write.m`` finds no error, and its variant 3 (one
+       credit for two writes) gives the counterexample.
    * - S4
      - With ``rst_n`` low for one cycle, the top left reset before the
        partitions' registered reset had reached them. Credits and return
@@ -141,11 +168,54 @@ are kept in the run records.
        ``rst_n`` low until a stretch counter expires, at least 8 cycles after
        ``rst_n`` is sampled high, so the partitions have been reset and their
        old outputs have passed first.
-     - ``+test=reset`` (includes a one-cycle reset)
+     - ``+test=reset`` passes, including a one-cycle reset.
+
+The other bench runs, ``+test=latency`` (8 cycles for every bank from every
+port), ``+test=merge`` and ``+test=backpressure``, cover normal operation and
+pass too.
+
+Two faults of the plan's floorplan were found later by the layout runs, and
+the plan has been changed for both.
+
+.. list-table:: Faults found in the layout runs
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, result
+   * - F1
+     - The plan placed both SRAMs flush with the partition's north edge. At
+       y = 99.63 um every SRAM pin stood 6 nm above an M4 track, and global
+       routing stopped with no access point for 534 SRAM pins.
+     - high
+     - Each SRAM is lowered onto the M4 track grid (y = 15.624 um), and the
+       floorplan check takes a macro within one M4 pitch of the edge as
+       flush.
+     - `2026-12-21-bank-sram-tracks <../runs/2026-12-21-bank-sram-tracks.rst>`__
+       shows 0 pins without access, and
+       `2026-12-21-bank-route <../runs/2026-12-21-bank-route.rst>`__ routes
+       with 0 violations and passes sign-off.
+   * - F2
+     - The plan let the channels carry buffers. Timing repair put 3,135
+       buffers there on the nets of pins under the south row, which can only
+       reach their pins over a partition, and a trial global route
+       overflowed on 86,812 gcell edges.
+     - medium
+     - The channels hold no rows and carry only wires, and the top's core
+       stops one row short of its north and south edges.
+     - In `2026-12-21-top-place <../runs/2026-12-21-top-place.rst>`__ the
+       trial route fell from 86,812 overflowing gcell edges to 741 tracks at
+       most. The trial route in
+       `2026-12-21-top-scan <../runs/2026-12-21-top-scan.rst>`__ ends with
+       686 tracks over on 561 edges, almost all within 5 um of the south
+       edge. This stays open until the top is routed.
 
 The reviewers also recomputed these budgets and found that they hold: the
 1,573 top pins on the south edge (about 6,250 M7 tracks under the south row),
-the 436 x 291 um outline at 1.50 to 1, C5 at about 330 ps, the south-edge port
-budgets with about 110 um of M7 from pin to register, eight request credits
-against a five-cycle loop, and about 1.3% of top IR drop with a 40 um bump
-grid.
+the 436 x 291 um outline at 1.50 to 1 (437.67 x 293.22 um at 1.49 as built),
+C5 at about 330 ps, the south-edge port budgets with about 110 um of M7 from
+pin to register, eight request credits against a five-cycle loop, and about
+1.3% of top IR drop with a 40 um bump grid.

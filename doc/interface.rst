@@ -158,7 +158,7 @@ rename table maps {tag, range} to one of 16 physical pages.
    * - L1 byte address of slot s of range r
      - base_r x 32 + s x 16
    * - beat b of a range
-     - slots 2b and 2b+1, from ``pf_addr`` = base_r + b (modulo 2^43)
+     - slots 2b and 2b+1, from ``pf_addr`` = base_r + b
    * - banks written by beat b
      - bank (2b mod 8) from ``fill_data[127:0]`` and bank (2b+1 mod 8) from
        ``fill_data[255:128]``, both at index {page, ``b[6:2]``}
@@ -220,7 +220,8 @@ Each transfer is answered exactly once by a cycle with ``ret_valid[p]`` high,
 in which ``ret_tag[4*p +: 4]`` is the request's tag and
 ``ret_data[128*p +: 128]`` is the slot. The return port has no back-pressure,
 and the collector takes every return. While ``ret_valid[p]`` is low,
-``ret_tag`` and ``ret_data`` of port p carry no meaning.
+``ret_tag`` and ``ret_data`` of port p carry no meaning (the block holds their
+last value).
 
 Latency
 -------
@@ -236,6 +237,19 @@ Ordering
 
 The returns of one port are in request order among reads of one bank. Between
 reads of different banks the order is free, and the tag tells them apart.
+
+Return arbitration
+------------------
+
+Each bank's returns wait in a four-entry skid buffer at the top. An entry
+holds the slot, the mask of the ports that it serves and their tags. In every
+cycle each port takes at most one entry, from one of the skid heads whose
+remaining mask holds the port. Each port chooses among those banks in
+round-robin order, starting with the bank after the one it served last, and
+after reset each port starts its search at bank 0. An entry leaves its skid
+once every port in its mask has taken it, so one merged read may reach its
+ports in different cycles. Every skid works out its own column of all ports'
+grants from the registered skid-head masks and the ports' pointers.
 
 Readiness
 ---------
@@ -257,16 +271,20 @@ Handshake
 
 L1 transfers a fill beat or a configuration packet in a cycle with
 ``fill_valid`` and ``fill_ready`` high. ``fill_ready`` is registered and
-depends only on the occupancy of the six-entry fill FIFO, so a transfer taken
-while it is high always fits.
+depends only on the occupancy of the six-entry fill FIFO. It is high in a
+cycle when the FIFO holds fewer than six entries after the previous cycle's
+push and pop, so a transfer taken while it is high always fits.
 
 Every transfer enters the fill FIFO, and transfers are handled in the order in
 which they arrived. At the head of the FIFO:
 
 * a beat is dispatched to its two banks when the top holds a pending-write
   credit at both. Otherwise it waits, and everything behind it waits too.
-* a draw-begin moves into the four-entry command queue at once.
-* a draw-end acts at once and marks the pages of its tag as ending.
+* a draw-begin moves into the four-entry command queue at once. One that
+  waits there for free pages holds up only the command queue, never the FIFO.
+* a draw-end takes one cycle at the head and marks as ending the pages of
+  the draw that its tag last started, using that draw's mask and rename
+  entries.
 
 When the beats of a draw spread over the banks and the read traffic leaves
 the sub-banks idle cycles, the fill interface takes one transfer per cycle,
@@ -279,27 +297,41 @@ Draw completion
 ---------------
 
 ``req_draw_done[t]`` pulses high for exactly one cycle once every beat of
-every marked range of the draw of tag t has been dispatched to the banks. This
-is at least two cycles after the last beat of the draw was transferred. A
-draw-begin with an empty mask gets its pulse as soon as it starts.
+every marked range of the draw of tag t has been dispatched to the banks and
+the streamer has left the draw. If edge d dispatches the last beat, the pulse
+is in cycle d+2 at the earliest. A beat transferred in cycle f is dispatched
+at edge f+2 at the earliest, so the pulse comes at least four cycles after the
+last beat of the draw was transferred. A draw-begin with an empty mask takes
+its turn at the head of the command queue like any other, starts once the
+streamer is idle, and pulses two cycles after the edge at which it starts.
 
 The first pulse of ``req_draw_done[t]`` after the cycle in which a draw-begin
 of tag t was transferred belongs to that draw. A read transferred in the cycle
-of that pulse or later sees the draw's data, because the last beat reaches its
-bank's C4 stage at least one cycle before such a read does.
+of that pulse or later sees the draw's data, because such a read reaches its
+bank's C4 stage at least four edges after the last beat did.
 
 Draw start and allocation
 -------------------------
 
 Draw-begins wait in the command queue in the order in which they arrived. The
 head starts when the prefetch streamer is idle and at least as many pages are
-free as its mask marks. It then takes one free page per marked range, writes
-the rename table, and the streamer sends the draw's prefetches. Page choice
-prefers the parity that the previous draw did not use. Otherwise it is free,
-and it is seen outside only in ``pf_id``.
+free as its mask marks. For each marked range, in ascending order, the
+streamer then spends one cycle with ``pf_valid`` low to take a free page and
+write the rename entry, and sends the range's 128 prefetches. The command
+leaves the queue one cycle after its last prefetch is taken.
 
-A page is freed when it is ending, no read of it is outstanding, and every
-prefetch sent for it has been answered by a beat that was dispatched.
+The page is the lowest-numbered free page of the preferred parity, or the
+lowest-numbered free page if none of that parity is free. The preferred
+parity is the opposite of the parity of the last page allocated to the
+previous draw that had a range, and it is even after reset. Page choice is
+seen outside only in ``pf_id``.
+
+The top counts per page the outstanding reads (11 bits), the outstanding
+prefetches (8 bits) and the dispatched beats (8 bits), each updated one cycle
+late from registered inputs. A page is freed when it is ending, both its
+outstanding counts are zero and no read or prefetch of it is still waiting to
+be counted. A read transferred no later than the cycle in which its draw-end
+is transferred therefore still holds the page.
 
 
 Prefetch
@@ -310,9 +342,10 @@ The streamer presents one prefetch at a time. ``pf_valid`` stays high, with
 which is the transfer. The next prefetch can follow in the cycle after a
 transfer, so the streamer sends up to one prefetch per cycle. For each marked
 range, in ascending order of range, it requests beats 0 to 127, with
-``pf_addr`` = base_r + beat and ``pf_id`` = {page, beat}. The prefetches of one
-draw are all sent before those of the next draw start. While ``pf_valid`` is
-low, ``pf_addr`` and ``pf_id`` carry no meaning.
+``pf_addr`` = base_r + beat and ``pf_id`` = {page, beat}, with one cycle of
+``pf_valid`` low before each range. The prefetches of one draw are all sent
+before those of the next draw start. While ``pf_valid`` is low, ``pf_addr``
+and ``pf_id`` carry no meaning.
 
 L1 must answer each prefetch transfer with exactly one beat on the fill
 interface, carrying the 32 bytes at ``pf_addr`` (lower address in
@@ -326,16 +359,22 @@ The following are obligations of the shader core's scheduler and of L1. The
 testbench checks them with assertions on its own stimulus.
 
 1. Reads of a draw use only the ranges marked in its draw-begin, and are
-   transferred from the cycle of its done pulse up to the cycle before its
-   draw-end is transferred.
-2. A draw-end of tag t is transferred only after the done pulse of the draw of
-   tag t.
+   transferred from the cycle of its done pulse on. The last read of a draw
+   is transferred at least one cycle before its draw-end is presented.
+2. A draw-end of tag t is presented from the cycle of the done pulse of the
+   draw of tag t on, never earlier.
 3. A draw-begin of tag t is transferred only after the draw-end of the
-   previous draw of tag t. After reset, every tag may begin.
+   previous draw of tag t. No draw survives a reset, and after reset every
+   tag may begin.
 4. L1 returns exactly one beat for each prefetch transfer, in any order, and
    nothing for a prefetch transferred before a reset (the L1 side is reset
    together with the block).
-5. The collector takes every return.
+5. A range's base address does not wrap within the range, so base_r + 127 is
+   below 2^43.
+6. The collector takes every return.
+
+The block keeps ``pf_valid``, ``pf_addr`` and ``pf_id`` unchanged until
+``pf_ready``, and the testbench checks that too.
 
 A read that breaks rule 1 because its draw has not had its done pulse yet is
 still answered exactly once with its tag, at the usual latency. Its data is
@@ -356,9 +395,10 @@ Where requests meet
    * - two or more ports read one slot
      - Each read is answered once, with its own port's tag and the slot's
        data. Reads that stand at the heads of their queues in one bank in the
-       same cycle share one SRAM read (a merge). One merged entry may be
-       delivered to its ports in different cycles, since each port takes at
-       most one bank per cycle.
+       same cycle share one SRAM read (a merge). Only heads merge, and a read
+       that arrives behind a non-empty queue of its port waits there. One
+       merged entry may be delivered to its ports in different cycles, since
+       each port takes at most one bank per cycle.
    * - two ports read different slots of one bank in one cycle
      - The bank serves one slot per cycle, choosing among the ports in
        round-robin order. The other read returns at least one cycle later. The
@@ -397,6 +437,8 @@ Where requests meet
    * - a draw-end and reads of the same draw
      - Reads transferred before the draw-end (rule 1) return the draw's data,
        since its pages stay allocated until their outstanding reads are zero.
+       The block also keeps the pages for a read transferred in the cycle in
+       which the draw-end is transferred.
    * - tag reuse
      - The rename entries of tag t are written when the new draw starts. Reads
        of the new draw wait for the first pulse of ``req_draw_done[t]`` after
@@ -445,27 +487,59 @@ The block has one clock and one reset. No part of it can be reset alone.
 
 Let cycle r be the first cycle in which ``rst_n`` is low, so that edge r+1 is
 the first edge to sample it low. Let cycle h be the first cycle after that in
-which ``rst_n`` is high again. The pulse may be as short as one cycle.
+which ``rst_n`` is high again, so that edge H = h+1 is the first edge to
+sample it high. The pulse may be as short as one cycle.
 
-* From cycle r+1, ``req_ready``, ``fill_ready``, ``pf_valid`` and
-  ``ret_valid`` are low. ``req_draw_done`` is low from cycle r+2. A pulse in
-  cycle r+1 belongs to a draw from before the reset, and the outside ignores
-  it.
-* Every transfer made in cycle r or earlier whose answer has not appeared by
-  cycle r is lost. No return of such a read appears from cycle r+1 on, and no
-  done pulse of such a draw from cycle r+2 on. A transfer in cycle r itself,
-  which the readies may still allow, is lost too. The outside forgets its
-  outstanding reads and prefetches.
-* ``req_ready`` and ``fill_ready`` stay low while the internal reset is held,
-  which is at least until cycle h+8, and they are high again by cycle h+16.
-  A ``rst_n`` low sample during that time starts the reset again.
-* A transfer in the first cycle in which a ready is high again is taken
-  normally. A read returns at the usual latency, with undefined data until a
-  draw has been filled.
+.. list-table:: Reset as seen at the ports of ``henna_cbc``
+   :header-rows: 1
+   :widths: 22 78
+
+   * - When
+     - What happens
+   * - cycle r
+     - A transfer made in this cycle, which the readies may still allow, is
+       lost.
+   * - edge r+1
+     - The internal reset and the partitions' reset register go active.
+       ``req_ready``, ``fill_ready``, ``pf_valid``, ``ret_valid`` and
+       ``req_draw_done`` are cleared on the raw pin, so they are low from
+       cycle r+1.
+   * - edge H+3
+     - The reset sent to the partitions is released.
+   * - edge H+11
+     - The top's internal reset is released.
+   * - edge H+12
+     - ``req_ready`` and ``fill_ready`` rise, so they are high from cycle
+       h+13.
+
+The outside may rely on these bounds, which the testbench checks:
+
+.. list-table:: Reset bounds
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Output
+     - Bound
+   * - ``req_ready``, ``fill_ready``, ``pf_valid``, ``ret_valid``,
+       ``req_draw_done``
+     - low from cycle r+1 while ``rst_n`` is low
+   * - ``req_ready``, ``fill_ready``
+     - low through cycle h+8, high again by cycle h+17
+
+Every transfer made in cycle r or earlier whose answer has not appeared by
+cycle r is lost. No return of such a read and no done pulse of such a draw
+appears from cycle r+1 on. The outside forgets its outstanding reads and
+prefetches. A ``rst_n`` low sample before the readies have returned starts
+the reset again.
+
+A transfer in the first cycle in which a ready is high again is taken
+normally. A read returns at the usual latency, with undefined data until a
+draw has been filled.
 
 After reset all request, pending-write and return credits are full, the fill
 FIFO and command queue are empty, the streamer is idle and all 16 pages are
-free. No draw is mapped.
+free. No draw is mapped, and the rename table holds no defined value until a
+draw starts.
 
 
 Scan and modes
@@ -473,9 +547,34 @@ Scan and modes
 
 In operation ``scan_en`` is held low. In scan shift ``scan_en`` is high,
 ``clk`` runs at 100 MHz, and each of the 16 chains shifts from ``scan_in[k]``
-to ``scan_out[k]``. Chains 2b and 2b+1 pass through partition ``u_bank<b>``,
-each after a slice of the top's registers. Every clock gate is open while
-``scan_en`` is high. The chain order comes from the stitched netlist.
+to ``scan_out[k]``. Every clock gate is open while ``scan_en`` is high.
+
+Chain k passes through a slice of the top's flops, a lockup latch on ``clk``
+that is open while the clock is low, and then one of the two chains of
+partition ``u_bank<k/2>``, from its ``scan_in[k%2]`` to its ``scan_out[k%2]``.
+Every scan flop has only an inverted output, and the latch does not invert,
+so a chain inverts once per flop.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Top flops
+     - Partition flops
+     - Length
+     - ``scan_out[k]`` after length cycles
+   * - 0, 2, 4, 6, 8
+     - 769
+     - 2,162
+     - 2,931
+     - the inverse of the bit shifted in
+   * - 1, 3, 5, 7 and 9 to 15
+     - 770
+     - 2,162
+     - 2,932
+     - the bit shifted in
+
+The order of the flops in each chain comes from the stitched netlist.
 
 
 Registers seen at the ports
@@ -494,7 +593,7 @@ Registers seen at the ports
        p after this cycle's credit take
    * - ``req_draw_done[t]``
      - 0
-     - register, one-cycle pulse per draw
+     - register, one-cycle pulse per draw, cleared on the raw ``rst_n``
    * - ``ret_valid``, ``ret_tag``, ``ret_data``
      - valid 0
      - return output register of each port (C8)
@@ -509,8 +608,9 @@ Registers seen at the ports
      - the last flop of chain k
 
 Data outputs (``ret_tag``, ``ret_data``, ``pf_addr``, ``pf_id``) are not
-reset and carry no meaning while their valid is low. No control output is
-unknown after reset.
+reset and carry no meaning while their valid is low. ``ret_tag`` and
+``ret_data`` hold their last value then. No control output is unknown after
+reset.
 
 Internal state shows at the ports only as follows.
 
@@ -524,7 +624,7 @@ Internal state shows at the ports only as follows.
      - ``req_ready``
    * - fill FIFO, 6 entries
      - ``fill_ready``
-   * - pending-write credits, 12 per bank
+   * - pending-write credits, 14 per bank
      - ``fill_ready``, when a beat waits at the FIFO head
    * - command queue, 4 entries
      - the order and timing of prefetches
@@ -539,64 +639,141 @@ Internal state shows at the ports only as follows.
 South-edge pin order
 ====================
 
-All pins leave the south edge. From west to east they stand in this order:
-port groups 0 to 3, the centre group, then port groups 4 to 7. Where a row
-below names several buses, each bus comes whole before the next, and inside a
-bus the lowest bit lies furthest west.
+All 1,573 pins leave the south edge. From west to east they stand in this
+order: port groups 0 to 3, the centre group, then port groups 4 to 7. Each row
+below is one bus or pin, in west-to-east order, and inside a bus the bits run
+from the lower index in the west to the higher in the east.
 
 .. list-table:: Port group p (151 pins)
    :header-rows: 1
-   :widths: 40 60
+   :widths: 40 40 20
 
-   * - Pins, west to east
+   * - Pin or bus
      - Bits
-   * - ``req_valid``, ``req_ready``
+     - Pins
+   * - ``req_valid``
      - [p]
-   * - ``req_draw``, ``req_range``
+     - 1
+   * - ``req_ready``
+     - [p]
+     - 1
+   * - ``req_draw``
      - [2p] to [2p+1]
+     - 2
+   * - ``req_range``
+     - [2p] to [2p+1]
+     - 2
    * - ``req_slot``
      - [8p] to [8p+7]
+     - 8
    * - ``req_tag``
      - [4p] to [4p+3]
+     - 4
    * - ``ret_valid``
      - [p]
+     - 1
    * - ``ret_tag``
      - [4p] to [4p+3]
+     - 4
    * - ``ret_data``
      - [128p] to [128p+127]
+     - 128
 
 .. list-table:: Centre group (365 pins)
    :header-rows: 1
-   :widths: 40 60
+   :widths: 40 40 20
 
-   * - Pins, west to east
+   * - Pin or bus
      - Bits
-   * - ``scan_in``, ``scan_out``
+     - Pins
+   * - ``scan_in``
      - [0] to [7]
+     - 8
+   * - ``scan_out``
+     - [0] to [7]
+     - 8
    * - ``req_draw_done``
      - [0] to [3]
-   * - ``fill_valid``, ``fill_ready``, ``fill_config``
+     - 4
+   * - ``fill_valid``
      -
+     - 1
+   * - ``fill_ready``
+     -
+     - 1
+   * - ``fill_config``
+     -
+     - 1
    * - ``fill_id``
      - [0] to [10]
+     - 11
    * - ``fill_data``
      - [0] to [127]
-   * - ``rst_n``, ``clk``, ``scan_en``
+     - 128
+   * - ``rst_n``
      -
+     - 1
+   * - ``clk``
+     -
+     - 1
+   * - ``scan_en``
+     -
+     - 1
    * - ``fill_data``
      - [128] to [255]
-   * - ``pf_valid``, ``pf_ready``
+     - 128
+   * - ``pf_valid``
      -
+     - 1
+   * - ``pf_ready``
+     -
+     - 1
    * - ``pf_id``
      - [0] to [10]
+     - 11
    * - ``pf_addr``
      - [0] to [42]
-   * - ``scan_in``, ``scan_out``
+     - 43
+   * - ``scan_in``
      - [8] to [15]
+     - 8
+   * - ``scan_out``
+     - [8] to [15]
+     - 8
 
-The clock pin thus lies near the middle of the edge, in the centre channel. A
-pin-order file in the flow holds this order, and a script checks the placed
-pins against it.
+``clk`` is the 768th pin from the west and lies at x = 218.844 um, in the
+centre channel. Pins under a partition are on M7 and pins in a channel on M5.
+The flow's pin-order file ``flow/henna_cbc/pin_order.txt`` holds this order,
+and a script checks the placed pins against it.
+
+The 441 pins of ``cbc_bank`` lie on its south edge, on M3 and M5, in the
+order of ``flow/cbc_bank/pin_order.txt``. In the partition's own frame, from
+west to east:
+
+.. list-table:: Pin order of ``cbc_bank`` (441 pins)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Pins, one bus or pin after another
+     - Bits
+     - Pins
+   * - for each port p from 0 to 3: ``req_valid[p]``,
+       ``req_index[9p +: 9]``, ``req_tag[4p +: 4]``, ``req_credit[p]``
+     - low to high
+     - 60
+   * - ``ret_valid``, ``ret_mask``, ``ret_tag``, ``ret_page``,
+       ``ret_data``, ``ret_credit``
+     - low to high
+     - 174
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``clk``, ``scan_out``
+     - low to high
+     - 7
+   * - ``fill_valid``, ``fill_index``, ``fill_data``, ``fill_credit``
+     - low to high
+     - 140
+   * - for each port p from 4 to 7, as for ports 0 to 3
+     - low to high
+     - 60
 
 
 Ports of ``cbc_bank``
@@ -720,30 +897,83 @@ For a read transferred at the top's pins in cycle 0 that meets no contention:
        held)
    * - 8
      - ``ret_credit`` high (every port in the mask took the entry at edge 8)
+   * - 10
+     - the earliest cycle in which the bank can present an entry with that
+       credit
 
 The partition's rules at its ports are these.
 
-* ``req_credit[p]`` is high in cycle k for a read of port p that left C4 at
-  edge k, as a lone read or as part of a merge. The top adds it back to the
-  count at edge k+2.
-* ``fill_credit[s]`` is high in cycle k for each SRAM write of sub-bank s at
-  edge k. A fill that arrives at the pins in cycle d and finds its sub-bank
-  free is written at edge d+2.
-* The bank holds 4 return credits after reset. It presents an entry, with
-  ``ret_valid`` high for one cycle, only while it holds a credit, and at most
-  one entry per cycle. A ``ret_credit`` pulse in cycle k lets the bank present
-  an entry with that credit in cycle k+2 at the earliest.
+.. list-table:: Rules at the ports of ``cbc_bank``
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Port
+     - Rule
+   * - ``req_credit[p]``
+     - High in cycle k for a read of port p that left C4 at edge k, as a lone
+       read or as part of a merge. The top captures it at edge k+1 and adds
+       it back to the count at edge k+2.
+   * - ``fill_credit[s]``
+     - High in cycle k for each SRAM write of sub-bank s from a fill at edge
+       k, direct or drained. A fill at the pins in cycle d that finds its
+       sub-bank free is written at edge d+2, so the pulse is in cycle d+2.
+       The top captures it at edge k+1 and adds it at edge k+2.
+   * - ``ret_valid``
+     - The output register is the head of the four-entry return queue.
+       ``ret_valid`` is high for exactly one cycle per entry, its send cycle,
+       and only while the bank holds a return credit. The bank holds 4
+       credits after reset.
+   * - ``ret_credit``
+     - Registered at the pin. A pulse in cycle k lets the bank present an
+       entry with that credit in cycle k+2 at the earliest. The top raises
+       it in the cycle after the edge at which the entry leaves its skid.
+   * - ``rst_n``
+     - Registered at the pin edge. A transfer at the pins in cycle c is
+       taken only if ``rst_n`` was high there in cycle c-1. When ``rst_n``
+       is low at the pins in cycle t, ``ret_valid``, ``req_credit`` and
+       ``fill_credit`` are low from cycle t+2. Cycle t+1 may still show old
+       activity, which the top's stretched reset ignores.
+
+Inside the bank these rules hold.
+
+* The arbiter starts a read only if the output register, the entries
+  waiting behind it and the reads in C5 and C6 together number fewer than 4.
+* Only queue heads merge. A read that arrives behind a non-empty queue of its
+  port waits in that queue.
+* A fill that enters the pending-write buffer takes the lowest-numbered free
+  entry.
 
 The top's obligations toward the bank are these.
 
 * At most 8 reads of each port are outstanding at a bank, counted from the
-  cycle they appear at the bank's pins until their ``req_credit``.
-* At most as many fills as the pending-write buffer has entries (12 as
-  planned) are outstanding at a bank, counted until their ``fill_credit``.
+  top's credit take at C2 until they leave C4.
+* The fills in the bank's C3 register and its pending-write buffer never
+  number more than the buffer's 14 entries. The top holds 14 pending-write
+  credits per bank.
 * ``ret_credit`` pulses once for each entry that the bank presented, and only
   after every port in its mask has taken it.
 * ``req_valid[p]`` and ``fill_valid`` are high only at the bank that the
   index addresses.
 
-The partition's pins lie on its south edge in the order of the flow's
-partition pin-order file.
+Some values at the partition's ports carry no meaning, and the testbench must
+not check them.
+
+.. list-table:: Values without meaning at ``cbc_bank``
+   :header-rows: 1
+   :widths: 35 30 35
+
+   * - Ports
+     - When
+     - What the block does
+   * - ``req_index``, ``req_tag`` of port p
+     - ``req_valid[p]`` low
+     - the top loads all lanes of a bank whenever any port sends to it
+   * - ``fill_index``, ``fill_data``
+     - ``fill_valid`` low
+     - hold their last value
+   * - ``ret_mask``, ``ret_tag``, ``ret_page``, ``ret_data``
+     - ``ret_valid`` low
+     - hold their last value, unknown before the first entry
+
+The partition's pins lie on its south edge in the order given in section
+South-edge pin order.

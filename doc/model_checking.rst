@@ -142,7 +142,7 @@ fill, both sub-banks in one cycle included.
      - 512 per partition
      - 2, one in each sub-bank (and a second run with 4)
    * - buffer depth
-     - 12
+     - 14
      - 2
    * - data values
      - 128 bits

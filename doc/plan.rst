@@ -66,11 +66,14 @@ The top holds everything that serves all banks.
   ``fill_ready``, the configuration decode, the four-entry command queue of
   waiting draw-begins, the page allocator with its free list, the per-page
   counters, the prefetch streamer and one pending-write credit counter per
-  bank. A beat at the head of the FIFO is dispatched to the distribution
-  registers of its two banks.
+  bank. A beat at the head of the FIFO is dispatched to the fill registers
+  of its two banks, which stand beside the partitions.
 * The return path has a four-entry skid buffer per bank at that bank's edge,
-  the return arbiter at the centre of the band, and for each port an 8:1 slot
-  select and output register above its pins.
+  the return arbiter, and for each port an 8:1 slot select and output
+  register above its pins. Each skid works out its own column of every
+  port's grant from the registered masks of all skid heads and the ports'
+  round-robin pointers, so its pop needs no round trip through a central
+  arbiter.
 * The reset control registers ``rst_n``, stretches the internal reset and
   sends a registered copy to the partitions.
 
@@ -82,7 +85,7 @@ Each partition holds one bank.
 * The same-slot arbiter, which picks one index per cycle among the queue heads
   in round-robin order of ports and serves every port whose head holds that
   index.
-* The pending-write buffer, planned at 12 entries.
+* The pending-write buffer of 14 entries.
 * Two ``cbc_sram`` sub-banks of 256 x 128 bits, ``u_sram_even`` and
   ``u_sram_odd``.
 * The C5 read data and forward registers, the C6 select and the four-entry
@@ -122,7 +125,7 @@ a register next to the partition's edge.
      - request and fill input registers
    * - C4
      - partition
-     - south strip
+     - south strip and the foot of the column
      - queue write or bypass, same-slot arbiter, pending-write match. The
        SRAM samples address and enable
    * - C5
@@ -199,21 +202,23 @@ therefore the least that keeps one read per cycle, and no read is ever lost.
 Fill FIFO
 ---------
 
-``fill_ready`` is registered and may ignore the pop of the cycle in which it
-is computed, which keeps the credit check at the band centre out of the ready
-path. Three entries then sustain one beat per cycle: the beat written at the
-last edge, the beat being accepted, and room for the beat that the ready has
-already allowed. After a stall of the head, the three beats held carry the
-dispatch over the three cycles that the ready and the first new beat take to
-come back. We double that to six, so that a head waiting for pending-write
-credits for up to four cycles does not lower ``fill_ready``, and gaps in L1's
-returns overlap with such waits instead of adding to them.
+``fill_ready`` is registered. It is high in a cycle when the FIFO holds
+fewer than six entries after the previous cycle's push and pop, so a transfer
+taken while it is high always fits. Three entries would sustain one beat per
+cycle, since the ready and the first new beat take three cycles to come back
+after a stall of the head. We double that to six, so that a head waiting for
+pending-write credits for a few cycles does not lower ``fill_ready``, and gaps
+in L1's returns overlap with such waits instead of adding to them.
+
+The streamer spends one cycle with ``pf_valid`` low to allocate each range, so
+a draw of four ranges loses about three cycles of fill. The ``+test=workload``
+run measures 31.787 fill bytes per cycle instead of 32.
 
 Command queue and pages
 -----------------------
 
 A tag alternates between draw-begin and draw-end, and the scheduler sends a
-draw-end only after that draw's done pulse. So at most one draw-begin per tag
+draw-end only from that draw's done pulse on. So at most one draw-begin per tag
 waits, four in all, and the command queue has four entries. Sixteen pages are
 exactly four draws of four ranges. A draw-begin that finds too few free pages
 waits at the head of the command queue while the pages of an ended draw drain.
@@ -225,53 +230,150 @@ Pending-write buffer
 At the full fill rate of 32 bytes per cycle, two slots are written per cycle
 across eight banks, so each bank receives one fill every four cycles. A
 sub-bank that is read in every cycle therefore gains one buffer entry every
-four cycles. Twelve entries hold 48 cycles of such a read burst before fill
-stops. Eight entries hold 32 cycles and 14 hold 56. L1 returns out of order, so
-consecutive beats can also hit one bank pair, up to one per cycle, and 12
-entries then absorb 12 cycles.
+four cycles. Fourteen entries hold 56 cycles of such a read burst before fill
+stops, where 8 entries hold 32 cycles and 12 hold 48. L1 returns out of order,
+so consecutive beats can also hit one bank pair, up to one per cycle, and 14
+entries then absorb 14 cycles.
 
 The top keeps one pending-write credit per entry for each bank. A beat takes
 one at each of its two banks at dispatch (edge d), it is written at edge d+2
 when its sub-bank is free, ``fill_credit`` is high in cycle d+2, the top
 captures it at edge d+3 and adds it at edge d+4, and the next dispatch can
 use it at edge d+5. This loop is five cycles, so one beat per cycle into one
-bank pair keeps 4 credits out and leaves 8 entries for blocked fills. Spread
-over the four bank pairs, about one credit per bank is out and 11 entries can
+bank pair keeps 4 credits out and leaves 10 entries for blocked fills. Spread
+over the four bank pairs, about one credit per bank is out and 13 entries can
 hold blocked fills. Because the credits equal the depth, every entry can be
-filled and the buffer never overflows.
+filled and the buffer never overflows. The ``+test=fill_pressure`` run reads
+every sub-bank that the fill writes, and 62 beats are taken before
+``fill_ready`` falls, which is 4 x 14 buffered beats (two slots of a beat in
+each of four bank pairs) and 6 in the fill FIFO.
 
 The depth is the design's sizing parameter, planned at 12 and accepted from 8
 to 14. Below 12, sustained fill drops under read-heavy draws. Each entry adds
-about 140 flops and one 9-bit comparator to the C4 match, so the depth moves
+about 150 flops and one 9-bit comparator to the C4 match, so the depth moves
 the partition's area and the C4 path more than anything else.
 
-**Chosen depth.** The first synthesis count is recorded in the run records.
-The depth is settled from that count, the partition outline below and the
-``+test=fill_pressure`` run, before the outline is frozen.
+Chosen depth
+------------
 
-Register count and scan chain length
-------------------------------------
+The first synthesis of ``cbc_bank`` at the three depths that matter, with scan
+flops and taps counted at the floorplan, is recorded in the run record
+`2026-12-21-bank-place <../runs/2026-12-21-bank-place.rst>`__.
 
-The registers that this plan names give the following estimate of the flop
-count. The first synthesis count is recorded in the run records.
-
-.. list-table:: Flops named by the plan (estimate)
+.. list-table:: First synthesis of ``cbc_bank``
    :header-rows: 1
-   :widths: 40 60
+
+   * - Buffer depth
+     - Cells
+     - Registers
+     - Cells, taps and SRAMs (um2)
+     - Square core at 54%
+   * - 8
+     - 8,770
+     - 3,427
+     - 4,711
+     - 93.4 um
+   * - 12
+     - 10,317
+     - 4,021
+     - 5,049
+     - 96.7 um
+   * - 14
+     - 11,185
+     - 4,324
+     - 5,243
+     - 98.5 um
+
+The estimate of the statement of work is about 21,000 cells per partition,
+and every depth comes out far under it. From 12 to 14 entries each entry adds
+(11,185 - 10,317) / 2 = 434 cells, so reaching 21,000 would take about
+(21,000 - 11,185) / 434 = 23 more entries, some 37 in all, far outside the
+accepted range. Depth 14, the largest accepted, is therefore the one nearest
+the estimate, and it also gives the most room for blocked fills. The depth is
+set to 14 in the RTL package.
+
+Cell counts and planned sizes
+-----------------------------
+
+The design is off the estimates. The partition is about half of its estimate
+of 21,000 cells and the top about 1.8 times its estimate of 18,000. We
+therefore correct the planned sizes to about 11,200 cells per partition and
+about 32,000 at the top, and every later figure is judged against these.
+
+.. list-table:: Cell counts against the estimates
+   :header-rows: 1
 
    * - Level
-     - Main register groups
-   * - ``cbc_bank``, about 3,900
-     - pending-write buffer 12 x 142, request queues 8 x 8 x 13, return
-       queue 4 x 173, input registers 251, C5 and C6 registers about 350
-   * - ``henna_cbc``, about 12,000
-     - skid buffers 8 x 4 x 172, distribution registers 8 x 250, fill FIFO
-       6 x 268, return output registers 8 x 133, command queue 4 x 178,
-       per-page counters 16 x 27, request credits 64 x 4, input registers
-       8 x 17, about 300 others
+     - Estimate
+     - First synthesis
+     - Planned size
+     - Placed
+   * - ``cbc_bank``
+     - 21,000
+     - 11,185 (depth 14)
+     - about 11,200
+     - 15,428 with scan, clock tree and 2,690 hold buffers
+   * - ``henna_cbc``
+     - 18,000
+     - 32,159, partitions as black boxes
+     - about 32,000
+     - 43,852 with scan and repair, and 3,482 taps
 
-Note that 12,000 flops at the top are a large share of its 18,000-cell
-estimate, so the top is likely to come out larger than estimated.
+The partition's counts come from the run records
+`2026-12-21-bank-place <../runs/2026-12-21-bank-place.rst>`__ and
+`2026-12-21-bank-route <../runs/2026-12-21-bank-route.rst>`__. The sign-off of
+the routed partition counts 11,183 cells in its own synthesis. The top's
+32,159 cells and 12,303 registers come from the synthesis of the committed top
+RTL. The placed count is from
+`2026-12-21-top-scan <../runs/2026-12-21-top-scan.rst>`__, whose top RTL was a
+little earlier and held 12,315 flops (31,023 cells in
+`2026-12-21-top-place <../runs/2026-12-21-top-place.rst>`__).
+
+The locked targets carry planned sizes of 42,000 cells for the partition and
+36,000 for the top, twice the estimates of the statement of work. That
+difference is listed in ``signoff/pending``.
+
+Register count
+--------------
+
+Before synthesis the registers that this plan names gave about 3,900 flops
+for ``cbc_bank`` (with a 12-entry buffer) and about 12,000 for ``henna_cbc``.
+The first synthesis gave 4,324 registers for the partition at depth 14 and
+12,303 for the top. The top's storage is fixed by the depths above.
+
+.. list-table:: Main register groups of ``henna_cbc`` (first synthesis)
+   :header-rows: 1
+
+   * - Group
+     - Size
+     - Flops
+   * - return skid buffers
+     - 8 x 4 x 172
+     - 5,504
+   * - fill FIFO
+     - 6 x 268
+     - 1,608
+   * - fill registers beside the partitions
+     - 8 x 138
+     - 1,104
+   * - return output registers
+     - 8 x 133
+     - 1,064
+   * - request distribution registers
+     - 8 x 8 x 14
+     - 896
+   * - command queue
+     - 4 x 178
+     - 712
+   * - C1 request input registers
+     - 8 x 17
+     - 136
+
+These groups make 11,024 flops, and the page counters, credits, rename table
+and control make up the rest. The 18,000-cell estimate left about 6,000 cells
+of logic beside some 12,000 flops. The ASAP7 flops have only an inverted
+output, and keeping the register polarity alone adds 4,236 inverters, so the
+logic comes out far larger than that.
 
 
 Partition floorplan
@@ -288,10 +390,20 @@ straps across the macro.
 
 In the partition's frame, the even SRAM sits against the west edge in R180,
 so its pins face east, and the odd SRAM against the east edge in MX, so its
-pins face west. Both are flush with the north edge. In both orientations the
+pins face west. Both stand at the north edge. In both orientations the
 address and clock pins come to the macro's south end, facing the arbiter in
 the south strip, and the read data pins come to its northern 36.6 um, facing
 each other across the column.
+
+The macros' pins are short M4 stubs 48 nm apart, and the M4 tracks lie at
+y = 0.012 + 0.048k um. Placed flush with the core's north edge at 99.63 um,
+every pin stood 6 nm above a track, and the router found no access point for
+534 SRAM pins (run record
+`2026-12-21-bank-sram-tracks <../runs/2026-12-21-bank-sram-tracks.rst>`__).
+The macro placement script therefore lowers each SRAM by the distance from its
+clock pin to the M4 track below, which puts both origins at y = 15.624 um and
+their north edges 6 nm inside the core. The floorplan check takes a macro as
+flush when its north edge lies within one M4 pitch (0.048 um) of the core's.
 
 Regions
 -------
@@ -300,12 +412,13 @@ Each SRAM has a 2 um halo where it does not touch the outline. For a square
 of side S:
 
 * the column between the halos is S - 2 x (16.72 + 2) = S - 37.44 um wide,
-  62.6 um at S = 100. It holds the bit-sliced sub-bank select, the C5
-  registers, the pending-write buffer, the C6 select and the return queue,
-  with the read data registers at its north end.
+  61.1 um in the chosen core of 98.55 um. It holds the bit-sliced sub-bank
+  select, the C5 registers, the pending-write buffer, the C6 select and the
+  return queue, with the read data registers at its north end.
 * the strip along the south edge, below the SRAM halos, is S - 84 - 2 =
   S - 86 um tall. It holds the input registers, the request queues and the
-  arbiter, close to the SRAMs' address pins.
+  arbiter, close to the SRAMs' address pins. In the chosen core it is 12.5 um
+  tall, and the queues and the arbiter spread from it into the column.
 
 The strip needs 15 um, so the SRAMs, the halo and the strip need 101 um. This
 is the minimum of review finding R8.
@@ -319,6 +432,24 @@ SRAMs take 2 x 16.72 x 84 = 2,809 um2. For a standard-cell area A, the square
 side is::
 
    S = sqrt((A + 2,809) / 0.54)
+
+At depth 14 the cells, taps and SRAMs take 5,243 um2 (A = 2,434 um2), so
+S = sqrt(5,243 / 0.54) = 98.54 um. The core is fixed at 98.55 um square
+(365 rows of 0.27 um and 1,825 sites of 0.054 um) inside a die of 100.71 um
+square, and it is 54.0% full at the start (run record
+`2026-12-21-bank-place <../runs/2026-12-21-bank-place.rst>`__).
+
+This side is under the 101 um of review finding R8, so we took the fallback
+that R8 names. The strip under the SRAM halos is 98.55 - 86 = 12.5 um tall,
+and the request queues and the arbiter spread from the strip into the central
+column. The C4 paths into the SRAMs met with +192.6 ps after placement, before
+the clock tree. In the routed partition the worst setup path is still a C4
+path, from a pending-write entry's index through the match and the write data
+select into the odd SRAM, at +68.4 ps in sign-off (run record
+`2026-12-21-bank-route <../runs/2026-12-21-bank-route.rst>`__). The C4 figures
+use the derated SRAM setup and are estimates.
+
+The table below was the reasoning before the first synthesis.
 
 .. list-table:: Partition side against standard-cell area
    :header-rows: 1
@@ -334,17 +465,11 @@ side is::
      - 2,700 um2
      - 0.129 um2 per cell
 
-The trial outline of 100 x 100 um is 1 um under the R8 minimum, with a 14 um
-strip. For scale, a scan flop of the kit takes 0.36 um2, so the 3,900 flops
-estimated above take about 1,420 um2, over half of what the trial leaves for
-standard cells.
-
-The rule at freeze is as follows. If the first synthesis count gives S of
-101 um or more, the square of that side is used with the 15 um strip. If it
-gives less, the request queues move into the column, the strip shrinks to
-S - 86 um, and the square of side S is used. The side is rounded up to a whole
-pair of rows (0.54 um), so that the mirrored copies keep their rails in
-place. The count and the chosen side are recorded in the run records.
+The trial outline of 100 x 100 um was 1 um under the R8 minimum, with a
+14 um strip. The rule was that a side of 101 um or more keeps the 15 um strip,
+and a smaller side moves the request queues into the column and shrinks the
+strip to S - 86 um. The first synthesis gave the smaller side, and at
+11,185 cells the partition uses about 0.22 um2 of cell and tap area per cell.
 
 Pins
 ----
@@ -353,9 +478,10 @@ Pins
 near the centre. The flow's partition pin-order file holds their order from
 west to east. The request lanes of ports 0 to 3 come first, then the return
 group, the clock, reset and scan pins, the fill group, and the request lanes
-of ports 4 to 7. The return and fill groups thus sit below the column, which
-holds their data paths. A 100 um edge has 2,777 M3 tracks and 2,083 M5
-tracks, so the pins use 9% of them. The partition routes on M1 to M6 and
+of ports 4 to 7, as `Henna-CBC interface <interface.rst>`__ lists them. The
+return and fill groups thus sit below the column, which holds their data
+paths. The 100.71 um edge has about 2,797 M3 tracks and 2,098 M5 tracks, so
+the pins use 9% of them. The partition routes on M1 to M6 and
 leaves M7 free for the top.
 
 
@@ -367,37 +493,80 @@ Outline
 
 The partitions face the crossbar band in two rows of four. The north row
 (``u_bank0`` to ``u_bank3``) is placed in R0, and the south row (``u_bank4`` to
-``u_bank7``) in MX, so that every partition's pin edge faces the band. With
-S = 100 um, 12 um channels and a 91 um band::
+``u_bank7``) in MX, so that every partition's pin edge faces the band. The
+plan started from S = 100 um, 12 um channels and a 91 um band, which gave
+436 x 291 um at 1.50 to 1. The top as built is floorplanned around the
+100.71 um partition die::
 
-   width  = 4 x 100 + 3 x 12 = 436 um
-   height = 2 x 100 + 91     = 291 um
+   width  = 4 x 100.71 + 3 x 11.61           = 437.67 um
+   height = 2 x 100.71 + 91.26 + 2 x 0.27    = 293.22 um
 
-and the ratio is 436 / 291 = 1.50. The ratio is exactly 1.5 at S = 100.5 um
-and changes by 0.0035 per um of S, so at S = 101 the top is 440 x 293 um and
-still 1.50. The partition pitch (width plus channel) is kept to a multiple of
-0.432 um, the least common multiple of the site width and the M3 and M5
-pitches, so that every copy lands on the same site and track phase.
+The ratio is 437.67 / 293.22 = 1.49. Each partition stands 0.27 um inside the
+north or south edge, and the core stops one row short of those edges, because
+supply shapes of the outermost rows reached outside a core that filled the
+die. The column pitch (width plus channel) is 112.32 um, 260 times 0.432 um,
+the least common multiple of the site width and the M3 and M5 pitches, so that
+every copy lands on the same site and track phase and keeps its pins on the
+top's M3 and M5 tracks. These figures are those of the run records
+`2026-12-21-top-place <../runs/2026-12-21-top-place.rst>`__ and
+`2026-12-21-top-scan <../runs/2026-12-21-top-scan.rst>`__.
 
 Channels
 --------
 
-Channels are 12 um at most and carry only buffers and wires. They carry the
-south-edge pins that fall between partitions, the clock, which enters through
-the centre channel, and the top's power. No partition pin faces a channel.
+The six channels between partitions are 11.61 um wide and hold no rows, so
+they carry only wires. They carry the south-edge pins that fall between
+partitions and the clock, which enters through the centre channel. No
+partition pin faces a channel. In a first trial with rows in the channels,
+timing repair put 3,135 buffers there on the nets of pins under the south
+row, and a trial global route then overflowed on 86,812 gcell edges, because
+from a channel such a net can only reach its pin by a horizontal wire over a
+partition, where M1 to M6 are blocked and M8 is power.
 
 Band
 ----
 
-The band holds all of the top's logic and carries its horizontal buses. At
-the busiest cut, just beside the centre, about 2,250 wires cross: 1,344 from
-the eight skid heads to the port selects (8 x 168 bits of data, mask and
-tags), about 270 of the fill bus, 448 from C2 to the distribution registers of
-four banks, and about 190 of credits, arbitration and request lanes. In 91 um
-there are 1,895 M4 tracks and 1,421 M6 tracks, and about 1,210 of the M6
-tracks are left beside the power straps, so the buses take about 70% of M4
-and M6. M2 is left to local wiring. This is the tightest routing figure of the
-top, and the band's height is where we would add room.
+The band is 91.26 um high. It holds all of the top's logic and carries its
+horizontal buses. Before placement we estimated the busiest cut, just beside
+the centre, at about 2,250 wires: 1,344 from the eight skid heads to the port
+selects (8 x 168 bits of data, mask and tags), about 270 of the fill bus, 448
+from C2 to the distribution registers of four banks, and about 190 of credits,
+arbitration and request lanes. In 91 um there are 1,895 M4 tracks and 1,421 M6
+tracks, and about 1,210 of the M6 tracks are left beside the power straps, so
+the buses take about 70% of M4 and M6. M2 is left to local wiring.
+
+The trial global route of the placed top in
+`2026-12-21-top-scan <../runs/2026-12-21-top-scan.rst>`__, with a quarter of
+each layer's tracks held back, ended with 686 tracks over on 561 gcell edges,
+at most 4 on one edge. Of its 189 congested places, 180 lie in the first 5 um
+above the south edge, where the pin wires under the south row meet, and few
+lie in the band.
+
+Placement regions
+-----------------
+
+Two kinds of placement region hold the top's port-side registers where the
+pipeline expects them.
+
+.. list-table:: Placement regions of ``henna_cbc``
+   :header-rows: 1
+
+   * - Region
+     - Holds
+     - Place
+   * - port strip, one per port
+     - the port's 150 request and return registers (C1 and C8)
+     - a 12 um strip along the band's south edge above the port's pins
+   * - skid strip, one per bank
+     - the bank's C7 skid registers, 692 scan flops at 40% of the rows
+     - along the bank's pin edge, 6.5 um high and ending 1 um short of the
+       partition for the north row, above the port strips for the south row
+
+The port strips took the first placements from -764 ps to -220 ps, since the
+return output registers had been pulled into the channels towards their pins.
+The skid strips give C7 another 135 ps and cost the C8 return outputs 10 ps.
+Grouping each port's select logic into its strip lost 37 ps once repair ran
+freely, so it was left out.
 
 South-edge pins
 ---------------
@@ -405,7 +574,8 @@ South-edge pins
 All 1,573 top pins leave the south edge in the order given in
 `Henna-CBC interface <interface.rst>`__. Pins under the south row are on M7
 and run straight north over the partition to the band, about 110 um from pin
-to register. Pins in a channel are on M3 or M5.
+to register. Pins in a channel are on M5. ``clk`` lies at x = 218.844 um, in
+the centre channel.
 
 .. list-table:: Vertical tracks at the south edge
    :header-rows: 1
@@ -415,23 +585,20 @@ to register. Pins in a channel are on M3 or M5.
      - Layer
      - Pitch
      - Tracks
-   * - under the south row, 4 x 100 um
+   * - under the south row, 4 x 100.71 um
      - M7
      - 0.064 um
-     - 6,250
-   * - channels, 3 x 12 um
-     - M3
-     - 0.036 um
-     - 1,000
-   * - channels, 3 x 12 um
+     - 6,294
+   * - channels, 3 x 11.61 um
      - M5
      - 0.048 um
-     - 750
+     - 725
 
-The pins take 1,573 of 8,000 tracks, about 20%. Spread evenly they stand
-0.277 um apart, 4.3 M7 tracks, and about 130 of them fall in the channels. We
-keep at least three M7 tracks (0.192 um) between pin centres, which leaves the
-pin script room to follow the strip's positions.
+The pins take 1,573 of about 7,000 tracks, about 22%. The pins west of
+``clk`` are spread evenly between the west edge and ``clk``, and those east of
+it likewise, so they stand 0.27 to 0.29 um apart, more than four M7 tracks,
+and about 125 of them fall in the channels. We keep at least three M7 tracks
+(0.192 um) between pin centres.
 
 
 Power grid
@@ -443,16 +610,16 @@ pins. The M6 straps are the partition's power pins. They are laid out
 symmetrically about the partition's horizontal centre line, so that the R0 and
 MX copies present the same strap positions.
 
-The top's own cells in the band and channels get the same M1, M2, M5 and M6
-grid. Over the whole outline the top has a mesh of horizontal M8 and vertical
-M9 straps. Over each partition the M8 straps lie on the partition's M6 pin
-straps, at a multiple of their pitch, and are joined to them by stacked vias
-through M7. There are no M7 power straps over a partition, so that M7 stays
-free for the south-edge pin wires.
+The top's own cells in the band get the same M1, M2, M5 and M6 grid. Over
+the whole outline the top has a mesh of horizontal M8 and vertical M9 straps,
+1.6 um wide, with VDD and VSS in turn every 10 um on M8 and every 5 um on M9.
+Each M9 strap joins the partitions' M6 pin straps of its net by stacked vias
+where it crosses them, every 10 um along a strap. There are no M7 power
+straps, so that M7 stays free for the south-edge pin wires.
 
-The top is fed at a bump grid on M9 with one VDD and one VSS point per
-40 x 40 um, the VSS point 20 um east of the VDD point. Over 436 x 291 um that
-is 11 columns and 7 rows, 77 points per rail.
+The top is fed at a bump grid on M9 with one VDD and one VSS point in each
+40 x 40 um tile, each on an M9 strap of its own net. Over 437.67 x 293.22 um
+that is 11 columns and 7 rows, 77 points per rail.
 
 The static IR-drop limit is 3% per rail. The drops of the two levels add, so
 it is divided as 1.0% for the partition, measured from its M6 pins, and 2.0%
@@ -462,8 +629,12 @@ cells. At 0.70 V (typical corner) that is 7 mV and 14 mV. Each SRAM counts
 sub-banks of a bank work in most cycles (reads in one, fills in the other),
 so we count all 16 SRAMs as always active, 56 mW and 80 mA in all. The logic's
 current comes from the workload run's activity. The review's recomputation
-gave about 1.3% of top drop with the 40 um grid. The SRAM figures rest on the
-typical-only abstract model and are estimates.
+gave about 1.3% of top drop with the 40 um grid. The routed partition draws
+15.9 mW, 12.7 mW of it in its two SRAMs, and its static drop is 0.19%
+(1.3 mV) against its 1.0% (run record
+`2026-12-21-bank-route <../runs/2026-12-21-bank-route.rst>`__). The top's drop
+has not been computed yet. The SRAM figures rest on the typical-only abstract
+model and are estimates.
 
 
 Clocking, reset and scan
@@ -479,6 +650,14 @@ the centre of its south edge. The SRAMs hang on the partition's register tree,
 not on a separate macro tree, so that they are clocked together with the
 registers that drive their address.
 
+The partition's tree uses LVT buffers (BUFx4 to BUFx12). The SRAMs' clock
+pins are taken off the clock net before the
+tree is built, so that the tree builder gives them no macro tree of their own,
+and afterwards each SRAM is hung on a copy of the nearest leaf buffer of the
+ungated tree. The routed partition has a latency of 186 ps at SS and a skew of
+12.8 ps at its registers (run record
+`2026-12-21-bank-route <../runs/2026-12-21-bank-route.rst>`__).
+
 The top's tree drives the top's registers and the eight partition ``clk``
 pins. The partition pins are reached earlier than the top's registers by the
 partition's insertion delay, as its timing views give it, so that the
@@ -490,27 +669,62 @@ Reset
 -----
 
 ``rst_n`` is active low and synchronous. The top registers it, holds its
-internal reset until a stretch counter expires at least 8 cycles after
-``rst_n`` is sampled high, and sends a registered copy to the partitions,
-which register it again at their pin edge. The stretch makes sure the
-partitions have been reset and their old outputs have passed before the top
-leaves reset, however short the pulse (review case S4). The behaviour
-seen at the ports is specified in `Henna-CBC interface <interface.rst>`__.
+internal reset until a stretch counter expires, and sends a registered copy to
+the partitions, which register it again at their pin edge. Let H be the first
+edge that samples ``rst_n`` high. The copy for the partitions is released at
+edge H+3 and the top's internal reset at edge H+11, and ``req_ready`` and
+``fill_ready`` rise at edge H+12. The stretch makes sure the partitions have
+been reset and their old outputs have passed before the top leaves reset,
+however short the pulse (review case S4). The behaviour seen at the ports, with
+the margins that the outside may rely on, is specified in
+`Henna-CBC interface <interface.rst>`__.
 
 Scan
 ----
 
 Scan is full scan with muxed scan flops. There are 16 chains, and chains 2b
 and 2b+1 pass through ``u_bank<b>``. Each chain is a slice of the top's
-registers followed by one chain of a partition. Where a chain crosses from
-the top's tree to a partition's tree, a lockup latch holds the bit for half a
-cycle, so that the skew between the trees cannot cause a hold miss in shift.
-The chains are stitched by location in the layout.
+registers followed by one chain of a partition, and both are stitched by
+location in the layout. Each partition has two chains of 2,162 flops. At the
+top, every flop becomes an LVT ``SDFH`` scan flop of its own drive, and the
+12,315 flops are cut by location into 16 slices of 769 or 770.
 
-The first estimate was about 2,000 flops per chain. With the register estimate
-above, a partition chain holds about 1,950 flops and the top's slice about
-750, so a chain is about 2,700 flops long, 27 us at the 100 MHz shift clock.
-The first synthesis count is recorded in the run records.
+Chain j runs from ``scan_in[j]`` through its top slice to the lockup latch
+``scan_lockup_j``, then into ``u_bank(j/2)/scan_in[j%2]``, through the
+partition's chain and out of ``u_bank(j/2)/scan_out[j%2]`` to
+``scan_out[j]``. The latch (``DLLx1``) hangs on ``clk`` ahead of any clock
+gate and is open while the clock is low. The partition's first flop therefore
+takes at its next rising edge what the top's last flop launched at the
+previous one, however late the partition's own tree is within half a period.
+
+.. list-table:: Scan chains as built
+   :header-rows: 1
+
+   * - Chains
+     - Top flops
+     - Partition flops
+     - Whole chain
+     - Output
+   * - 0, 2, 4, 6, 8
+     - 769
+     - 2,162
+     - 2,931
+     - inverted
+   * - 1, 3, 5, 7 and 9 to 15
+     - 770
+     - 2,162
+     - 2,932
+     - not inverted
+
+The plan's first estimate was about 2,000 flops per chain. The eight
+partitions and the top hold 8 x 4,324 + 12,315 = 46,907 flops, so the chains
+are about 2,932 flops long, 29.3 us at the 100 MHz shift clock. The kit's
+scan flop has only an inverted output, so every flop inverts. The chains hold
+no other inverter and the latch does not invert, so a chain inverts once per
+flop, and a bit shifted into a chain of odd length comes out inverted.
+``scan_en`` reaches all 12,315 scan enables of the top through a buffer tree
+of 829 nets with at most 32 loads on a net. The chain figures come from the
+trace of the placed top in `2026-12-21-top-scan <../runs/2026-12-21-top-scan.rst>`__.
 
 Clock gates are ``cbc_clock_gate`` instances, built on the kit's ICG, on
 register arrays of 64 bits or more that load under an enable. Their test
@@ -543,7 +757,7 @@ Critical stages
    * - C4
      - queue head or C3 register, 8-way arbiter, 9-bit compare of every head
        with the winner, sub-bank and drain selection, to the SRAM address,
-       enable and write data pins. The 12-entry match runs beside it into
+       enable and write data pins. The 14-entry match runs beside it into
        the C5 forward register
      - 1,000 - 30 - 55 = 915 ps at the SRAM pins. The launching LVT flop's
        60 ps clock-to-output, 63 ps derated, leaves 852 ps, about 811 ps of
@@ -552,9 +766,10 @@ Critical stages
      - SRAM read, read data wire, 2:1 sub-bank select, read data register
      - about 330 ps, so about 640 ps spare
    * - C8
-     - far bank's skid head to the central arbiter and back to that skid's pop
-       logic, and the far bank's return entry (about 450 um of repeated wire,
-       about 250 ps) through the port's 8:1 select
+     - the registered masks of every skid head and the ports' pointers to
+       the far skid's own grant column and pop logic, and the far bank's
+       return entry (about 450 um of repeated wire, about 250 ps) through the
+       port's 8:1 select
      - about 800 ps with uncertainty and OCV, about 200 ps spare
    * - C2
      - a port's C1 register to the rename table at the centre and on to the
@@ -567,7 +782,38 @@ are estimates.
 The SRAM also needs 50 ps of hold on its inputs at every corner, 55 ps
 derated. Some paths into the SRAM are short, so hold repair adds delay cells
 on many of its 138 inputs at the fast corner, and we leave room for them in
-the strip and the column.
+the strip and the column. The routed partition holds 2,690 hold buffers.
+
+.. list-table:: Stage slacks as placed and routed
+   :header-rows: 1
+
+   * - Stage
+     - Slack
+     - Where measured
+   * - C4
+     - +192.6 ps placed, ideal clock; +68.4 ps routed (SRAM write data)
+     - `2026-12-21-bank-place <../runs/2026-12-21-bank-place.rst>`__,
+       sign-off in `2026-12-21-bank-route <../runs/2026-12-21-bank-route.rst>`__
+   * - C5
+     - 591 ps placed, ideal clock
+     - `2026-12-21-bank-place <../runs/2026-12-21-bank-place.rst>`__
+   * - C7, into the skids
+     - +419.6 ps placed, ideal clock
+     - `2026-12-21-top-scan <../runs/2026-12-21-top-scan.rst>`__
+   * - C8, return outputs
+     - +97.3 ps placed, ideal clock
+     - `2026-12-21-top-scan <../runs/2026-12-21-top-scan.rst>`__
+   * - C8, skid heads to a skid's pop
+     - +161.6 ps placed, ideal clock, earlier top RTL
+     - `2026-12-21-top-place <../runs/2026-12-21-top-place.rst>`__
+   * - top, worst (per-page read counters)
+     - +59.7 ps placed, ideal clock, TNS 0, hold +40.4 ps
+     - `2026-12-21-top-scan <../runs/2026-12-21-top-scan.rst>`__
+
+The partition signs off with +68.4 ps of setup at SS and +9.0 ps of hold at
+FF. The top has no clock tree yet, and on the wires of its trial global route
+it misses by 22.6 ps at two return registers of port 7. Every figure through
+the SRAM is an estimate.
 
 South edge
 ----------
@@ -639,7 +885,8 @@ SLVT cells may make up at most 28% of the cells of each level. Flops and
 clock buffers are LVT, which keeps their clock-to-output and hold behaviour
 alike in both levels. Other logic is LVT, with SLVT only on the critical
 paths (C4, C8 and C2), and RVT where leakage can be recovered without losing
-slack.
+slack. The routed partition holds one SLVT cell of 15,428, and the placed top
+6.3% SLVT.
 
 Modes
 -----
@@ -663,6 +910,15 @@ Modes
        clock gate is open
      - every top port at 4,000 ps of the 10,000 ps period, partition ports
        as in ``func``
+
+Synthesis and sign-off hold ``scan_en`` at 0 in ``func``. The layout flow
+alone leaves it free in ``func``, so that timing repair also sees the shift
+paths, and times it at the shift period with a multicycle of 10 cycles for
+setup and 9 for hold. Timed at one cycle, the path from ``scan_en`` into the
+partitions' scan enable trees missed by about 200 ps, and repair judged the
+clock out of reach and gave up on the real paths (run record
+`2026-12-21-top-scan <../runs/2026-12-21-top-scan.rst>`__). Since ``scan_en``
+changes only in shift, the multicycle matches its use.
 
 
 Targets
@@ -693,10 +949,11 @@ Targets
      - at least 7.6 reads and 30.4 fill bytes per cycle
      - testbench (``+test=workload``)
    * - cells
-     - about 21,000 per partition and 18,000 at the top (estimates)
+     - about 21,000 per partition and 18,000 at the top (estimates), planned
+       after the first synthesis at about 11,200 and 32,000
      - first synthesis, run records
    * - partition utilization
-     - 54% at the start
+     - 54% at the start, 54.0% in the 98.55 um core
      - own script
    * - channels
      - 12 um at most
@@ -715,6 +972,33 @@ Targets
      - pin check script
 
 
+RTL freeze
+==========
+
+The RTL is frozen as of now. The pending-write buffer depth is 14, and the
+outlines that follow from it are fixed.
+
+.. list-table:: Outlines fixed at RTL freeze
+   :header-rows: 1
+
+   * - Level
+     - Core
+     - Die
+     - Run record
+   * - ``cbc_bank``
+     - 98.55 x 98.55 um, 54.0% at the start
+     - 100.71 x 100.71 um
+     - `2026-12-21-bank-place <../runs/2026-12-21-bank-place.rst>`__
+   * - ``henna_cbc``
+     - one row inside the north and south edges
+     - 437.67 x 293.22 um
+     - `2026-12-21-top-place <../runs/2026-12-21-top-place.rst>`__
+
+After freeze, a change of the RTL needs a reason from a report, a review or
+a failing test, and that reason is recorded with the change. A change that
+would move either outline is an architecture change and is reviewed as one.
+
+
 Verification
 ============
 
@@ -728,7 +1012,11 @@ they check, at what size, what they leave out and what they found is in
 The self-checking testbench of ``henna_cbc`` is written from
 `Henna-CBC interface <interface.rst>`__, and the partition is tested where it
 stands, through the top. Its runs and the review cases that each one covers
-are listed in `Henna-CBC design review <design_review.rst>`__. The hand-off
+are listed in `Henna-CBC design review <design_review.rst>`__. All twelve
+runs pass in Verilator and in the simulator. The uncontended latency is 8
+cycles for every bank, and the workload run gives 8.000 reads and 31.787 fill
+bytes per cycle, the figures that the partition's sign-off records in
+`2026-12-21-bank-route <../runs/2026-12-21-bank-route.rst>`__. The hand-off
 to the chip team is described in
 `Henna-CBC integration notes <integration.rst>`__.
 
