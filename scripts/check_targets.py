@@ -1,0 +1,284 @@
+#!/usr/bin/env python3
+"""Holds the build's results to the targets that sign-off does not measure."""
+
+import argparse
+import gzip
+import os
+import re
+import statistics
+import sys
+
+UTILIZATION = (53.0, 55.0)
+CHANNEL_MAX_UM = 12.0
+OUTLINE_RATIO = (1.45, 1.55)
+SLVT_MAX_PCT = 28.0
+PARTITION_LAYERS = ["M%d" % n for n in range(1, 7)]
+TOP_SIGNAL_LAYERS = ["M%d" % n for n in range(1, 8)]
+TOP_POWER_ONLY = ["M8", "M9"]
+LATENCY_MAX_CYCLES = 8
+PERIOD_PS = 1000.0
+# Sign-off's own bound for registers on port paths in ASAP7, 5% of the period,
+# taken here across both levels
+PORT_SKEW_MAX_PS = 0.05 * PERIOD_PS
+PHYSICAL_CELLS = ("TAPCELL", "FILLER", "DECAP")
+
+
+class CheckError(Exception):
+    pass
+
+
+def read_text(path):
+    if not path or not os.path.exists(path):
+        raise CheckError(f"no file {path}")
+    opener = gzip.open if path.endswith(".gz") else open
+    with opener(path, "rt") as stream:
+        return stream.read()
+
+
+def section(text, name, path):
+    match = re.search(r"^%s\s+\d+\s*;(.*?)^END %s" % (name, name), text, re.S | re.M)
+    if not match:
+        raise CheckError(f"{path}: no {name} section")
+    return match.group(1)
+
+
+class Def:
+    def __init__(self, path):
+        self.path = path
+        self.text = read_text(path)
+        units = re.search(r"UNITS DISTANCE MICRONS (\d+)", self.text)
+        die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", self.text)
+        if not units or not die:
+            raise CheckError(f"{path}: no UNITS or DIEAREA")
+        self.dbu = int(units.group(1))
+        self.die = [int(value) / self.dbu for value in die.groups()]
+        self.components = []
+        for statement in section(self.text, "COMPONENTS", path).split(";"):
+            match = re.match(r"\s*-\s+(\S+)\s+(\S+)(.*)", statement, re.S)
+            if not match:
+                if statement.strip():
+                    raise CheckError(f"{path}: unparsed component: {statement.strip()[:60]}")
+                continue
+            place = re.search(r"\+\s*(?:PLACED|FIXED|FIRM)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", match.group(3))
+            location = (int(place.group(1)) / self.dbu, int(place.group(2)) / self.dbu, place.group(3)) if place else None
+            self.components.append((match.group(1), match.group(2), location))
+
+    def rows_box(self):
+        rows = re.findall(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+                          self.text, re.M)
+        if not rows:
+            raise CheckError(f"{self.path}: no ROW statements")
+        boxes = []
+        for x, y, count, _, step_x, _ in rows:
+            x, y = int(x), int(y)
+            boxes.append((x, y, x + int(count) * int(step_x), y))
+        ys = sorted({box[1] for box in boxes})
+        height = min(b - a for a, b in zip(ys, ys[1:])) if len(ys) > 1 else 0
+        box = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes),
+               max(b[3] for b in boxes) + height)
+        return [value / self.dbu for value in box]
+
+    def wire_layers(self, name):
+        """Layers that the wires of a NETS or SPECIALNETS section use, by net."""
+        layers = {}
+        body = section(self.text, name, self.path)
+        for statement in body.split(";"):
+            match = re.match(r"\s*-\s+(\S+)", statement)
+            if not match:
+                continue
+            used = set(re.findall(r"(?:\+\s*ROUTED|\+\s*FIXED|\+\s*COVER|\bNEW)\s+(M\d+|Pad)\b", statement))
+            if used:
+                layers.setdefault(match.group(1), set()).update(used)
+        return layers
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        master = None
+        for line in read_text(path).splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                master = words[1]
+            elif master and len(words) >= 4 and words[0] == "SIZE":
+                sizes[master] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+class Results:
+    def __init__(self):
+        self.failures = 0
+
+    def item(self, ok, name, text):
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {text}")
+        if not ok:
+            self.failures += 1
+
+    def guarded(self, name, check):
+        try:
+            check()
+        except CheckError as error:
+            self.item(False, name, str(error))
+
+
+def utilization(results, floorplan_path, lefs):
+    floorplan = Def(floorplan_path)
+    sizes = lef_sizes(lefs)
+    core = floorplan.rows_box()
+    area = 0.0
+    for name, master, _ in floorplan.components:
+        if master not in sizes:
+            raise CheckError(f"{floorplan_path}: no LEF size for {master}")
+        width, height = sizes[master]
+        area += width * height
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    percent = 100.0 * area / core_area
+    results.item(UTILIZATION[0] <= percent <= UTILIZATION[1], "partition utilization",
+                 f"{percent:.1f}% at the floorplan ({area:.0f} um2 of cells, taps and SRAMs in a core of "
+                 f"{core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um; target 54%, "
+                 f"{UTILIZATION[0]:.0f} to {UTILIZATION[1]:.0f}% accepted)")
+
+
+def slvt_share(results, name, layout):
+    cells = [master for _, master, _ in layout.components
+             if "_ASAP7_75t_" in master and not master.startswith(PHYSICAL_CELLS)]
+    if not cells:
+        raise CheckError(f"{layout.path}: no standard cells")
+    slvt = sum(1 for master in cells if master.endswith("_ASAP7_75t_SL"))
+    percent = 100.0 * slvt / len(cells)
+    results.item(percent <= SLVT_MAX_PCT, f"{name} SLVT share",
+                 f"{slvt} of {len(cells)} cells, {percent:.1f}% (at most {SLVT_MAX_PCT:.0f}%) in {layout.path}")
+
+
+def partition_layers(results, layout):
+    signal = layout.wire_layers("NETS")
+    power = layout.wire_layers("SPECIALNETS")
+    if not signal:
+        raise CheckError(f"{layout.path}: no routed wires")
+    used = sorted(set().union(*signal.values(), *power.values()), key=lambda layer: int(layer[1:]))
+    outside = [layer for layer in used if layer not in PARTITION_LAYERS]
+    results.item(not outside, "partition routing layers",
+                 f"{' '.join(used)} used by {len(signal)} routed nets and the grid (M1 to M6 allowed)")
+
+
+def top_layers(results, layout, routed):
+    signal = layout.wire_layers("NETS")
+    power = layout.wire_layers("SPECIALNETS")
+    if not routed or not signal:
+        results.item(False, "top routing layers", f"top not routed ({layout.path} has no signal wires)")
+    else:
+        used = sorted(set().union(*signal.values()), key=lambda layer: int(layer[1:]))
+        outside = [layer for layer in used if layer not in TOP_SIGNAL_LAYERS]
+        results.item(not outside, "top signal layers", f"{' '.join(used)} used by {len(signal)} nets (M1 to M7 allowed)")
+    mesh = {net: sorted(layers & set(TOP_POWER_ONLY)) for net, layers in power.items()}
+    complete = all(mesh.get(net) == TOP_POWER_ONLY for net in ("VDD", "VSS"))
+    results.item(complete, "top power layers",
+                 f"VDD straps on {' '.join(mesh.get('VDD', [])) or 'none'}, VSS straps on "
+                 f"{' '.join(mesh.get('VSS', [])) or 'none'} (a mesh on M8 and M9 wanted)")
+
+
+def top_outline(results, layout, partition_lef):
+    width, height = layout.die[2] - layout.die[0], layout.die[3] - layout.die[1]
+    ratio = width / height
+    results.item(OUTLINE_RATIO[0] <= ratio <= OUTLINE_RATIO[1], "top outline ratio",
+                 f"{width:.2f} x {height:.2f} um, {ratio:.3f} to 1 (about 1.5 wanted, {OUTLINE_RATIO[0]} to "
+                 f"{OUTLINE_RATIO[1]} accepted)")
+    size = lef_sizes([partition_lef]).get("cbc_bank")
+    if not size:
+        raise CheckError(f"{partition_lef}: no SIZE of cbc_bank")
+    banks = {name: location for name, master, location in layout.components if master == "cbc_bank"}
+    expected = [f"u_bank{index}" for index in range(8)]
+    if sorted(banks) != expected or any(banks[name] is None for name in expected):
+        raise CheckError(f"{layout.path}: partitions placed {sorted(banks)}, expected u_bank0 to u_bank7")
+    widths = []
+    for row in (expected[:4], expected[4:]):
+        for west, east in zip(row, row[1:]):
+            widths.append(banks[east][0] - (banks[west][0] + size[0]))
+    results.item(all(0 < width <= CHANNEL_MAX_UM + 1e-6 for width in widths), "top channels",
+                 f"{min(widths):.3f} to {max(widths):.3f} um between partitions (at most {CHANNEL_MAX_UM:.0f} um)")
+
+
+def latency(results, log_path):
+    figures = {}
+    for line in read_text(log_path).splitlines():
+        if line.startswith("FIGURE"):
+            match = re.match(r"FIGURE (\w+) (-?\d+(?:\.\d+)?)\s*$", line)
+            if not match:
+                raise CheckError(f"{log_path}: unparsed line: {line}")
+            figures[match.group(1)] = float(match.group(2))
+    if "read_latency_min_cycles" not in figures or "read_latency_max_cycles" not in figures:
+        raise CheckError(f"{log_path}: no read latency FIGURE lines")
+    low, high = figures["read_latency_min_cycles"], figures["read_latency_max_cycles"]
+    results.item(high <= LATENCY_MAX_CYCLES and low == high, "read latency",
+                 f"{low:g} to {high:g} cycles over the eight banks (at most {LATENCY_MAX_CYCLES}, all equal) in {log_path}")
+
+
+def port_skew(results, report_path):
+    if not os.path.exists(report_path):
+        results.item(False, "port register clocks", f"not run: no flat timing report {report_path}")
+        return
+    text = read_text(report_path)
+    match = re.search(r"^port_registers\n(.*?)^end port_registers", text, re.S | re.M)
+    if not match:
+        raise CheckError(f"{report_path}: no port_registers section")
+    arrivals = {"inside": [], "outside": []}
+    for line in match.group(1).splitlines():
+        words = line.split()
+        if len(words) != 4 or words[1] not in arrivals:
+            raise CheckError(f"{report_path}: unparsed line: {line}")
+        arrivals[words[1]].append(float(words[3]))
+    if not arrivals["inside"] or not arrivals["outside"]:
+        raise CheckError(f"{report_path}: no registers on one side of the partition ports")
+    every = arrivals["inside"] + arrivals["outside"]
+    mean = statistics.mean(every)
+    spread = max(abs(value - mean) for value in every)
+    results.item(spread <= PORT_SKEW_MAX_PS, "port register clocks",
+                 f"insertion delay {statistics.mean(arrivals['outside']):.1f} ps at the top's port registers, "
+                 f"{statistics.mean(arrivals['inside']):.1f} ps at the partitions'; every one within {spread:.1f} ps "
+                 f"of the mean {mean:.1f} ps (at most {PORT_SKEW_MAX_PS:.0f}) in {report_path}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--bank-floorplan", required=True)
+    parser.add_argument("--bank-final", required=True)
+    parser.add_argument("--bank-lef", required=True, help="the partition's abstract")
+    parser.add_argument("--top-def", required=True, help="the top's final DEF, else its placed DEF")
+    parser.add_argument("--top-routed", action="store_true", help="the top's DEF is routed")
+    parser.add_argument("--latency-log", required=True, help="log of the bench's latency run")
+    parser.add_argument("--skew-report", action="append", required=True, help="flat timing report of the top")
+    arguments = parser.parse_args()
+
+    lef_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
+    lefs = [os.path.join(lef_dir, name) for name in (
+        "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
+        "asap7sc7p5t_28_R_1x_220121a.lef", "fakeram_256x128.lef")]
+    results = Results()
+
+    # Partition
+    results.guarded("partition utilization", lambda: utilization(results, arguments.bank_floorplan, lefs))
+    bank = Def(arguments.bank_final)
+    results.guarded("partition SLVT share", lambda: slvt_share(results, "partition", bank))
+    results.guarded("partition routing layers", lambda: partition_layers(results, bank))
+
+    # Top
+    top = Def(arguments.top_def)
+    results.guarded("top outline", lambda: top_outline(results, top, arguments.bank_lef))
+    results.guarded("top SLVT share", lambda: slvt_share(results, "top", top))
+    results.guarded("top routing layers", lambda: top_layers(results, top, arguments.top_routed))
+
+    # Bench and flat timing
+    results.guarded("read latency", lambda: latency(results, arguments.latency_log))
+    for report in arguments.skew_report:
+        results.guarded("port register clocks", lambda: port_skew(results, report))
+
+    print(f"TARGETS {'FAIL' if results.failures else 'PASS'}: {results.failures} failed")
+    return 1 if results.failures else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (CheckError, OSError, ValueError) as error:
+        print(f"TARGETS FAIL: the check cannot run: {error}")
+        sys.exit(2)
