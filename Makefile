@@ -186,3 +186,4 @@ TOP_CI_STEPS = early-top-synth
 CI_STEPS = ci-signoff-bank ci-signoff-top check-bank-placed check-bank-place timing-bank equivalence-bank early-bank $(TOP_CI_STEPS)
 ci:
 	scripts/ci_checks.sh $(CI_STEPS)
+include scripts/checks.mk
