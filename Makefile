@@ -183,7 +183,7 @@ early-top-synth: synth-top views-bank
 TOP_CI_STEPS = early-top-synth
 
 # Continuous integration: every step runs, and the run fails if one does
-CI_STEPS = ci-signoff-bank ci-signoff-top check-bank-placed check-bank-place timing-bank equivalence-bank early-bank $(TOP_CI_STEPS)
+CI_STEPS = ci-signoff-bank ci-signoff-top xcheck check-bank-placed check-bank-place timing-bank equivalence-bank early-bank $(TOP_CI_STEPS) scan-shift-bank
 ci:
 	scripts/ci_checks.sh $(CI_STEPS)
 include scripts/checks.mk
