@@ -187,3 +187,6 @@ CI_STEPS = ci-signoff-bank ci-signoff-top xcheck check-bank-placed check-bank-pl
 ci:
 	scripts/ci_checks.sh $(CI_STEPS)
 include scripts/checks.mk
+
+# The partition scan shift reads its routed netlist
+scan-shift-bank: views-bank
