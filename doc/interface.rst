@@ -251,6 +251,14 @@ once every port in its mask has taken it, so one merged read may reach its
 ports in different cycles. Every skid works out its own column of all ports'
 grants from the registered skid-head masks and the ports' pointers.
 
+The bank a port served last changes only in a cycle in which the port takes
+an entry. An entry stands at its skid head from the cycle before the earliest
+cycle in which it can return, which is cycle 7 for an uncontended read
+transferred in cycle 0. For example, if port 0 last took an entry of bank 3,
+and entries of banks 2 and 5 for port 0 stand at their skid heads in cycle 9
+with no other entry for it, the return from bank 5 appears in cycle 10 and the
+one from bank 2 in cycle 11.
+
 Readiness
 ---------
 
@@ -525,6 +533,12 @@ The outside may rely on these bounds, which the testbench checks:
      - low from cycle r+1 while ``rst_n`` is low
    * - ``req_ready``, ``fill_ready``
      - low through cycle h+8, high again by cycle h+17
+
+Of the release edges, only that of the readies can be seen at the ports. A
+partition that has had one edge of reset stays in its reset state while its
+inputs are idle, and the top's registers that drive those inputs are held in
+reset until edge H+11. Releasing the partitions at any edge from H to H+3
+therefore gives the same behaviour at the ports.
 
 Every transfer made in cycle r or earlier whose answer has not appeared by
 cycle r is lost. No return of such a read and no done pulse of such a draw
