@@ -185,8 +185,18 @@ TOP_CI_STEPS = early-top-synth
 # Continuous integration: every step runs, and the run fails if one does
 CI_STEPS = ci-signoff-bank ci-signoff-top xcheck check-bank-placed check-bank-place timing-bank equivalence-bank early-bank $(TOP_CI_STEPS) scan-shift-bank
 ci:
-	scripts/ci_checks.sh $(CI_STEPS)
+	scripts/run_steps.sh $(CI_STEPS)
 include scripts/checks.mk
 
 # The partition scan shift reads its routed netlist
 scan-shift-bank: views-bank
+
+# Bench runs in both simulators, outside sign-off
+include tools/sim.mk
+
+# Whole sign-off of both levels from the sources, then the project's own checks;
+# every step runs, and the run fails if one does
+SIGNOFF_STEPS = signoff-bank signoff-top sim xcheck scan-shift-bank scan-shift-top flat-timing check-top-place check-targets
+.PHONY: signoff
+signoff:
+	scripts/run_steps.sh $(SIGNOFF_STEPS)

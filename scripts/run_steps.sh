@@ -1,15 +1,15 @@
 #!/bin/bash
-# Runs each continuous-integration step, keeps going after a failure and
+# Runs each make step in turn, keeps going after a failure and
 # ends with the count of passed and failed steps.
 set -uo pipefail
 cd "$(dirname "$0")/.."
-mkdir -p build/ci
+mkdir -p build/steps
 passed=0
 failed=0
 failures=()
 
 for step in "$@"; do
-  log="build/ci/${step}.log"
+  log="build/steps/${step}.log"
   start=$(date +%s)
   if make --no-print-directory "$step" >"$log" 2>&1; then
     result=PASS
