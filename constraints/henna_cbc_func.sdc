@@ -21,10 +21,14 @@ if {![info exists ::env(FLOW_SCAN_FREE)]} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {rst_n req_valid* req_draw[*] req_range* req_slot* req_tag*}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {fill_valid fill_config fill_id* fill_data* pf_ready}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {scan_en scan_in*}]
+# Timing views of the top are written without the drivers (FLOW_VIEWS), which would
+# otherwise be counted into every arc of the view
+if {![info exists ::env(FLOW_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {rst_n req_valid* req_draw[*] req_range* req_slot* req_tag*}]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {fill_valid fill_config fill_id* fill_data* pf_ready}]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {scan_en scan_in*}]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -62,3 +62,21 @@ Before the clock tree they rest on ideal clocks.
      - 686 tracks on 561 gcell edges (trial global route, WNS -22.6 on its wires)
      - not routed
      - 89,374 (cells, taps, partitions) in a 437.67 x 293.22 um die
+   * - `2026-12-21-top-pins <2026-12-21-top-pins.rst>`_
+     - ``henna_cbc``
+     - global placement and one timing repair, pins on free tracks (trial global route)
+     - +50.2
+     - 0
+     - +40.1 (ideal clock)
+     - 2 tracks on 2 gcell edges (trial global route, WNS -31.3 on its wires)
+     - not routed
+     - 88,691 (cells, taps, partitions) in a 437.67 x 293.22 um die
+   * - `2026-12-21-top-route <2026-12-21-top-route.rst>`_
+     - ``henna_cbc``
+     - GDS, views and whole sign-off (SIGNOFF FAIL: drc, levels, record; structure, equiv and rtl passed again after their settings were added)
+     - +62.5 (SS, sign-off)
+     - 0
+     - +8.1 (FF, sign-off)
+     - 666 tracks on 663 gcell edges over the held-back capacity, none short of tracks (global routing)
+     - 0 router violations; 7,985 DRC markers in two rules, all in the grid's stacked vias (264 of 1,320 windows)
+     - 90,891 (cells, taps, partitions), 71% of the die

@@ -1,13 +1,16 @@
 # henna_cbc top level sign-off
 include = "signoff/henna_cbc.limits.toml"
 design = "design.json"
+# The top and its eight partitions take several times a block's run
+patience = 3
 
 [vars]
 bank_views = "build/flow-bank/views"
 
 [files]
 synth = "build/flow-top/synth/henna_cbc.v"
-def = "build/flow-top/henna_cbc_place.def"
+def = "build/flow-top/henna_cbc_final.def"
+gds = "build/flow-top/views/henna_cbc.gds"
 
 [[mode]]
 name = "func"
@@ -58,11 +61,19 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# Each chain crosses from the top's tree to its partition's through a latch open while the clock is low.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between each top scan slice and its partition's chain, placed by the scan stitching"
+
+# The partitions' scan inputs move from the top's scan_in ports to the lockup latches at the
+# end of each slice. With scan_en at 0 they reach no register inside a partition.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_bank*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after a first placement"
+reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after a first placement, each through the top's slice and a lockup latch into its partition's scan_in"
 
 # Bump grid of 40 um: one VDD and one VSS point in each tile, on an M9 strap of its net
 [power]

@@ -42,6 +42,5 @@ foreach bank $banks {
   [$block findInst [get_full_name $bank]] setPlacementStatus FIRM
 }
 
-source [file join [file dirname [info script]] pins.tcl]
-source [file join [file dirname [info script]] port_regions.tcl]
-source [file join [file dirname [info script]] skid_regions.tcl]
+# Pins and the port and skid regions follow the power grid (ports.tcl), whose stacked
+# vias decide which M7 tracks under the south row run clear up to the band.

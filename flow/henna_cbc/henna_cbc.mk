@@ -25,7 +25,7 @@ $(TOP_NETLIST): $(TOP_BUILD)/henna_cbc.f $(TOP_SOURCES) constraints/henna_cbc_fu
 # The flow and the early check read the partition's views from a copy of their own, which
 # changes only when a view's content does. The partition's flow rewrites its views as it
 # goes, and a copy taken by date alone had two runs of one netlist read different views.
-TOP_VIEW_FILES = cbc_bank.lef cbc_bank_SS.lib cbc_bank_TT.lib cbc_bank_FF.lib
+TOP_VIEW_FILES = cbc_bank.lef cbc_bank_SS.lib cbc_bank_TT.lib cbc_bank_FF.lib cbc_bank.gds
 TOP_VIEWS = $(addprefix $(TOP_BUILD)/flow/views/,$(TOP_VIEW_FILES))
 
 $(TOP_BUILD)/flow/views/%: top-views-changed
@@ -78,3 +78,89 @@ top-picture: place-top
 	DEF=$(TOP_PLACED_DEF) VIEWS=$(TOP_BUILD)/flow/views PNG=$(TOP_BUILD)/henna_cbc_place.png QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_EXE) -no_init -exit flow/henna_cbc/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 	convert $(TOP_BUILD)/henna_cbc_place.png -resize 700x -colors 16 $(TOP_BUILD)/henna_cbc_place.png
+
+# From the clock tree on, each stage starts from the database that the stage before saved
+# and writes a DEF beside it. A stage reruns when its database or its own scripts change.
+TOP_FINAL = $(TOP_BUILD)/henna_cbc_final.def
+TOP_OUT = $(TOP_BUILD)/views
+
+.PHONY: cts-top grt-top route-top final-top timing-top-routed views-top picture-top-routed signoff-top
+TOP_TARGETS += final-top timing-top-routed views-top picture-top-routed
+
+# clock tree from clk, balanced against the partitions' insertion delay, then repair at SS and FF
+cts-top: $(TOP_BUILD)/henna_cbc_cts.def
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/henna_cbc/post_cts.tcl flow/henna_cbc/wire_rc.tcl
+	rm -rf $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	$(call TOP_FLOW,do-cts)
+$(TOP_BUILD)/henna_cbc_cts.def: $(TOP_RESULTS)/4_cts.odb
+	ODB=$< DEF=$@ $(call pnr,flow/scripts/write_def.tcl,$(TOP_BUILD)/cts_def.log)
+
+# global routing, and timing repair on its wires
+grt-top: $(TOP_BUILD)/henna_cbc_grt.def
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/henna_cbc/post_grt.tcl
+	rm -rf $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	$(call TOP_FLOW,do-5_1_grt)
+$(TOP_BUILD)/henna_cbc_grt.def: $(TOP_RESULTS)/5_1_grt.odb
+	ODB=$< DEF=$@ $(call pnr,flow/scripts/write_def.tcl,$(TOP_BUILD)/grt_def.log)
+
+# detailed routing on M2 to M7 and filler cells
+route-top: $(TOP_BUILD)/henna_cbc_route.def
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/henna_cbc/post_route.tcl
+	rm -rf $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/6_*
+	$(call TOP_FLOW,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+$(TOP_BUILD)/henna_cbc_route.def: $(TOP_RESULTS)/5_route.odb
+	ODB=$< DEF=$@ $(call pnr,flow/scripts/write_def.tcl,$(TOP_BUILD)/route_def.log)
+
+# final database and DEF, and the GDS merged with the partition's GDS, which brings the SRAMs
+final-top: $(TOP_FINAL) $(TOP_OUT)/henna_cbc.gds
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
+	$(call TOP_FLOW,do-finish)
+$(TOP_FINAL): $(TOP_RESULTS)/6_final.odb
+	ODB=$< DEF=$@ $(call pnr,flow/scripts/write_def.tcl,$(TOP_BUILD)/final_def.log)
+$(TOP_OUT)/henna_cbc.gds: $(TOP_RESULTS)/6_final.odb
+	$(call TOP_FLOW,do-gds)
+	mkdir -p $(@D)
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+# hand-off views: abstract, netlist, parasitics, constraints, GDS, and a timing view for
+# each corner from constraints without drivers
+views-top: $(TOP_OUT)/henna_cbc.lef $(TOP_OUT)/henna_cbc.v $(TOP_OUT)/henna_cbc.spef $(TOP_OUT)/henna_cbc.gds \
+  $(TOP_OUT)/henna_cbc_SS.lib $(TOP_OUT)/henna_cbc_TT.lib $(TOP_OUT)/henna_cbc_FF.lib \
+  $(TOP_OUT)/henna_cbc_func.sdc $(TOP_OUT)/henna_cbc_shift.sdc
+$(TOP_OUT)/henna_cbc.lef $(TOP_OUT)/henna_cbc.v $(TOP_OUT)/henna_cbc.spef &: $(TOP_RESULTS)/6_final.odb \
+  flow/henna_cbc/write_handoff.tcl
+	ODB=$< VIEWS=$(TOP_OUT) $(call pnr,flow/henna_cbc/write_handoff.tcl,$(TOP_BUILD)/handoff.log)
+$(TOP_OUT)/henna_cbc_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/henna_cbc.spef constraints/henna_cbc_func.sdc \
+  flow/henna_cbc/write_views.tcl flow/scripts/read_corner.tcl
+	FLOW_VIEWS=1 FLOW_SCAN_FREE=1 CORNER=$* ODB=$< SDC=constraints/henna_cbc_func.sdc VIEWS=$(TOP_OUT) \
+	  BANK_VIEWS=$(TOP_BUILD)/flow/views $(call pnr,flow/henna_cbc/write_views.tcl,$(TOP_BUILD)/views_$*.log)
+$(TOP_OUT)/henna_cbc_%.sdc: constraints/henna_cbc_%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# routed timing with extracted wires, one corner a session, in both modes
+timing-top-routed: $(TOP_BUILD)/timing/routed_func_SS.rpt $(TOP_BUILD)/timing/routed_func_FF.rpt \
+  $(TOP_BUILD)/timing/routed_shift_SS.rpt $(TOP_BUILD)/timing/routed_shift_FF.rpt
+$(TOP_BUILD)/timing/routed_%.rpt: $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/henna_cbc.spef flow/henna_cbc/report_routed.tcl \
+  flow/scripts/read_corner.tcl $(wildcard constraints/henna_cbc_*.sdc)
+	mkdir -p $(@D)
+	ODB=$< SPEF=$(TOP_OUT)/henna_cbc.spef SDC=constraints/henna_cbc_$(word 1,$(subst _, ,$*)).sdc \
+	  CORNER=$(word 2,$(subst _, ,$*)) BANK_VIEWS=$(TOP_BUILD)/flow/views REPORT=$@ \
+	  $(call pnr,flow/henna_cbc/report_routed.tcl,$(TOP_BUILD)/timing/routed_$*.log)
+	@grep -E "^(wns|tns|hold) " $@ | sed 's/^/$*: /'
+
+# routed picture
+picture-top-routed: $(TOP_BUILD)/henna_cbc_route.png
+$(TOP_BUILD)/henna_cbc_route.png: $(TOP_FINAL) flow/henna_cbc/picture.tcl
+	DEF=$(TOP_FINAL) VIEWS=$(TOP_BUILD)/flow/views PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_EXE) -no_init -exit flow/henna_cbc/picture.tcl > $(TOP_BUILD)/picture_route.log 2>&1
+	convert $@ -resize 700x -colors 16 $@
+
+# Whole sign-off of the top on the routed layout and its views. It runs long at this size,
+# so it keeps its log and takes the cores that one sign-off may use.
+TOP_SIGNOFF_FLAGS ?=
+TOP_SIGNOFF_CORES ?= 8
+signoff-top: final-top views-top
+	signoff run signoff/henna_cbc.toml -j $(TOP_SIGNOFF_CORES) $(TOP_SIGNOFF_FLAGS) \
+	  > $(TOP_BUILD)/signoff.log 2>&1; \
+	  status=$$?; tail -60 $(TOP_BUILD)/signoff.log; exit $$status
