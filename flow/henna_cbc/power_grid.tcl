@@ -20,12 +20,14 @@ add_pdn_connect -grid top -layers {M5 M6}
 # the 40 um grid.
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 8.4 -pitch 20 -offset 4.2
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10 -offset 1.7
-add_pdn_connect -grid top -layers {M6 M9} -cut_pitch 0.114
+# The stacked vias keep their M7 and M8 landings at minimum width. Full-width landings
+# were 1.6 um wide on M7, over its 0.64 um limit, and packed the V6 cuts 34 nm apart.
+add_pdn_connect -grid top -layers {M6 M9} -cut_pitch 0.114 -min_width_layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions block the core grid's M8, so their own grid carries it on over them.
 # Their M6 straps join M9 by stacked vias.
 define_pdn_grid -macro -cells cbc_bank -name partitions -voltage_domains CORE -grid_over_boundary
 add_pdn_stripe -grid partitions -layer M8 -width 1.6 -spacing 8.4 -pitch 20 -offset 4.2
-add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch 0.114 -min_width_layers {M7 M8}
 add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch 0.114
