@@ -200,3 +200,7 @@ SIGNOFF_STEPS = signoff-bank signoff-top sim xcheck scan-shift-bank scan-shift-t
 .PHONY: signoff
 signoff:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
+
+# Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode
+.PHONY: views
+views: views-bank views-top
