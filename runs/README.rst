@@ -80,3 +80,12 @@ Before the clock tree they rest on ideal clocks.
      - 666 tracks on 663 gcell edges over the held-back capacity, none short of tracks (global routing)
      - 0 router violations; 7,985 DRC markers in two rules, all in the grid's stacked vias (264 of 1,320 windows)
      - 90,891 (cells, taps, partitions), 71% of the die
+   * - `2026-12-21-top-grid <2026-12-21-top-grid.rst>`_
+     - ``henna_cbc``
+     - GDS, views, own checks and whole sign-off with the grid's via landings narrowed
+     - +40.3 (SS, sign-off; +30.9 flat)
+     - 0
+     - +12.5 (FF, sign-off; +5.9 flat)
+     - as in 2026-12-21-top-route (global routing)
+     - 0 router violations, 0 DRC violations (SIGNOFF FAIL on the static drop alone, listed as a fault of the check)
+     - 120,455 cells in both levels
