@@ -632,9 +632,13 @@ current comes from the workload run's activity. The review's recomputation
 gave about 1.3% of top drop with the 40 um grid. The routed partition draws
 15.9 mW, 12.7 mW of it in its two SRAMs, and its static drop is 0.19%
 (1.3 mV) against its 1.0% (run record
-`2026-12-21-bank-route <../runs/2026-12-21-bank-route.rst>`__). The top's drop
-has not been computed yet. The SRAM figures rest on the typical-only abstract
-model and are estimates.
+`2026-12-21-bank-route <../runs/2026-12-21-bank-route.rst>`__). At the top, the
+sign-off check reads 3.36% on VDD, because it draws each partition's whole
+current at one node at the partition's centre. The top's own cells read 1.79%
+in the same run, and that figure stands in until the check serves hardened
+blocks (run record
+`2026-12-21-top-grid <../runs/2026-12-21-top-grid.rst>`__). The SRAM figures
+rest on the typical-only abstract model and are estimates.
 
 
 Clocking, reset and scan
