@@ -196,7 +196,14 @@ include tools/sim.mk
 
 # Whole sign-off of both levels from the sources, then the project's own checks;
 # every step runs, and the run fails if one does
-SIGNOFF_STEPS = signoff-bank signoff-top sim xcheck scan-shift-bank scan-shift-top flat-timing check-top-place check-targets
+SIGNOFF_STEPS = signoff-bank signoff-top sim xcheck scan-shift-bank scan-shift-top flat-timing check-top-final check-targets
+
+# Pin order, floorplan and chains of the routed top
+.PHONY: check-top-final
+check-top-final:
+	python3 scripts/check_pin_order.py $(TOP_FINAL) flow/henna_cbc/pin_order.txt $(TOP_BUILD)/flow/views/cbc_bank.lef
+	python3 scripts/check_top_floorplan.py $(TOP_FINAL) flow/henna_cbc/config.mk $(TOP_BUILD)/flow/views/cbc_bank.lef
+	python3 scripts/check_scan_chains.py $(TOP_FINAL) --partition $(BANK_DEF) --write $(TOP_BUILD)/scan_chains_final.txt
 .PHONY: signoff
 signoff:
 	scripts/run_steps.sh $(SIGNOFF_STEPS)
