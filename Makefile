@@ -183,7 +183,7 @@ early-top-synth: synth-top views-bank
 TOP_CI_STEPS = early-top-synth
 
 # Continuous integration: every step runs, and the run fails if one does
-CI_STEPS = ci-signoff-bank ci-signoff-top xcheck check-bank-placed check-bank-place timing-bank equivalence-bank early-bank $(TOP_CI_STEPS) scan-shift-bank
+CI_STEPS = ci-signoff-bank ci-signoff-top check-bump-map xcheck check-bank-placed check-bank-place timing-bank equivalence-bank early-bank $(TOP_CI_STEPS) scan-shift-bank
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
 include scripts/checks.mk
@@ -198,9 +198,16 @@ include tools/sim.mk
 # every step runs, and the run fails if one does
 SIGNOFF_STEPS = signoff-bank signoff-top sim xcheck scan-shift-bank scan-shift-top flat-timing check-top-final check-targets
 
-# Pin order, floorplan and chains of the routed top
+# The bump list and the drop check's feed points, against their generator
+.PHONY: check-bump-map
+check-bump-map:
+	python3 scripts/bump_map.py --check
+
+# Stacked supply vias, pin order, floorplan and chains of the routed top
 .PHONY: check-top-final
-check-top-final:
+check-top-final: check-bump-map
+	ODB=$(TOP_RESULTS)/6_final.odb $(call pnr,flow/scripts/check_power_stacks.tcl,$(TOP_BUILD)/check_power_stacks.log)
+	@tail -1 $(TOP_BUILD)/check_power_stacks.log
 	python3 scripts/check_pin_order.py $(TOP_FINAL) flow/henna_cbc/pin_order.txt $(TOP_BUILD)/flow/views/cbc_bank.lef
 	python3 scripts/check_top_floorplan.py $(TOP_FINAL) flow/henna_cbc/config.mk $(TOP_BUILD)/flow/views/cbc_bank.lef
 	python3 scripts/check_scan_chains.py $(TOP_FINAL) --partition $(BANK_DEF) --write $(TOP_BUILD)/scan_chains_final.txt

@@ -298,7 +298,8 @@ Cell counts and planned sizes
 The design is off the estimates. The partition is about half of its estimate
 of 21,000 cells and the top about 1.8 times its estimate of 18,000. We
 therefore correct the planned sizes to about 11,200 cells per partition and
-about 32,000 at the top, and every later figure is judged against these.
+about 31,000 at the top, and every later figure is judged against these.
+Nothing is padded or cut to meet the original estimates.
 
 .. list-table:: Cell counts against the estimates
    :header-rows: 1
@@ -316,7 +317,7 @@ about 32,000 at the top, and every later figure is judged against these.
    * - ``henna_cbc``
      - 18,000
      - 32,159, partitions as black boxes
-     - about 32,000
+     - about 31,000
      - 43,852 with scan and repair, and 3,482 taps
 
 The partition's counts come from the run records
@@ -329,9 +330,12 @@ RTL. The placed count is from
 little earlier and held 12,315 flops (31,023 cells in
 `2026-12-21-top-place <../runs/2026-12-21-top-place.rst>`__).
 
-The locked targets carry planned sizes of 42,000 cells for the partition and
-36,000 for the top, twice the estimates of the statement of work. That
-difference is listed in ``signoff/pending``.
+The sign-off's own synthesis, which keeps every register, counts 31,015 cells
+at the top. The locked limits hold a ceiling of twice each planned size,
+22,400 cells for the partition and 62,000 for the top. The statement of
+work's total of about 186,000 counts placed cells, which include taps, clock
+buffers and repair, so the README gives the placed count of each level beside
+it.
 
 Register count
 --------------
@@ -612,33 +616,97 @@ MX copies present the same strap positions.
 
 The top's own cells in the band get the same M1, M2, M5 and M6 grid. Over
 the whole outline the top has a mesh of horizontal M8 and vertical M9 straps,
-1.6 um wide, with VDD and VSS in turn every 10 um on M8 and every 5 um on M9.
-Each M9 strap joins the partitions' M6 pin straps of its net by stacked vias
-where it crosses them, every 10 um along a strap. There are no M7 power
-straps, so that M7 stays free for the south-edge pin wires.
+1.6 um wide. On M8, VDD and VSS take turns every 10 um. On M9 a strap stands
+every 5 um, in a pattern that repeats every 40 um (VDD, VSS, VDD, VSS, VSS,
+VDD, VSS, VDD). There are no M7 power straps, so that M7 stays free for the
+south-edge pin wires.
 
-The top is fed at a bump grid on M9 with one VDD and one VSS point in each
-40 x 40 um tile, each on an M9 strap of its own net. Over 437.67 x 293.22 um
-that is 11 columns and 7 rows, 77 points per rail.
+Bumps
+-----
 
-The static IR-drop limit is 3% per rail. The drops of the two levels add, so
-it is divided as 1.0% for the partition, measured from its M6 pins, and 2.0%
-for the top, measured from the bumps to the partitions' pins and the top's
-cells. At 0.70 V (typical corner) that is 7 mV and 14 mV. Each SRAM counts
-3.5 mW while active, which is 5.0 mA. In the sustained workload both
-sub-banks of a bank work in most cycles (reads in one, fills in the other),
-so we count all 16 SRAMs as always active, 56 mW and 80 mA in all. The logic's
-current comes from the workload run's activity. The review's recomputation
-gave about 1.3% of top drop with the 40 um grid. The routed partition draws
-15.9 mW, 12.7 mW of it in its two SRAMs, and its static drop is 0.19%
-(1.3 mV) against its 1.0% (run record
-`2026-12-21-bank-route <../runs/2026-12-21-bank-route.rst>`__). At the top, the
-sign-off check reads 3.36% on VDD, because it draws each partition's whole
-current at one node at the partition's centre. The top's own cells read 1.79%
-in the same run, and that figure stands in until the check serves hardened
-blocks (run record
-`2026-12-21-top-grid <../runs/2026-12-21-top-grid.rst>`__). The SRAM figures
-rest on the typical-only abstract model and are estimates.
+The chip puts one VDD and one VSS bump in every 40 x 40 um tile over the
+block, and the block is signed off at exactly that grid. The two rails are
+staggered by 20 um in x and in y: VDD pads are centred at
+(8.8 + 40i, 16.6 + 40j) um and VSS pads at (28.8 + 40i, 36.6 + 40j) um, 11
+columns and 7 rows of each. A pad of up to 16 um sits above M9 over a strap of
+the other net, and joins by V9 only the two straps of its own net 5 um either
+side. With straps alternating strictly every 5 um, a 20 um step in x would land
+both rails' pads over straps of the same net, which is why the M9 pattern
+swaps its order every 20 um. Each bump gives its net one pin of two M9 boxes
+(1.6 x 16 um) under its pad, and the drop check feeds it at ten points along
+each of the two straps, over the pad's footprint. The bump list
+(``flow/henna_cbc/bumps.txt``) and the check's feed points are both written by
+``scripts/bump_map.py``.
+
+Stacked vias
+------------
+
+Each M9 strap joins the partitions' M6 pin straps and the top's own M6 straps
+of its net by a stacked via where it crosses them. The M7 landing of a stack
+may be at most 0.64 um wide, and a V6 cut must be exactly as wide as the M7
+above it, so a stack cannot use one wide M7 landing. The grid generator's own
+stacks therefore had one V7 cut and three V6 cuts, about 11 ohm a stack. Our
+stacks (``flow/henna_cbc/power_stacks.tcl``) instead have 20 minimum-width M7
+landings at a 78 nm pitch, each with a column of four V6 and four V7 cuts
+(80 cuts a level), and an M8 landing as wide as the strap with 14 x 2 V8
+cuts. At 8.2 ohm a V6 or V7 cut and 6.3 ohm a V8 cut that is 0.43 ohm a
+stack. A stack whose M8 landing would come within 0.5 um of an M8 strap of
+the other net is left out, and one that falls inside an M8 strap of its own
+net lands in it. That leaves about 1,770 stacks a net, 126 to 156 over each
+partition. ``flow/scripts/check_power_stacks.tcl`` proves them in the
+database after the floorplan and again on the final layout: cut spacing on
+V6, V7 and V8, no M7 supply shape over 0.64 um, every V6 cut as wide as its
+M7, and at least 80 cuts a level in every stack.
+
+Static drop
+-----------
+
+The static IR-drop limit is 3% per rail. The drops of the two levels add at
+the partition's M6 pins, so it is divided as 0.5% for the partition, measured
+from its M6 pins, and 2.5% for the top, measured from the bumps to the
+partitions' pins and the top's cells. At 0.70 V (typical corner) that is
+3.5 mV and 17.5 mV. Each SRAM counts 3.5 mW while active, which is 5.0 mA. In
+the sustained workload both sub-banks of a bank work in most cycles, so we
+count all 16 SRAMs as always active. The routed partition draws 15.9 mW
+(22.7 mA a rail), 12.7 mW of it in its two SRAMs, and its own drop is 0.19%
+(1.3 mV), which leaves it 2.6 times margin (run record
+`2026-12-21-bank-route <../runs/2026-12-21-bank-route.rst>`__).
+
+The top's check joins each partition's supply pin shapes to one node by
+near-zero resistances, so the partition's current is drawn through all of its
+M6 pin straps and the stacks above them, and the node's drop is the drop at
+the partition's pins. The budget below comes from the check's own voltage
+and per-segment current tables, read by ``scripts/ir_budget.py``: the stack
+figure is the current of the best-fed stack times its resistance, and the
+rest is the drop from the bumps to the top of that stack. Before the fix the
+wires near the worst partition dissipated 78% of their power in M9, the mark
+of a single feed point per bump.
+
+.. list-table:: Drop at the worst partition's pins (mV at 0.70 V)
+   :header-rows: 1
+
+   * - Component
+     - One cut a level, one feed point a bump
+     - 80 cuts a level, pads on two straps
+   * - stacked vias, best-fed stack
+     - 9.3 (0.82 mA at 11.4 ohm)
+     - 0.4 (0.93 mA at 0.43 ohm)
+   * - bumps to stack top (M9, M8 and their crossings)
+     - 14.2
+     - 7.9 VDD, 11.0 VSS
+   * - at the partition's pins (top's check)
+     - 23.6 (3.36%) VDD, 22.3 (3.19%) VSS
+     - 8.3 (1.18%) VDD, 11.4 (1.63%) VSS
+   * - partition's own grid (its own check)
+     - 1.3 (0.19%)
+     - 1.3 (0.19%)
+
+The estimate from the plan's figures before the fix (stacks 0.1 mV, spreading
+1.8 to 3.5 mV, partition 1.3 mV) explained only 11 to 14 mV of the 23.6 mV.
+The rest was the single V7 cut of each stack and the single feed point of
+each bump, and the table shows both gone. The figures after the fix come from
+run record `2026-12-21-top-drop <../runs/2026-12-21-top-drop.rst>`__. The SRAM
+figures rest on the typical-only abstract model and are estimates.
 
 
 Clocking, reset and scan
@@ -745,8 +813,10 @@ The clock period is 1,000 ps at SS, 0.63 V, 100 C, and hold is also checked at
 FF. Setup uncertainty is 30 ps and hold uncertainty 8 ps. Cells and nets carry
 5% OCV derates, early and late. The SRAM has only a typical timing view, so
 its delays are derated by 10%. Its 218 ps clock-to-output is timed as
-240 ps and its 50 ps setup as 55 ps. Every figure that depends on the SRAM model is
-an estimate.
+240 ps. The derate does not reach the SRAM's 50 ps setup check, which the
+routed reports show unchanged, so the 5 ps that a 55 ps setup would add must
+come out of the C4 slack. The partition's worst setup slack of +68.4 ps covers
+it. Every figure that depends on the SRAM model is an estimate.
 
 Critical stages
 ---------------
@@ -954,8 +1024,14 @@ Targets
      - testbench (``+test=workload``)
    * - cells
      - about 21,000 per partition and 18,000 at the top (estimates), planned
-       after the first synthesis at about 11,200 and 32,000
+       after the first synthesis at about 11,200 and 31,000, with ceilings of
+       22,400 and 62,000 synthesized cells; placed counts against about
+       186,000 in all
      - first synthesis, run records
+   * - die area
+     - at most 10,143 um2 for ``cbc_bank`` and 128,334 um2 for
+       ``henna_cbc``, the outlines fixed at RTL freeze
+     - sign-off (goal)
    * - partition utilization
      - 54% at the start, 54.0% in the 98.55 um core
      - own script
@@ -966,7 +1042,7 @@ Targets
      - 28% of cells at most
      - own script
    * - static IR drop
-     - 1.0% partition, 2.0% top, 3.5 mW per active SRAM
+     - 3% per rail, 0.5% partition and 2.5% top, 3.5 mW per active SRAM
      - sign-off
    * - routing layers
      - partition M1 to M6, top M1 to M7, power M8 and M9

@@ -89,3 +89,12 @@ Before the clock tree they rest on ideal clocks.
      - as in 2026-12-21-top-route (global routing)
      - 0 router violations, 0 DRC violations (SIGNOFF FAIL on the static drop alone, listed as a fault of the check)
      - 120,455 cells in both levels
+   * - `2026-12-21-top-drop <2026-12-21-top-drop.rst>`_
+     - ``henna_cbc``
+     - GDS with multi-cut stacks and staggered bump pads, drop check alone
+     - +39.6 (SS, flow's extraction)
+     - 0
+     - -2.8 (FF, flow's extraction, before the ECO stage)
+     - 593 tracks on 582 gcell edges (global routing)
+     - 0 router violations; sign-off DRC not run
+     - drop 1.18% VDD, 1.63% VSS (at most 2.5%)

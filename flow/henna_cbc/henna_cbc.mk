@@ -36,7 +36,7 @@ $(TOP_BUILD)/flow/views/%: top-views-changed
 top-views-changed:
 
 # Every input of the layout by content, so that two runs can be shown to have read the same
-TOP_LAYOUT_FILES = tools/flow.mk flow/henna_cbc/config.mk $(wildcard flow/henna_cbc/*.tcl) flow/henna_cbc/pin_order.txt \
+TOP_LAYOUT_FILES = tools/flow.mk flow/henna_cbc/config.mk $(wildcard flow/henna_cbc/*.tcl) flow/henna_cbc/pin_order.txt flow/henna_cbc/bumps.txt \
   constraints/henna_cbc_func.sdc
 
 # floorplan, partitions, pins, scan flops and power grid
@@ -61,6 +61,8 @@ place-top: floorplan-top
 BANK_DEF ?= build/flow-bank/final.def
 
 check-top-place: place-top
+	ODB=$(TOP_RESULTS)/2_floorplan.odb $(call pnr,flow/scripts/check_power_stacks.tcl,$(TOP_BUILD)/check_power_stacks_floorplan.log)
+	@tail -1 $(TOP_BUILD)/check_power_stacks_floorplan.log
 	python3 scripts/check_pin_order.py $(TOP_PLACED_DEF) flow/henna_cbc/pin_order.txt $(TOP_BUILD)/flow/views/cbc_bank.lef
 	python3 scripts/check_top_floorplan.py $(TOP_PLACED_DEF) flow/henna_cbc/config.mk $(TOP_BUILD)/flow/views/cbc_bank.lef
 	python3 scripts/check_scan_chains.py $(TOP_PLACED_DEF) --partition $(BANK_DEF) --write $(TOP_BUILD)/scan_chains.txt

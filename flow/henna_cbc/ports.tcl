@@ -1,4 +1,8 @@
-# South-edge pins, port registers and return skids, placed once the power grid stands
+# Power stacks and bump pins, then south-edge pins, port registers and return skids,
+# placed once the power grid stands
+
+source [file join [file dirname [info script]] power_stacks.tcl]
+source [file join [file dirname [info script]] bumps.tcl]
 
 set block [ord::get_db_block]
 set banks [lsort -dictionary [get_cells -filter "ref_name == cbc_bank" *]]

@@ -15,19 +15,20 @@ add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 
+# M8 mesh, and M9 straps every 5 um in a 40 um pattern (VDD VSS VDD VSS VSS VDD VSS VDD).
+# The pattern puts each VDD bump over a VSS strap with VDD straps 5 um either side,
+# and each VSS bump, 20 um on in x, over a VDD strap between two VSS straps.
 # M7 carries no power, so the pins under the south row keep every M7 track up to the band.
-# VDD and VSS take turns on M9 every 5 um, so a strap of each net lies under every bump of
-# the 40 um grid.
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 8.4 -pitch 20 -offset 4.2
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10 -offset 1.7
-# The stacked vias keep their M7 and M8 landings at minimum width. Full-width landings
-# were 1.6 um wide on M7, over its 0.64 um limit, and packed the V6 cuts 34 nm apart.
-add_pdn_connect -grid top -layers {M6 M9} -cut_pitch 0.114 -min_width_layers {M7 M8}
+foreach {net offset} {VDD 3.8 VSS 8.8 VDD 13.8 VSS 18.8 VSS 23.8 VDD 28.8 VSS 33.8 VDD 38.8} {
+  add_pdn_stripe -grid top -layer M9 -nets $net -width 1.6 -pitch 40 -offset $offset -extend_to_boundary
+}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions block the core grid's M8, so their own grid carries it on over them.
-# Their M6 straps join M9 by stacked vias.
 define_pdn_grid -macro -cells cbc_bank -name partitions -voltage_domains CORE -grid_over_boundary
 add_pdn_stripe -grid partitions -layer M8 -width 1.6 -spacing 8.4 -pitch 20 -offset 4.2
-add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch 0.114 -min_width_layers {M7 M8}
 add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch 0.114
+
+# The stacked vias from M6 to M9, over the partitions' M6 pins and the top's own M6
+# straps, come after the grid from power_stacks.tcl.
