@@ -5,7 +5,7 @@ include tools/flow.mk
 include model/model.mk
 
 .PHONY: all ci ci-signoff-bank bank synth-bank floorplan-bank place-bank check-bank-place timing-bank equivalence-bank early-bank picture-bank views-bank FORCE
-.PHONY: early-top-synth ci-signoff-top check-bank-placed cts-bank grt-bank route-bank final-bank timing-bank-routed signoff-bank
+.PHONY: early-top-synth ci-signoff-top check-bank-placed cts-bank grt-bank route-bank eco-bank final-bank timing-bank-routed signoff-bank
 all: bank top
 bank: check-bank-place timing-bank equivalence-bank early-bank views-bank timing-bank-routed picture-bank
 
@@ -36,6 +36,7 @@ $(eval $(call key,floorplan,$(BANK_CONFIG) $(BANK_SDC) flow/cbc_bank/pins.tcl fl
   flow/scripts/check_supplies.tcl))
 $(eval $(call key,place,$(BANK_CONFIG) flow/scripts/scan_stitch.tcl))
 $(eval $(call key,cts,$(BANK_CONFIG) $(BANK_SDC) flow/scripts/sram_clock_detach.tcl flow/scripts/post_cts.tcl))
+$(eval $(call key,eco,$(BANK_SDC) flow/scripts/eco.tcl))
 
 # Synthesis
 synth-bank: $(BANK_NETLIST)
@@ -107,10 +108,23 @@ $(BANK)/global_route.def: $(BANK_RESULTS)/5_1_grt.odb
 
 # Detailed routing and filler cells
 route-bank: $(BANK)/routed.def
-$(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/5_1_grt.odb
-	$(call flow,$(BANK_CONFIG),$(BANK_WORK),$(abspath $(BANK_NETLIST)),do-route)
-$(BANK)/routed.def: $(BANK_RESULTS)/5_route.odb
+$(BANK_RESULTS)/5_3_fillcell.odb: $(BANK_RESULTS)/5_1_grt.odb
+	rm -rf $(BANK_RESULTS)/5_2_* $(BANK_RESULTS)/5_3_* $(BANK_RESULTS)/5_4_* $(BANK_RESULTS)/5_route.* $(BANK_RESULTS)/6_*
+	$(call flow,$(BANK_CONFIG),$(BANK_WORK),$(abspath $(BANK_NETLIST)),do-5_2_route do-5_3_fillcell)
+$(BANK)/routed.def: $(BANK_RESULTS)/5_3_fillcell.odb
 	ODB=$< DEF=$@ $(call pnr,flow/scripts/write_def.tcl,$(BANK)/routed_def.log)
+
+# Repair on the extracted wires at both corners, and a new route of what it changed. Where
+# nothing fails, the routed database goes on unchanged. The final stage starts from its copy.
+eco-bank: $(BANK)/eco.def
+$(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/5_3_fillcell.odb $(BANK)/keys/eco.sha
+	rm -rf $(BANK_RESULTS)/5_4_* $(BANK_RESULTS)/5_route.* $(BANK_RESULTS)/6_*
+	FLOW_SCAN_FREE=1 ODB=$< OUTPUT=$(BANK_RESULTS)/5_4_eco.odb SDC=$(BANK_SDC) LAYER_PARASITICS_FILE=flow/cbc_bank/wire_rc.tcl \
+	  DONT_USE_CELLS='$(FLOW_DONT_USE)' REPORT=$(BANK)/eco.rpt $(call pnr,flow/scripts/eco.tcl,$(BANK)/eco.log)
+	cp $(BANK_RESULTS)/5_1_grt.sdc $(BANK_RESULTS)/5_route.sdc
+	cp $(BANK_RESULTS)/5_4_eco.odb $@
+$(BANK)/eco.def: $(BANK_RESULTS)/5_route.odb
+	ODB=$< DEF=$@ $(call pnr,flow/scripts/write_def.tcl,$(BANK)/eco_def.log)
 
 # Final database, DEF and GDS
 final-bank: $(BANK_FINAL) $(BANK_VIEWS)/cbc_bank.gds

@@ -86,7 +86,7 @@ top-picture: place-top
 TOP_FINAL = $(TOP_BUILD)/henna_cbc_final.def
 TOP_OUT = $(TOP_BUILD)/views
 
-.PHONY: cts-top grt-top route-top final-top timing-top-routed views-top picture-top-routed signoff-top
+.PHONY: cts-top grt-top route-top eco-top final-top timing-top-routed views-top picture-top-routed signoff-top
 TOP_TARGETS += final-top timing-top-routed views-top picture-top-routed
 
 # clock tree from clk, balanced against the partitions' insertion delay, then repair at SS and FF
@@ -107,11 +107,24 @@ $(TOP_BUILD)/henna_cbc_grt.def: $(TOP_RESULTS)/5_1_grt.odb
 
 # detailed routing on M2 to M7 and filler cells
 route-top: $(TOP_BUILD)/henna_cbc_route.def
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/henna_cbc/post_route.tcl
-	rm -rf $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/6_*
-	$(call TOP_FLOW,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
-$(TOP_BUILD)/henna_cbc_route.def: $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb flow/henna_cbc/post_route.tcl
+	rm -rf $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_4_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
+	$(call TOP_FLOW,do-5_2_route do-5_3_fillcell)
+$(TOP_BUILD)/henna_cbc_route.def: $(TOP_RESULTS)/5_3_fillcell.odb
 	ODB=$< DEF=$@ $(call pnr,flow/scripts/write_def.tcl,$(TOP_BUILD)/route_def.log)
+
+# repair on the extracted wires at SS and FF, with the partitions by their views, and a new
+# route of what it changed; where nothing fails the routed database goes on unchanged
+eco-top: $(TOP_BUILD)/henna_cbc_eco.def
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
+	rm -rf $(TOP_RESULTS)/5_4_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
+	FLOW_SCAN_FREE=1 ODB=$< OUTPUT=$(TOP_RESULTS)/5_4_eco.odb SDC=constraints/henna_cbc_func.sdc \
+	  BANK_VIEWS=$(TOP_BUILD)/flow/views LAYER_PARASITICS_FILE=flow/henna_cbc/wire_rc.tcl DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	  REPORT=$(TOP_BUILD)/eco.rpt $(call pnr,flow/scripts/eco.tcl,$(TOP_BUILD)/eco.log)
+	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/5_route.sdc
+	cp $(TOP_RESULTS)/5_4_eco.odb $@
+$(TOP_BUILD)/henna_cbc_eco.def: $(TOP_RESULTS)/5_route.odb
+	ODB=$< DEF=$@ $(call pnr,flow/scripts/write_def.tcl,$(TOP_BUILD)/eco_def.log)
 
 # final database and DEF, and the GDS merged with the partition's GDS, which brings the SRAMs
 final-top: $(TOP_FINAL) $(TOP_OUT)/henna_cbc.gds

@@ -1,0 +1,272 @@
+# Repair on the extracted wires of the routed database, and a new route of what it changed
+
+# Libraries: setup at SS, hold at FF, the partition's view of each at the top
+define_corners slow fast
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt {LVT SLVT RVT} {
+    dict for {group date} $dates {
+      set suffix [expr {$group eq "SEQ" ? "lib" : "lib.gz"}]
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${date}.$suffix
+    }
+  }
+  read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
+  if {[info exists ::env(BANK_VIEWS)]} {
+    read_liberty -corner $corner $::env(BANK_VIEWS)/cbc_bank_$tag.lib
+  }
+}
+
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $::env(LAYER_PARASITICS_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Reports of an earlier run
+set drc_report [file rootname $::env(REPORT)]_drc.rpt
+file delete $::env(REPORT) $drc_report
+
+# Routed wires into the timer, one SPEF read for each corner
+set spef [file rootname $::env(OUTPUT)].spef
+proc extract_wires {spef} {
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  file delete $spef
+}
+
+# Pins over a slew or load limit
+proc limit_violations {kind corner} {
+  sta::redirect_string_begin
+  report_check_types -$kind -violators -no_line_splits -corner $corner
+  set pins {}
+  foreach line [split [sta::redirect_string_end] \n] {
+    if {[string match "*(VIOLATED)" $line] && [regexp {^(\S+)\s} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Worst slack on either side and limit violations, by corner
+proc timing_summary {} {
+  set summary {}
+  foreach corner {slow fast} {
+    dict set summary $corner setup [format %.1f [worst_slack -max -corner $corner]]
+    dict set summary $corner hold [format %.1f [worst_slack -min -corner $corner]]
+    foreach kind {max_slew max_capacitance} {
+      dict set summary $corner $kind [llength [limit_violations $kind $corner]]
+    }
+  }
+  return $summary
+}
+
+# Each cell by master, origin and orientation, and each signal net by its pins
+proc layout_state {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [list "" [$bterm getName]]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  list $cells $nets
+}
+
+# Short report: what changed, and the summaries side by side
+proc write_report {block lines before after} {
+  set report [open $::env(REPORT) w]
+  puts $report "design [$block getName]"
+  foreach line $lines {
+    puts $report $line
+  }
+  puts $report [format "%-6s %-16s %10s %10s" corner check before after]
+  dict for {corner values} $before {
+    dict for {check value} $values {
+      puts $report [format "%-6s %-16s %10s %10s" $corner $check $value [dict get $after $corner $check]]
+    }
+  }
+  close $report
+}
+
+extract_wires $spef
+set before [timing_summary]
+puts "eco: before $before"
+
+# Fill masters as the route stage placed them, in every threshold, since a resized
+# cell may bring a threshold that no filler beside it had
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    foreach vt {L SL R} {
+      lappend fillers [regsub {_[A-Z]+$} [[$inst getMaster] getName] _$vt]
+    }
+  }
+}
+set fillers [lsort -unique $fillers]
+remove_fillers
+
+# Nets over a slew or load limit at either corner
+set limited {}
+foreach corner {slow fast} {
+  foreach kind {max_slew max_capacitance} {
+    foreach pin [limit_violations $kind $corner] {
+      set slash [string last / $pin]
+      if {$slash < 0} {
+        set net [[$block findBTerm $pin] getNet]
+      } else {
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+          error "eco: no instance for the pin $pin"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      }
+      dict set limited [$net getName] 1
+    }
+  }
+}
+
+global_route -start_incremental
+lassign [layout_state $block] old_cells old_nets
+
+# repair_design works only on the nets that the timer finds over a limit, with every other
+# net held by dont_touch. Left free, it buffered 3,500 nets into and over the partitions
+# against crosstalk that no limit asks for, and setup at the top fell from +31 to -130 ps.
+if {[dict size $limited]} {
+  set frozen {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![$net isDoNotTouch] && ![dict exists $limited [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend frozen $net
+    }
+  }
+  repair_design
+  foreach net $frozen {
+    $net setDoNotTouch 0
+  }
+}
+
+# A hold margin just under zero keeps the repair from padding endpoints that meet hold
+# narrowly. The route stage's own margin has done that, and here it would reroute a clean layout.
+repair_timing -setup_margin 0 -hold_margin -0.001
+lassign [layout_state $block] new_cells new_nets
+
+set added {}
+set resized {}
+set moved {}
+dict for {name state} $new_cells {
+  if {![dict exists $old_cells $name]} {
+    lappend added $name
+  } elseif {[lindex $state 0] ne [lindex [dict get $old_cells $name] 0]} {
+    lappend resized $name
+  } elseif {$state ne [dict get $old_cells $name]} {
+    lappend moved $name
+  }
+}
+set removed 0
+dict for {name state} $old_cells {
+  if {![dict exists $new_cells $name]} {
+    incr removed
+  }
+}
+set rewired 0
+dict for {name pins} $new_nets {
+  if {![dict exists $old_nets $name] || [dict get $old_nets $name] ne $pins} {
+    incr rewired
+  }
+}
+
+# Nothing to do: the routed database goes on as it was read
+if {![llength $added] && ![llength $resized] && ![llength $moved] && !$removed && !$rewired} {
+  utl::info FLW 40 "eco: nothing to do, [file tail $::env(ODB)] written unchanged as [file tail $::env(OUTPUT)]"
+  file copy -force $::env(ODB) $::env(OUTPUT)
+  write_report $block {"result unchanged, nothing to do"} $before $before
+  exit
+}
+utl::info FLW 41 "eco: [llength $added] cells added, [llength $resized] resized, [llength $moved] moved, $removed removed, $rewired nets rewired"
+
+# New and resized cells are legalized around the others, which are held
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_cells $name]
+      && [dict get $old_cells $name] eq [dict get $new_cells $name]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Nets whose pins changed or moved lose their wires and are routed again
+lassign [layout_state $block] placed_cells placed_nets
+set touched {}
+dict for {name pins} $placed_nets {
+  set changed [expr {![dict exists $old_nets $name] || [dict get $old_nets $name] ne $pins}]
+  foreach pin $pins {
+    set cell [lindex $pin 0]
+    if {$changed || $cell eq ""} {
+      continue
+    }
+    if {![dict exists $old_cells $cell] || [dict get $old_cells $cell] ne [dict get $placed_cells $cell]} {
+      set changed 1
+    }
+  }
+  if {$changed} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend touched $name
+  }
+}
+utl::info FLW 42 "eco: [llength $touched] nets routed again"
+global_route -end_incremental
+
+set start [clock seconds]
+detailed_route -output_drc $drc_report -verbose 1
+set route_time [expr {[clock seconds] - $start}]
+set markers 0
+if {[file exists $drc_report]} {
+  set stream [open $drc_report]
+  set markers [llength [regexp -all -inline {bbox = } [read $stream]]]
+  close $stream
+}
+
+filler_placement $fillers
+check_placement
+global_connect
+
+# A route that left violations or opens stops the flow, with the database kept for a look
+if {$markers || ![design_is_routed]} {
+  write_db [file rootname $::env(OUTPUT)]-failed.odb
+  error "eco: detailed routing left $markers violations or unrouted nets, see $drc_report"
+}
+write_db $::env(OUTPUT)
+
+extract_wires $spef
+set after [timing_summary]
+puts "eco: after $after"
+
+write_report $block [list \
+  "result repaired: [llength $added] cells added, [llength $resized] resized, [llength $moved] moved, $removed removed" \
+  "nets routed again [llength $touched], router violations $markers, detailed route $route_time s"] $before $after
