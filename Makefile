@@ -232,3 +232,6 @@ signoff:
 # Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode
 .PHONY: views
 views: views-bank views-top
+
+# Hand-off views beyond the layout's own: netlists, parasitics and constraints by corner and mode
+include flow/views.mk

@@ -952,6 +952,113 @@ room for the difference between the two clock trees. In flat timing, hold
 inside a block reads a few ps worse than in the block alone, so the partition
 keeps about 10 ps of extra hold margin at its port registers.
 
+Budgets at the clock pin
+------------------------
+
+A reader without the layout cannot find the mean clock arrival that the
+budgets count from, so the hand-off views also give every budget as a port
+delay against the clock at the level's ``clk`` pin (`Henna-CBC hand-off views
+<views.rst>`__). Each delay is the budget above plus the mean arrival for an
+input, and the budget less the mean arrival for an output. Setup budgets are
+taken at SS and hold budgets at FF.
+
+.. list-table:: Budgets against the ``clk`` pin
+   :header-rows: 1
+   :widths: 16 36 12 18 18
+
+   * - Level
+     - Ports
+     - Outside
+     - Max delay at SS
+     - Min delay at FF
+   * - ``henna_cbc``
+     - request inputs, ``rst_n``
+     - 400 ps
+     - 835.7 ps
+     - 250.2 ps
+   * - ``henna_cbc``
+     - fill inputs
+     - 450 ps
+     - 885.7 ps
+     - 250.2 ps
+   * - ``henna_cbc``
+     - ``pf_ready``, scan inputs
+     - 500 ps
+     - 935.7 ps
+     - 250.2 ps
+   * - ``henna_cbc``
+     - ``req_ready``, ``req_draw_done``, return outputs
+     - 400 ps
+     - -35.7 ps
+     - -250.2 ps
+   * - ``henna_cbc``
+     - ``fill_ready``
+     - 450 ps
+     - 14.3 ps
+     - -250.2 ps
+   * - ``henna_cbc``
+     - prefetch outputs, ``scan_out``
+     - 500 ps
+     - 64.3 ps
+     - -250.2 ps
+   * - ``cbc_bank``
+     - every input
+     - 500 ps
+     - 687.4 ps
+     - 106.1 ps
+   * - ``cbc_bank``
+     - every output
+     - 500 ps
+     - 312.6 ps
+     - -106.1 ps
+
+For example, a request must reach the block's pin by 835.7 ps after the clock
+edge at its ``clk`` pin at SS, and may change there no earlier than 250.2 ps
+after it at FF.
+
+The clock arrivals behind these delays are below. An arrival is taken midway
+between the early and the late one, as the sign-off does, and the port
+registers are those that an input reaches or that drive an output (the scan
+enable left out). They were measured by ``make views`` on the routed
+databases (stage ``6_final``, with the hand-off extraction): the partition of
+`2026-12-21-bank-route <../runs/2026-12-21-bank-route.rst>`__, and the top of
+`2026-12-21-top-drop <../runs/2026-12-21-top-drop.rst>`__ before its ECO stage.
+
+.. list-table:: Clock arrival that the budgets assume
+   :header-rows: 1
+   :widths: 16 10 18 24 16 16
+
+   * - Level
+     - Corner
+     - Mean over the registers
+     - Port registers
+     - Skew at the port registers
+     - Furthest from the mean
+   * - ``cbc_bank``
+     - SS
+     - 187.4 ps
+     - 438, from 182.9 to 192.5 ps
+     - 9.6 ps
+     - 5.1 ps
+   * - ``cbc_bank``
+     - FF
+     - 106.1 ps
+     - 438, from 100.6 to 110.2 ps
+     - 9.6 ps
+     - 5.5 ps
+   * - ``henna_cbc``
+     - SS
+     - 435.7 ps
+     - 2,903, from 414.7 to 449.3 ps
+     - 34.6 ps
+     - 21.1 ps
+   * - ``henna_cbc``
+     - FF
+     - 250.2 ps
+     - 2,903, from 240.7 to 260.4 ps
+     - 19.7 ps
+     - 10.3 ps
+
 Threshold voltages
 ------------------
 

@@ -149,9 +149,6 @@ $(TOP_OUT)/henna_cbc_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/henna_cbc.spef
   flow/henna_cbc/write_views.tcl flow/scripts/read_corner.tcl
 	FLOW_VIEWS=1 FLOW_SCAN_FREE=1 CORNER=$* ODB=$< SDC=constraints/henna_cbc_func.sdc VIEWS=$(TOP_OUT) \
 	  BANK_VIEWS=$(TOP_BUILD)/flow/views $(call pnr,flow/henna_cbc/write_views.tcl,$(TOP_BUILD)/views_$*.log)
-$(TOP_OUT)/henna_cbc_%.sdc: constraints/henna_cbc_%.sdc
-	mkdir -p $(@D)
-	cp $< $@
 
 # routed timing with extracted wires, one corner a session, in both modes
 timing-top-routed: $(TOP_BUILD)/timing/routed_func_SS.rpt $(TOP_BUILD)/timing/routed_func_FF.rpt \

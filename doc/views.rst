@@ -1,0 +1,154 @@
+===========================
+Henna-CBC hand-off views
+===========================
+
+The chip team receives ``henna_cbc`` as one hard block, and with it the
+views of the partition ``cbc_bank`` that the block holds eight times. Every
+view is written from the routed database of its level (stage ``6_final``) and
+its own extraction. ``make views`` builds them all, ``make views-bank`` and
+``make views-top`` build one level each, and views are never committed. The
+partition's views are written to ``build/flow-bank/views`` and the top's to
+``build/flow-top/views``. ``make views`` also lists a checksum of every view in
+``build/views.sha256``, and stops if one is missing.
+
+How the chip team places, clocks and powers the block is in `Henna-CBC
+integration notes <integration.rst>`__, and the budgets are derived in
+`Henna-CBC plan <plan.rst>`__, section Timing budgets.
+
+
+Views
+=====
+
+``NAME`` stands for ``cbc_bank`` or ``henna_cbc``. Each file is also a make
+target of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 14 14 32
+
+   * - View
+     - File
+     - Corner
+     - Mode
+     - Written by
+   * - layout
+     - ``NAME.gds``
+     - all
+     - all
+     - ``final-bank``, ``final-top`` (also under ``views-bank`` and
+       ``views-top``). The top's is merged with the partitions' and the
+       SRAMs' layouts.
+   * - abstract
+     - ``NAME.lef``
+     - all
+     - all
+     - ``views-bank``, ``views-top``
+   * - timing view
+     - ``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``
+     - SS for setup, FF for hold, TT for power
+     - ``func``, scan enable free
+     - ``views-bank``, ``views-top``, one session a corner
+   * - netlist
+     - ``NAME.v``
+     - all
+     - all
+     - ``views-bank``, ``views-top``
+   * - physical netlist
+     - ``NAME_physical.v``
+     - all
+     - all
+     - ``views-bank``, ``views-top``
+   * - parasitics
+     - ``NAME_SS.spef``, ``NAME_TT.spef``, ``NAME_FF.spef``
+     - one file a corner
+     - all
+     - ``views-bank``, ``views-top``
+   * - constraints
+     - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - resolved at SS
+     - ``func``, ``shift``
+     - ``views-bank``, ``views-top``
+   * - budgets
+     - ``NAME_budgets_SS.sdc``, ``NAME_budgets_FF.sdc``
+     - SS for setup, FF for hold
+     - ``func``
+     - ``views-bank``, ``views-top``
+
+The abstract holds the outline, the pins and the routing obstructions. Every
+signal pin of both levels lies on the south edge. The partition's supply pins
+are its M6 straps, and it leaves M7 and above free for the top. The top's
+supply pins are whatever its database holds, at present shapes on M9.
+
+The timing views are written from the ``func`` constraints without their
+driving cells, which would otherwise be counted into every arc. The scan
+enable is left free in them, so that the level above also sees the shift
+paths. Its arcs are met only at the shift clock (the top's view asks for
+1,433 ps of setup at SS on ``scan_en``), so the chip must time
+``scan_en`` as a path of 10 cycles for setup and 9 for hold in ``func``, as
+the top does in its own flow, or hold it at 0. Setup and hold at the inputs
+include the level's 5% OCV derates. Clock to output is held without them,
+because the timer of the level above derates the view as a cell. No view
+carries clock uncertainty.
+
+``NAME.v`` holds the logic cells, the SRAMs and, at the top, the partitions,
+without supplies. ``NAME_physical.v`` adds the taps, fillers and decaps and
+the ``VDD`` and ``VSS`` connections of every cell, as LVS needs them. The
+routed partition holds 25,295 such cells (1,122 taps, 8,829 fillers and
+15,344 decaps).
+
+The kit has one set of RC rules, so the three SPEF files of a level hold the
+same extraction under the name of each corner.
+
+The constraints are the project's own for each mode, read by the timer on the
+routed layout with the propagated clock and written out again, so that they
+source no other file. Port delays keep the register that the project's
+constraints chose as their reference pin, and the chip's timer resolves it
+from the block's clock tree. That register was chosen at SS. At FF it lies a
+few ps from the mean arrival that the sign-off would pick, which moved the
+partition's worst hold from 9.5 to 8.8 ps when we tried it.
+
+The budget files give the port budgets as delays against the clock at the
+``clk`` pin, in numbers, with the clock arrival at the port registers that
+they assume in their heading. The south-edge budgets are those of
+``henna_cbc`` and the partition's port budgets those of ``cbc_bank``. Their
+figures are tabled in `Henna-CBC plan <plan.rst>`__, section Budgets at the
+clock pin.
+
+
+Checks
+======
+
+``make views`` checks its own results, and each check stops the build when it
+fails or cannot read its input. The logs are in ``build/flow-bank/handoff``
+and ``build/flow-top/handoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Log
+     - What is checked
+   * - ``abstract.log``
+     - every signal pin reaches the south edge. For the partition, the supply
+       pins are M6 straps across the block, and nothing lies on M7 to M9.
+   * - ``check_func.log``, ``check_shift.log``, ``check_budgets_SS.log``,
+       ``check_budgets_FF.log``
+     - each constraints file is read alone in a new session, without the
+       sign-off's SDC library. It may source nothing and call none of the library's
+       procedures, and every line must apply without a warning. The mode
+       files must give the same setup and hold slack, total negative slack
+       included, as the project's constraints did in the session that wrote
+       them.
+   * - ``liberty_compare.rpt``
+     - the timing views at SS and FF against flat timing of the routed
+       netlist with its SPEF, for a handful of port paths and the data input
+       and output with the least setup slack. The flat sessions read the same
+       constraints as the views, and the comparison fails if those drive an
+       input.
+
+On the present layouts the views and flat timing agree to within 0.4 ps for
+the partition and 0.8 ps for the top. Setup and hold agree exactly. Clock to
+output differs by a few tenths of a ps. That comes from interpolating the
+view's load axis, which starts at the pin's own wire and then takes large
+steps (14.3, 92.2 and 184.3 fF at the top's ``ret_valid[0]``), at the
+constraints' load of 4 fF (top) or 5 fF (partition) on top of that wire.
