@@ -2,170 +2,681 @@
 Henna-CBC integration notes
 =============================
 
-Henna-CBC is delivered as one hard block, ``henna_cbc``, of 437.67 x 293.22 um
-in ASAP7, to be placed once in each shader core against the operand-collector
-and L1 strip. It contains eight copies of the hardened partition ``cbc_bank``
-and sixteen SRAM macros. These notes give the chip team what it needs to place,
-connect, clock, test and power it. The ports and the rules at them are
-specified in `Henna-CBC interface <interface.rst>`__, and the reasons for the
-sizes in `Henna-CBC plan <plan.rst>`__.
+Henna-CBC is delivered as one hard block, ``henna_cbc``, which is placed once
+in every shader core with its south edge against the operand-collector and L1
+strip. It holds eight copies of the partition ``cbc_bank`` in two rows around
+a crossbar band, and each partition holds two SRAM macros, sixteen in all.
+All 1,573 signal pins leave the south edge. The block has one clock, ``clk``,
+at 1.0 GHz, and one synchronous reset, ``rst_n``. What is seen at the ports is
+specified in *Henna-CBC interface*, and the sizes are derived in *Henna-CBC
+plan*.
+
+The layout described here is that of run 2026-12-21-top-grid, built on the
+partition of run 2026-12-21-bank-route.
 
 
-Hand-off views
-==============
+Outline and placement
+=====================
 
-``make views`` builds the hand-off views from the routed databases of both
-levels. ``make signoff`` rebuilds every level from a clean checkout to GDS and
-runs the sign-off checks. Until one such run passes at every level, each miss
-is listed with its figure under signoff/, and the README says that the block
-is not signed off.
+Outline
+-------
 
-.. list-table::
+The outlines below are set in ``flow/henna_cbc/config.mk`` and
+``flow/cbc_bank/config.mk``, and the final DEF of run 2026-12-21-top-grid has
+the same die.
+
+.. list-table:: Outlines
    :header-rows: 1
-   :widths: 22 78
+   :widths: 20 30 50
 
-   * - View
-     - Content
-   * - GDS
-     - ``henna_cbc`` merged with the partitions and the SRAM macros
-   * - LEF
-     - abstract of ``henna_cbc``: outline, pins on the south edge, routing
-       obstructions on M1 to M7, and the power mesh on M8 and M9
-   * - Liberty
-     - timing views of ``henna_cbc`` at SS (setup), FF (hold) and TT (power),
-       one file per corner, each written in a session of its own
-   * - netlist
-     - Verilog of ``henna_cbc`` and ``cbc_bank`` with the scan chains
-       stitched, macros as black boxes
-   * - SPEF
-     - extracted parasitics of each level, with the kit's one RC set
-   * - SDC
-     - one file per mode, ``func`` and ``shift``, for each level, with the
-       south-edge budgets and the partition port budgets
+   * - Level
+     - Die
+     - Core
+   * - ``henna_cbc``
+     - 437.67 x 293.22 um
+     - 437.67 x 292.68 um, from y = 0.27 to 292.95 um
+   * - ``cbc_bank``
+     - 100.71 x 100.71 um
+     - 98.55 x 98.55 um, 1.08 um inside each edge
 
-The port budgets of ``cbc_bank`` (500 ps outside on every port) are part of
-its SDC. They matter only inside the block.
+Inside the block the partitions stand in two rows of four with 11.61 um
+channels between them, and the top's own logic fills the 91.26 um band
+between the rows. Standard-cell rows exist only in the band (y = 102.06 to
+191.16 um), where they run the full width of the die. The final DEF of run
+2026-12-21-top-grid places the partitions as follows, with every partition's
+pin edge facing the band.
 
-
-Placement
-=========
-
-The block is placed in R0 with its south edge against the operand-collector
-and L1 strip. All 1,573 signal pins leave that edge, in the order given in
-`Henna-CBC interface <interface.rst>`__, section South-edge pin order. The
-flow's pin-order file holds that order, and the strip is laid out to it. A
-script checks the placed pins against the file. Pins under the partitions are
-on M7 and pins between partitions on M5, 0.27 to 0.29 um apart, and ``clk``
-lies at x = 218.844 um from the block's west edge.
-
-The block uses M1 to M7 for signals and M8 and M9 for its power mesh. The chip
-routes no signal over it.
-
-The strip's side of every south-edge path may use the delays below, counted
-from the mean clock arrival at the block's port registers. For an input this
-is the strip's launch and wire up to the pin, and for an output it is the wire
-from the pin and the capturing register's setup.
-
-.. list-table::
+.. list-table:: Partitions in ``henna_cbc``
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 25 35 15 25
 
-   * - Ports
-     - Outside, max
-     - Outside, min
-   * - request inputs and ``rst_n``
-     - 400 ps
-     - 0 ps
-   * - ``req_ready``, ``req_draw_done`` and return outputs
-     - 400 ps
-     - 0 ps
-   * - fill inputs and ``fill_ready``
-     - 450 ps
-     - 0 ps
-   * - ``pf_ready`` and prefetch outputs
-     - 500 ps
-     - 0 ps
-   * - every port in scan shift (10,000 ps period)
-     - 4,000 ps
-     - 0 ps
+   * - Instances
+     - Origin x (um)
+     - Origin y (um)
+     - Orientation
+   * - ``u_bank0`` to ``u_bank3``
+     - 0, 112.32, 224.64, 336.96
+     - 192.24
+     - R0
+   * - ``u_bank4`` to ``u_bank7``
+     - 0, 112.32, 224.64, 336.96
+     - 0.27
+     - MX
 
+Orientation
+-----------
 
-Clock and reset
-===============
+The block must be placed in R0. The south-edge pins are in the strip's order
+only when they are read from west to east in that orientation.
 
-The block has one clock, ``clk``, at 1.0 GHz, and no other clock. Its pin lies
-near the middle of the south edge. The block's clock trees (the top's and one
-in each partition) are built and balanced inside it, and its Liberty views
-give the insertion delay from the ``clk`` pin, which the chip's tree balances
-against. The block is timed with 30 ps of setup and 8 ps of hold uncertainty.
+.. list-table:: Orientations of ``henna_cbc``
+   :header-rows: 1
+   :widths: 22 22 36 20
 
-``rst_n`` is synchronous and active low, and it is timed like a request
-input. It may be low for as little as one cycle. If cycle h is the first with
-``rst_n`` high again, ``req_ready`` and ``fill_ready`` stay low through cycle
-h+8 and are high again by cycle h+17. The exact edges are in
-`Henna-CBC interface <interface.rst>`__, section Reset. The L1
-side of the fill interface must be reset together with the block, so that no
-beat of a prefetch sent before the reset returns after it, and the collector
-forgets its outstanding reads. The block has no reset of its own parts.
+   * - Orientation
+     - Pins on
+     - Order from west to east
+     - Allowed
+   * - R0
+     - south edge
+     - as in the pin-order file
+     - yes
+   * - MY
+     - south edge
+     - reversed
+     - no
+   * - MX
+     - north edge
+     - as in the pin-order file
+     - no
+   * - R180
+     - north edge
+     - reversed
+     - no
+   * - R90, R270 and their mirrors
+     - west or east edge
+     - not applicable
+     - no
 
+A flip about the vertical axis keeps the pins on the south edge but reverses
+their order, so every wire of the strip would have to cross the whole edge.
+A turn by 90 degrees would also put the vertical M7 pins and the power mesh
+against the kit's preferred directions.
 
-Scheduler and L1 obligations
-============================
+South-edge pins
+---------------
 
-The shader core's scheduler and L1 must keep the rules of
-`Henna-CBC interface <interface.rst>`__, section Scheduler rules. In short, a
-draw is read only between its done pulse and its draw-end, a draw-end follows
-the done pulse, a draw-begin of a tag follows that tag's last draw-end, L1
-answers each prefetch with exactly one beat carrying its ``pf_id``, and the
-collector takes every return. Where they are broken, the outcome is as that
-section gives it.
+The pin order is held in ``flow/henna_cbc/pin_order.txt``, a committed file.
+It lists one pin or bus per line from west to east. A line ``name[a:b]``
+stands for bits a to b in that order, and a line that begins with ``#`` is a
+comment. The strip must lay out its side in the same order. The groups (ports
+0 to 3, the centre group, ports 4 to 7) are given in *Henna-CBC interface*,
+section South-edge pin order. The flow places the pins from this file, and
+``scripts/check_pin_order.py`` checks a layout against it.
 
+Pins stand on free tracks, every second track, clear of the power grid's
+stacked vias, so their spacing is uneven (run 2026-12-21-top-pins). The figures
+below are read from the abstract ``henna_cbc.lef`` of run 2026-12-21-top-grid.
 
-Scan
-====
+.. list-table:: South-edge pins
+   :header-rows: 1
+   :widths: 45 15 40
 
-Scan is full scan with 16 chains. ``scan_en`` high selects shift, and it must
-be low in operation, where the block's timing views hold it at 0. The shift
-clock is ``clk`` at 100 MHz. Chain k runs from ``scan_in[k]`` to
-``scan_out[k]`` through a slice of 769 or 770 of the top's flops, a lockup
-latch on ``clk`` that is open while the clock is low, and then a chain of
-2,162 flops in partition ``u_bank<k/2>``. Chains 0, 2, 4, 6 and 8 hold 2,931
-flops and the others 2,932. Every scan flop has only an inverted output, so a
-bit shifted through a chain of odd length (0, 2, 4, 6 and 8) comes out
-inverted, and through the others unchanged. The chain order comes from the
-stitched netlist, and every clock gate is open while ``scan_en`` is high.
+   * - Pins
+     - Layer
+     - Shape
+   * - 1,422 under the partitions
+     - M7
+     - 0.032 x 0.5 um at the die edge
+   * - 151 in the channels, among them ``clk``, ``rst_n`` and ``scan_en``
+     - M5
+     - 0.024 x 0.5 um at the die edge
+
+Pin centres lie 0.192 to 1.104 um apart (0.278 um on average), from
+x = 0.272 um for ``req_valid[0]`` to x = 437.392 um for ``ret_data[1023]``.
+``clk`` is the 768th pin from the west, at x = 218.844 um in the centre
+channel.
+
+Keep-outs and routing over the block
+------------------------------------
+
+The block uses every metal layer. Its signals are routed on M2 to M7 (M1 only
+inside the cells) and its power mesh on M8 and M9, and its abstract obstructs
+M1 to M9 over the whole outline.
+The chip may therefore route no wire over the block and place nothing inside
+its outline. Only the bumps above M9 belong over it, as given in the Power
+section.
+
+No halo around the outline has been derived. The block's own checks ran on
+the block alone, so spacing to chip cells and wires along its edges is not
+yet checked. Note that the band's rows reach the west and east edges.
 
 
 Power
 =====
 
-The block has one supply, VDD with VSS. Its top-level mesh is M8 (horizontal)
-and M9 (vertical) over the whole outline, straps 1.6 um wide with VDD and VSS
-in turn. It is fed at bump points on M9, one VDD and one VSS point in each
-40 x 40 um tile, each on an M9 strap of its net, 77 points per rail.
+The block has one supply pair, ``VDD`` at 0.70 V (typical corner) and
+``VSS``, with no power switch and no second domain. It is fed only from bumps
+above its M9 straps. The chip must put at least one VDD and one VSS bump in
+every 40 x 40 um tile over the block, and the block is signed off at exactly
+that grid. The two rails are staggered by 20 um in x and in y.
 
-The static IR-drop limit of 3% per rail is divided inside the block as 2.0% for
-the top, from the bumps, and 1.0% for each partition, from its own power pins.
-The chip's drop up to the bumps is outside this budget. Each SRAM counts
-3.5 mW while active, 56 mW for all sixteen. The logic's power comes from the
-activity of the sustained workload run at the typical corner. A routed
-partition draws 15.9 mW with a drop of 0.19% (run record
-`2026-12-21-bank-route <../runs/2026-12-21-bank-route.rst>`__). The top's
-drop has not been computed yet.
+.. list-table:: Bump map (block coordinates, um)
+   :header-rows: 1
+
+   * - Rail
+     - Pad centres
+     - Count
+   * - ``VDD``
+     - x = 8.8 + 40i, y = 16.6 + 40j, i = 0 to 10, j = 0 to 6
+     - 77
+   * - ``VSS``
+     - x = 28.8 + 40i, y = 36.6 + 40j, i = 0 to 10, j = 0 to 6
+     - 77
+
+The list is ``flow/henna_cbc/bumps.txt``, written by ``scripts/bump_map.py``.
+Each pad may be up to 16 um square. It sits above M9, centred over an M9
+strap of the other rail, and must be joined by V9 only to the two M9 straps
+of its own rail 5 um either side of its centre. Those two straps, 1.6 um wide
+and 16 um long under the pad, are the block's supply pin for that bump in the
+abstract. The M9 straps run the full height of the block every 5 um, in the
+order VDD, VSS, VDD, VSS, VSS, VDD, VSS, VDD from x = 3.8 um, repeated every
+40 um.
+
+.. list-table:: Supply currents (typical corner, workload of the sign-off)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - whole block
+     - 155.4 mW, about 222 mA a rail
+   * - one partition
+     - 15.9 mW, 22.7 mA a rail, 12.7 mW of it in its two SRAMs
+   * - one bump, on average
+     - about 2.9 mA
+
+The static drop of 3% per rail is shared as 0.5% inside a partition (from its
+M6 pins to its cells) and 2.5% in the top (from the bumps to the partitions'
+pins and the top's cells). Both are measured with the bumps as ideal
+supplies, so the chip's package, bumps and pads must deliver 0.70 V at every
+pad, and any drop above the pads is outside the block's 3%. The figures of
+the closing run are in the README's table of results. The power and the drop
+rest on the SRAM's typical-only model and are estimates.
 
 
-What is estimated
-=================
+Clock and reset
+===============
 
-These figures rest on estimates and are marked so wherever they appear.
+Clock
+-----
 
-* All figures that depend on the SRAM: its timing comes from the kit's
-  typical-only abstract model, derated by 10%, and its power is the 3.5 mW
-  per active macro named above. C4 and C5 timing, the block's power and the
-  IR drop are therefore estimates.
-* The partition's power of 15.9 mW, 12.7 mW of which is the two SRAMs.
+``clk`` enters on M5 at x = 218.844 um. Its period is 1,000 ps in operation,
+and scan shift runs it slower, as given under Scan. One tree from the pin drives the top's
+registers, the lockup latches and the eight partition ``clk`` pins, and each
+partition has its own tree behind its pin.
 
-The cell counts, the scan chain lengths and the outlines are no longer
-estimates. The first synthesis gave 11,185 cells per partition and 32,159 at
-the top, and the outlines are fixed at RTL freeze, as
-`Henna-CBC plan <plan.rst>`__ gives them.
+The insertion delay and skew below come from the routed timing reports
+``routed_func_SS.rpt`` and ``routed_func_FF.rpt`` in
+``build/flow-top/timing/`` of run 2026-12-21-top-grid, with the flow's
+extraction. They cover the top's own sinks on the rising edge, lockup latches
+included. The skew holds the spread of the 5% early and late derates without
+pessimism removal, as the reports note. The mean arrival and the port register
+skew come from the clocks check of the same run's sign-off
+(``build/signoff/henna_cbc/report.json``).
+
+.. list-table:: Clock at the corners
+   :header-rows: 1
+   :widths: 10 25 15 25 25
+
+   * - Corner
+     - Insertion delay, top's sinks
+     - Skew
+     - Mean arrival at the port registers
+     - Port register skew
+   * - SS
+     - 371.4 to 472.8 ps
+     - 101.5 ps
+     - 423.9 ps
+     - 19.4 ps
+   * - TT
+     - not measured
+     - not measured
+     - 309.9 ps
+     - 15.8 ps
+   * - FF
+     - 214.2 to 277.7 ps
+     - 63.5 ps
+     - 245.8 ps
+     - 16.3 ps
+
+The top's tree reaches the partition pins earlier (219.1 ps at SS and 128.4 ps
+at FF at ``u_bank5/clk``, in the same reports), so that the partition's own
+tree, 186 ps on average with 12.8 ps of skew at SS (run 2026-12-21-bank-route),
+brings its flops level with the top's registers. The Liberty views carry the
+whole insertion delay from the ``clk`` pin.
+
+The south-edge budgets count from the mean arrival at the port registers. The
+strip's registers that face the block should therefore be clocked at the
+``clk`` pin's arrival plus that mean (423.9 ps later at SS), or the
+difference comes out of the budget.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous, and every register in the block is
+reset synchronously. The clock must therefore run while ``rst_n`` is low. The
+pulse may be as short as one cycle. ``rst_n`` comes from the strip's reset
+register and is timed like a request input. ``scan_en`` must be low during a
+reset, because a scan flop with ``scan_en`` high takes its scan input and
+ignores the reset.
+
+Let cycle r be the first cycle with ``rst_n`` low and cycle h the first with it
+high again. ``ret_valid``, ``pf_valid``, ``req_draw_done`` and both readies
+are low from cycle r+1, and ``req_ready`` and ``fill_ready`` stay low through
+cycle h+8 and are high again by cycle h+17. A low sample of ``rst_n`` before
+the readies have returned starts the reset again. The exact edges are in *Henna-CBC interface*, section
+Reset. The L1 side of the fill interface must be reset with the block, so that
+no beat of a prefetch sent before the reset returns after it, and the
+collector forgets its outstanding reads.
+
+.. list-table:: Reset at the ports
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Ports
+     - In reset and after it
+   * - ``clk``
+     - must run
+   * - ``req_valid``, ``req_draw``, ``req_range``, ``req_slot``,
+       ``req_tag``
+     - not taken while ``req_ready`` is low. A read transferred in cycle r is
+       lost.
+   * - ``req_ready``
+     - low from cycle r+1 through cycle h+8, high again by cycle h+17
+   * - ``req_draw_done``
+     - low from cycle r+1. No pulse appears for a draw begun before the
+       reset.
+   * - ``ret_valid``
+     - low from cycle r+1. No read transferred in cycle r or earlier is
+       answered from then on.
+   * - ``ret_tag``, ``ret_data``
+     - not reset. They hold their last value and carry no meaning while
+       ``ret_valid`` is low.
+   * - ``fill_valid``, ``fill_config``, ``fill_id``, ``fill_data``
+     - not taken while ``fill_ready`` is low. A transfer in cycle r is lost.
+   * - ``fill_ready``
+     - as ``req_ready``
+   * - ``pf_valid``
+     - low from cycle r+1, and low until a draw-begin has been taken after
+       the reset
+   * - ``pf_addr``, ``pf_id``
+     - not reset, no meaning while ``pf_valid`` is low
+   * - ``pf_ready``
+     - no effect while ``pf_valid`` is low
+   * - ``scan_en``
+     - must be low
+   * - ``scan_in``
+     - no effect while ``scan_en`` is low
+   * - ``scan_out``
+     - any value
+
+After the reset every credit is full, the fill FIFO and command queue are
+empty, all 16 pages are free and no draw is mapped.
+
+
+Scan
+====
+
+Scan is full scan with muxed scan flops in 16 chains. ``scan_en`` high selects
+shift, and ``clk`` then runs at 100 MHz (10,000 ps in
+``constraints/henna_cbc_shift.sdc``). Chain k runs from ``scan_in[k]``
+through a slice of the top's flops, the lockup latch ``scan_lockup_k`` and one
+chain of a partition to ``scan_out[k]``. The kit's scan flop has only an
+inverted output and the latch does not invert, so a chain of odd length
+returns the inverse of the bit shifted in. The table comes from
+``build/flow-top/scan_chains_final.txt``, traced from the final DEF of run
+2026-12-21-top-grid and the partition's final DEF.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 8 14 14 10 24 10 10 10
+
+   * - Chain
+     - In
+     - Out
+     - Top flops
+     - Partition chain
+     - Partition flops
+     - Length
+     - Output
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 769
+     - ``u_bank0/scan_in[0]``
+     - 2,162
+     - 2,931
+     - inverted
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - 770
+     - ``u_bank0/scan_in[1]``
+     - 2,162
+     - 2,932
+     - as shifted in
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - 769
+     - ``u_bank1/scan_in[0]``
+     - 2,162
+     - 2,931
+     - inverted
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - 770
+     - ``u_bank1/scan_in[1]``
+     - 2,162
+     - 2,932
+     - as shifted in
+   * - 4
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - 769
+     - ``u_bank2/scan_in[0]``
+     - 2,162
+     - 2,931
+     - inverted
+   * - 5
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - 770
+     - ``u_bank2/scan_in[1]``
+     - 2,162
+     - 2,932
+     - as shifted in
+   * - 6
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - 769
+     - ``u_bank3/scan_in[0]``
+     - 2,162
+     - 2,931
+     - inverted
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - 770
+     - ``u_bank3/scan_in[1]``
+     - 2,162
+     - 2,932
+     - as shifted in
+   * - 8
+     - ``scan_in[8]``
+     - ``scan_out[8]``
+     - 769
+     - ``u_bank4/scan_in[0]``
+     - 2,162
+     - 2,931
+     - inverted
+   * - 9
+     - ``scan_in[9]``
+     - ``scan_out[9]``
+     - 770
+     - ``u_bank4/scan_in[1]``
+     - 2,162
+     - 2,932
+     - as shifted in
+   * - 10
+     - ``scan_in[10]``
+     - ``scan_out[10]``
+     - 770
+     - ``u_bank5/scan_in[0]``
+     - 2,162
+     - 2,932
+     - as shifted in
+   * - 11
+     - ``scan_in[11]``
+     - ``scan_out[11]``
+     - 770
+     - ``u_bank5/scan_in[1]``
+     - 2,162
+     - 2,932
+     - as shifted in
+   * - 12
+     - ``scan_in[12]``
+     - ``scan_out[12]``
+     - 770
+     - ``u_bank6/scan_in[0]``
+     - 2,162
+     - 2,932
+     - as shifted in
+   * - 13
+     - ``scan_in[13]``
+     - ``scan_out[13]``
+     - 770
+     - ``u_bank6/scan_in[1]``
+     - 2,162
+     - 2,932
+     - as shifted in
+   * - 14
+     - ``scan_in[14]``
+     - ``scan_out[14]``
+     - 770
+     - ``u_bank7/scan_in[0]``
+     - 2,162
+     - 2,932
+     - as shifted in
+   * - 15
+     - ``scan_in[15]``
+     - ``scan_out[15]``
+     - 770
+     - ``u_bank7/scan_in[1]``
+     - 2,162
+     - 2,932
+     - as shifted in
+
+A full load takes 2,932 shift cycles, or 29.32 us. ``scan_in[0:7]``
+and ``scan_out[0:7]`` open the centre group of pins and ``scan_in[8:15]`` and
+``scan_out[8:15]`` close it, all on M7. ``scan_en`` is on M5 beside ``clk``.
+
+Each lockup latch is a ``DLLx1_ASAP7_75t_L`` on ``clk`` ahead of any clock
+gate, transparent while the clock is low. The partition's first flop thus
+takes, at its next rising edge, the bit that the top's last flop launched at
+the previous one, however late the partition's tree is within half a period.
+The routed reports of run 2026-12-21-top-grid give these shift slacks.
+
+.. list-table:: Shift timing
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Figure
+     - SS
+     - FF
+     - Report
+   * - setup, worst (latch into its partition)
+     - +4,666.8 ps
+     - +4,817.0 ps
+     - ``routed_shift_SS.rpt``, ``routed_shift_FF.rpt``
+   * - hold, worst
+     - +25.2 ps
+     - +6.5 ps
+     - the same
+   * - hold from a latch into its partition
+     - +5,096.9 ps
+     - +5,041.5 ps
+     - the same
+
+Every clock gate is a ``cbc_clock_gate``, which wraps the kit's
+``ICGx1_ASAP7_75t_R``, and every instance wires its test enable straight to
+the ``scan_en`` port. While ``scan_en`` is high every gate is open, so every
+flop shifts. While ``scan_en`` is low, in operation and in capture, each gate
+follows its functional enable, and a capture cycle clocks only the registers
+whose enables are set. There is no separate test-mode pin. The shift
+constraints hold ``scan_en`` at 1 by case analysis and the functional ones at
+0, so the chip must hold ``scan_en`` low in operation. The Liberty views are
+written with ``scan_en`` free, so they keep its arcs: the top's SS view asks
+for 1,433 ps of setup on ``scan_en``, which is met only as the multicycle path
+of the shift constraints. The chip's timer should either time it so or hold it
+at 0, as *Henna-CBC hand-off views* says.
+
+The 16 SRAMs are on no chain, and the block has no memory self-test.
+
+
+Timing
+======
+
+The views that the chip reads (Liberty by corner, netlist, parasitics,
+abstract and constraints by mode) are listed in *Hand-off views*. They were
+written from the routed layout of run 2026-12-21-top-grid and assume the port
+budgets below, which are those of ``constraints/henna_cbc_func.sdc``. Each
+delay is outside the block and counts from the mean clock arrival at the
+port registers. For an input it is the strip's launch and wire up to the pin,
+and for an output it is the wire from the pin and the capturing register's
+setup.
+
+.. list-table:: South-edge budgets in ``func``
+   :header-rows: 1
+   :widths: 50 10 20 20
+
+   * - Ports
+     - Dir
+     - Outside, max
+     - Outside, min
+   * - ``req_valid``, ``req_draw``, ``req_range``, ``req_slot``,
+       ``req_tag``, ``rst_n``
+     - in
+     - 400 ps
+     - 0 ps
+   * - ``req_ready``, ``req_draw_done``, ``ret_valid``, ``ret_tag``,
+       ``ret_data``
+     - out
+     - 400 ps
+     - 0 ps
+   * - ``fill_valid``, ``fill_config``, ``fill_id``, ``fill_data``
+     - in
+     - 450 ps
+     - 0 ps
+   * - ``fill_ready``
+     - out
+     - 450 ps
+     - 0 ps
+   * - ``pf_ready``
+     - in
+     - 500 ps
+     - 0 ps
+   * - ``pf_valid``, ``pf_addr``, ``pf_id``
+     - out
+     - 500 ps
+     - 0 ps
+   * - ``scan_en``, ``scan_in``
+     - in
+     - 500 ps
+     - 0 ps
+   * - ``scan_out``
+     - out
+     - 500 ps
+     - 0 ps
+
+In ``shift`` (``constraints/henna_cbc_shift.sdc``) every input and output
+gets 4,000 ps outside at most and 0 ps at least. The
+block was closed with a ``BUFx2_ASAP7_75t_R`` driving every data input, a
+``BUFx4_ASAP7_75t_R`` driving ``clk`` and 4 fF on every output. Every output
+is driven straight from a register and every input ends at a register, so no
+path runs through the block from pin to pin, and none passes through an SRAM.
+
+The partitions' own port budgets (500 ps outside on every port, in
+``constraints/cbc_bank_func.sdc``) lie inside the block and do not concern the
+chip.
+
+
+Estimates
+=========
+
+The SRAM macro ``fakeram_256x128`` has only a typical timing and power view
+from the kit. We time it at SS and FF with that view and a 10% derate on its
+delays. The derate acts on the macro's delays, not on its checks, so the
+partition's routed report times the SRAM setup at the view's 50 ps
+(``build/flow-bank/timing/routed_func_SS.rpt``). The figures below rest on
+that view and are estimates.
+
+.. list-table:: Figures that rest on the SRAM's typical view
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - From
+   * - partition's worst setup, a C4 path into the odd SRAM's write data
+     - +68.4 ps at SS in sign-off, +56.9 ps in the flow's extraction
+     - run 2026-12-21-bank-route, ``build/flow-bank/timing/routed_func_SS.rpt``
+   * - SRAM read (C5)
+     - 591 ps to spare after placement, not reported on its own after
+       routing
+     - run 2026-12-21-bank-place
+   * - minimum period of each partition as the top sees it
+     - +56.6 ps at SS
+     - sign-off of run 2026-12-21-top-grid
+   * - SRAM power in the limits
+     - 3.5 mW per active macro
+     - ``signoff/cbc_bank.limits.toml``
+   * - partition power
+     - 15.92 mW at TT, 12.70 mW of it in its two SRAMs
+     - sign-off of the partition, run 2026-12-21-bank-route and again in run
+       2026-12-21-top-grid
+   * - block power
+     - 155.4 mW at TT, 127.4 mW of it in the eight partitions
+     - sign-off of run 2026-12-21-top-grid
+
+The static drop, which the Power section gives, rests on this power and is an
+estimate too. The south-edge timing does not depend on the SRAM view.
+
+
+What was run and what was not
+=============================
+
+.. list-table:: Runs behind these notes
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - Result
+   * - 2026-12-21-bank-route
+     - The partition was routed, its views written and its whole sign-off
+       ended SIGNOFF PASS (28 checks), with +9.0 ps of hold at FF. Its worst
+       setup path runs into an SRAM and is listed under Estimates. Run 2026-12-21-top-grid repeated the sign-off
+       on the same views with the same verdict.
+   * - 2026-12-21-top-grid
+     - The top was rebuilt from placement, routed and its views written.
+       Its whole sign-off passed every check but the static drop, with
+       +40.3 ps of setup at SS, +12.5 ps of hold at FF and +4,672.5 ps of
+       shift setup. Flat timing across both levels gave +30.9 ps of setup at
+       SS and +5.9 ps of hold at FF in ``func``, and +4,666.9 ps and +5.9 ps
+       in ``shift``. The scan shift simulation passed on all 16 chains of the
+       routed netlist. The testbench, in the same sign-off, read 8 cycles of
+       latency for every bank, 8.000 reads and 31.787 fill bytes per cycle.
+
+Open items:
+
+* The static drop check of the top fails and stays open in
+  ``signoff/pending`` (run 2026-12-21-top-grid). The Power section deals
+  with it.
+* The insertion delay and skew at TT are not in the routed reports.
+* The flow's extraction finds two pins over the 320 ps slew limit at SS (the
+  worst at 330.1 ps on ``u_request.gen_bank[6].index_bank_q[13]/D``, in
+  ``routed_func_SS.rpt``), where the sign-off's extraction reads 307.3 ps.
+* The pin-order check has a recorded pass on the placed layout only (run
+  2026-12-21-top-pins). Its step on the routed layout in ``make signoff`` has
+  no recorded result yet.
+* The abstract of run 2026-12-21-top-grid gives VDD and VSS only as short
+  stubs at the west and east edges on M1, M2, M6 and M8, not as the M9
+  straps that the bumps land on.
+* The kit has no layout for the SRAM, as the GDS merge of run
+  2026-12-21-top-route notes.
+* No test patterns have been generated, so fault coverage is not yet
+  measured.
+* No halo or abutment with chip cells has been checked.
+
+.. status: filled in at release
