@@ -171,8 +171,10 @@ $(BANK)/routed.png: $(BANK_FINAL) flow/scripts/picture.tcl
 # Whole sign-off of the partition, from the sources to GDS and views;
 # BANK_SIGNOFF_FLAGS=--record renews the partition's row of runs/signoff.csv
 BANK_SIGNOFF_FLAGS ?=
+BANK_SIGNOFF_CORES ?= 8
 signoff-bank: final-bank views-bank
-	signoff run signoff/cbc_bank.toml $(BANK_SIGNOFF_FLAGS) > $(BANK)/signoff.log 2>&1; status=$$?; tail -60 $(BANK)/signoff.log; exit $$status
+	signoff run signoff/cbc_bank.toml -j $(BANK_SIGNOFF_CORES) $(BANK_SIGNOFF_FLAGS) > $(BANK)/signoff.log 2>&1; \
+	  status=$$?; tail -60 $(BANK)/signoff.log; exit $$status
 
 # Sign-off of the sources and the bench, as continuous integration runs it
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants

@@ -219,3 +219,83 @@ the 436 x 291 um outline at 1.50 to 1 (437.67 x 293.22 um at 1.49 as built),
 C5 at about 330 ps, the south-edge port budgets with about 110 um of M7 from
 pin to register, eight request credits against a five-cycle loop, and about
 1.3% of top IR drop with a 40 um bump grid.
+
+Review of the power feed
+------------------------
+
+After the first full pass the top read 3.36% of static drop against 2.0%. The
+plan's power paragraph was changed (a feed over each bump pad's footprint,
+multi-cut stacks) and given with the requirements to one reviewer who had no
+part in it. Its findings were fixed in the plan, and the layout follows it.
+
+.. list-table:: Review of the power feed
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, result
+   * - P1
+     - Bump sources widened to 16 um pads in the same rows (VDD at
+       x = 6.7 + 40k, VSS at 21.7 + 40k) overlapped by 1 um at all 77 pairs,
+       and a pad centred on its own strap reached only that strap while
+       covering two of the other net.
+     - high
+     - The rails are staggered by 20 um in x and y. Each pad sits above M9
+       over a strap of the other net and joins by V9 only the two straps of
+       its own net 5 um either side, and the drop check feeds it on those
+       straps over the pad's footprint.
+     - Bump map in `Henna-CBC integration notes <integration.rst>`__,
+       section Power. The drop check at that feed reads 1.18% on VDD and
+       1.63% on VSS in
+       `2026-12-21-top-drop <../runs/2026-12-21-top-drop.rst>`__.
+   * - P2
+     - An estimate of the components (stacks 0.1 mV, spreading 1.8 to
+       3.5 mV, partition grid 1.3 mV) explained only 11 to 14 mV of the
+       measured 23.6 mV.
+     - high
+     - The drop is budgeted by component from the check's current table. The
+       missing part was the stacks' single V7 cut (9.3 mV in the best-fed
+       stack) and the single feed point of each bump. The stacks now have 80
+       cuts on V6 and V7 and 28 on V8. The M8 to M9 crossings already had 196
+       cuts each.
+     - The table of components before and after is in
+       `Henna-CBC plan <plan.rst>`__, section Power grid, and in
+       `2026-12-21-top-drop <../runs/2026-12-21-top-drop.rst>`__.
+   * - P3
+     - "No finer than one bump per 40 x 40 um" bounded the chip's bump
+       density the wrong way.
+     - high
+     - The chip must put at least one VDD and one VSS bump in every
+       40 x 40 um tile, and the block is signed off at exactly that grid.
+     - Integration notes, section Power, and the sign-off's drop check at
+       77 bumps a rail.
+   * - P4
+     - The partition read 0.19% against 1.0% while the top missed 2.0%, so
+       0.8% of the 3% stood unused.
+     - medium
+     - The split is 0.5% for the partition and 2.5% for the top, and the
+       locked limits follow.
+     - Whole sign-off of both levels.
+   * - P5
+     - The corrected planned sizes were synthesized counts set against the
+       statement of work's 186,000 placed cells without saying so, and the
+       top's 32,000 had no source beside its 31,015.
+     - low
+     - Planned sizes of 11,200 and 31,000, and the placed count of each
+       level and in total beside 186,000 in the README.
+     - Plan, section Cell counts and planned sizes, and the README's cells
+       row.
+   * - P6
+     - With M9 straps alternating strictly every 5 um, stepping the VSS pads
+       20 um in x from the VDD pads put both rails' pads over straps of the
+       same net, so one rail's pads would each reach only one strap of their
+       own. This case was found while drawing the grid.
+     - medium
+     - The M9 pattern repeats every 40 um (VDD, VSS, VDD, VSS, VSS, VDD, VSS,
+       VDD), so that every pad of both rails lies over a strap of the other
+       net between two of its own.
+     - ``scripts/bump_map.py`` writes the pads and the feed points, and the
+       drop check finds every feed point on a strap of its net.

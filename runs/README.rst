@@ -98,3 +98,12 @@ Before the clock tree they rest on ideal clocks.
      - 593 tracks on 582 gcell edges (global routing)
      - 0 router violations; sign-off DRC not run
      - drop 1.18% VDD, 1.63% VSS (at most 2.5%)
+   * - `2026-12-21-top-eco <2026-12-21-top-eco.rst>`_
+     - ``henna_cbc``
+     - ECO stage on the routed top of 2026-12-21-top-drop
+     - +39.6 (SS, flow's extraction)
+     - 0
+     - +5.6 (FF, flow's extraction; -2.8 before); flat +2.3
+     - as in 2026-12-21-top-drop
+     - 0 router violations after the repair
+     - 650 hold buffers added, 189 cells resized, 1,602 nets routed again

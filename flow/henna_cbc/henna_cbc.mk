@@ -40,14 +40,18 @@ TOP_LAYOUT_FILES = tools/flow.mk flow/henna_cbc/config.mk $(wildcard flow/henna_
   constraints/henna_cbc_func.sdc
 
 # floorplan, partitions, pins, scan flops and power grid
-floorplan-top: $(TOP_NETLIST) $(TOP_VIEWS)
+floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_VIEWS) $(TOP_LAYOUT_FILES)
 	sha256sum $(TOP_NETLIST) $(TOP_VIEWS) $(TOP_LAYOUT_FILES) > $(TOP_BUILD)/inputs.sha
 	$(call TOP_FLOW,do-yosys do-1_synth do-floorplan)
 
 # global placement, scan chains, a first timing repair, placed DEF, and slow-corner timing
 # before and after the repair (and in shift after it)
-place-top: floorplan-top
+place-top: $(TOP_PLACED_DEF)
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
+	rm -rf $(TOP_RESULTS)/3_* $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	$(call TOP_FLOW,do-place do-3_6_place_repair_timing)
+$(TOP_PLACED_DEF): $(TOP_RESULTS)/3_place.odb
 	ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb DEF=$(TOP_PLACED_DEF) \
 	  $(call pnr,flow/scripts/write_def.tcl,$(TOP_BUILD)/write_def.log)
 	ODB=$(TOP_RESULTS)/3_place.odb VIEWS=$(TOP_BUILD)/flow/views SDC=constraints/henna_cbc_func.sdc \
@@ -118,7 +122,7 @@ $(TOP_BUILD)/henna_cbc_route.def: $(TOP_RESULTS)/5_3_fillcell.odb
 eco-top: $(TOP_BUILD)/henna_cbc_eco.def
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
 	rm -rf $(TOP_RESULTS)/5_4_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
-	FLOW_SCAN_FREE=1 ODB=$< OUTPUT=$(TOP_RESULTS)/5_4_eco.odb SDC=constraints/henna_cbc_func.sdc \
+	FLOW_SCAN_FREE=1 HOLD_MARGIN=5 ODB=$< OUTPUT=$(TOP_RESULTS)/5_4_eco.odb SDC=constraints/henna_cbc_func.sdc \
 	  BANK_VIEWS=$(TOP_BUILD)/flow/views LAYER_PARASITICS_FILE=flow/henna_cbc/wire_rc.tcl DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	  REPORT=$(TOP_BUILD)/eco.rpt $(call pnr,flow/scripts/eco.tcl,$(TOP_BUILD)/eco.log)
 	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/5_route.sdc

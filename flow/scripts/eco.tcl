@@ -164,7 +164,10 @@ if {[dict size $limited]} {
 
 # A hold margin just under zero keeps the repair from padding endpoints that meet hold
 # narrowly. The route stage's own margin has done that, and here it would reroute a clean layout.
-repair_timing -setup_margin 0 -hold_margin -0.001
+# The top sets HOLD_MARGIN, since flat timing through the partitions read hold up to
+# 3.3 ps worse than their timing views.
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : -0.001}]
+repair_timing -setup_margin 0 -hold_margin $hold_margin
 lassign [layout_state $block] new_cells new_nets
 
 set added {}
