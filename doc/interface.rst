@@ -539,6 +539,10 @@ partition that has had one edge of reset stays in its reset state while its
 inputs are idle, and the top's registers that drive those inputs are held in
 reset until edge H+11. Releasing the partitions at any edge from H to H+3
 therefore gives the same behaviour at the ports.
+The testbench sees only the ports, so the project's own reset bench
+(``make xcheck``) checks the partitions' reset pins against this table, also
+after a one-cycle reset and a reset asserted again at edge H+2. It fails on a
+release at edge H and at edge H+4.
 
 Every transfer made in cycle r or earlier whose answer has not appeared by
 cycle r is lost. No return of such a read and no done pulse of such a draw
