@@ -212,7 +212,7 @@ include tools/sim.mk
 
 # Whole sign-off of both levels from the sources, then the project's own checks;
 # every step runs, and the run fails if one does
-SIGNOFF_STEPS = signoff-bank signoff-top sim xcheck scan-shift-bank scan-shift-top flat-timing check-top-final check-targets
+SIGNOFF_STEPS = signoff-bank signoff-top timing-bank-routed timing-top-routed sim xcheck scan-shift-bank scan-shift-top flat-timing check-top-final check-targets
 
 # The bump list and the drop check's feed points, against their generator
 .PHONY: check-bump-map

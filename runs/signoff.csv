@@ -19,16 +19,16 @@ henna_cbc,bench_fill_bytes_per_cycle,31.787
 henna_cbc,bench_read_latency_max_cycles,8
 henna_cbc,bench_read_latency_min_cycles,8
 henna_cbc,bench_reads_per_cycle,8
-henna_cbc,cell_area_um2,9837.67
+henna_cbc,cell_area_um2,9990.68
 henna_cbc,core_area_um2,38996.4
 henna_cbc,die_area_um2,128334
 henna_cbc,excepted_endpoints,0
 henna_cbc,exceptions,2
-henna_cbc,hold_slack_ns,0.012528
+henna_cbc,hold_slack_ns,0.008239
 henna_cbc,period_ns,1
-henna_cbc,power_mw,155.425
+henna_cbc,power_mw,155.599
 henna_cbc,read_latency_spread_cycles,0
-henna_cbc,setup_slack_ns,0.040309
+henna_cbc,setup_slack_ns,0.050373
 henna_cbc,synth_cells,31015
 henna_cbc,timed_endpoints,55784
-henna_cbc,wire_length_um,1.1117e+06
+henna_cbc,wire_length_um,1.10213e+06

@@ -80,7 +80,7 @@ xcheck:
 LATENCY_LOG ?= build/tb/verilator-logs/test=latency.log
 TARGET_TOP_DEF = $(if $(wildcard $(TOP_FINAL_DEF)),$(TOP_FINAL_DEF) --top-routed,build/flow-top/henna_cbc_place.def)
 
-check-targets:
+check-targets: $(BANK_FLOORPLAN)
 	python3 scripts/check_targets.py --bank-floorplan build/flow-bank/floorplan.def --bank-final build/flow-bank/final.def \
 	  --bank-lef build/flow-bank/views/cbc_bank.lef --top-def $(TARGET_TOP_DEF) --latency-log '$(LATENCY_LOG)' \
 	  --skew-report $(CHECKS_BUILD)/flat/henna_cbc_func_SS.rpt --skew-report $(CHECKS_BUILD)/flat/henna_cbc_func_FF.rpt
