@@ -11,8 +11,8 @@ at 1.0 GHz, and one synchronous reset, ``rst_n``. What is seen at the ports is
 specified in *Henna-CBC interface*, and the sizes are derived in *Henna-CBC
 plan*.
 
-The layout described here is that of run 2026-12-21-top-grid, built on the
-partition of run 2026-12-21-bank-route.
+The layout described here is that of run 2026-12-21-release, which built
+both levels from a clean checkout.
 
 
 Outline and placement
@@ -22,7 +22,7 @@ Outline
 -------
 
 The outlines below are set in ``flow/henna_cbc/config.mk`` and
-``flow/cbc_bank/config.mk``, and the final DEF of run 2026-12-21-top-grid has
+``flow/cbc_bank/config.mk``, and the final DEF of run 2026-12-21-release has
 the same die.
 
 .. list-table:: Outlines
@@ -43,7 +43,7 @@ Inside the block the partitions stand in two rows of four with 11.61 um
 channels between them, and the top's own logic fills the 91.26 um band
 between the rows. Standard-cell rows exist only in the band (y = 102.06 to
 191.16 um), where they run the full width of the die. The final DEF of run
-2026-12-21-top-grid places the partitions as follows, with every partition's
+2026-12-21-release places the partitions as follows, with every partition's
 pin edge facing the band.
 
 .. list-table:: Partitions in ``henna_cbc``
@@ -116,7 +116,7 @@ section South-edge pin order. The flow places the pins from this file, and
 
 Pins stand on free tracks, every second track, clear of the power grid's
 stacked vias, so their spacing is uneven (run 2026-12-21-top-pins). The figures
-below are read from the abstract ``henna_cbc.lef`` of run 2026-12-21-top-grid.
+below are read from the abstract ``henna_cbc.lef`` of run 2026-12-21-release.
 
 .. list-table:: South-edge pins
    :header-rows: 1
@@ -125,15 +125,15 @@ below are read from the abstract ``henna_cbc.lef`` of run 2026-12-21-top-grid.
    * - Pins
      - Layer
      - Shape
-   * - 1,422 under the partitions
+   * - 1,367 under the partitions
      - M7
      - 0.032 x 0.5 um at the die edge
-   * - 151 in the channels, among them ``clk``, ``rst_n`` and ``scan_en``
+   * - 206 in the channels, among them ``clk``, ``rst_n`` and ``scan_en``
      - M5
      - 0.024 x 0.5 um at the die edge
 
-Pin centres lie 0.192 to 1.104 um apart (0.278 um on average), from
-x = 0.272 um for ``req_valid[0]`` to x = 437.392 um for ``ret_data[1023]``.
+Pin centres lie 0.096 to 2.176 um apart (0.278 um on average), from
+x = 0.144 um for ``req_valid[0]`` to x = 437.52 um for ``ret_data[1023]``.
 ``clk`` is the 768th pin from the west, at x = 218.844 um in the centre
 channel.
 
@@ -189,7 +189,7 @@ order VDD, VSS, VDD, VSS, VSS, VDD, VSS, VDD from x = 3.8 um, repeated every
    * - Figure
      - Value
    * - whole block
-     - 155.4 mW, about 222 mA a rail
+     - 155.6 mW, about 222 mA a rail
    * - one partition
      - 15.9 mW, 22.7 mA a rail, 12.7 mW of it in its two SRAMs
    * - one bump, on average
@@ -217,12 +217,12 @@ partition has its own tree behind its pin.
 
 The insertion delay and skew below come from the routed timing reports
 ``routed_func_SS.rpt`` and ``routed_func_FF.rpt`` in
-``build/flow-top/timing/`` of run 2026-12-21-top-grid, with the flow's
-extraction. They cover the top's own sinks on the rising edge, lockup latches
-included. The skew holds the spread of the 5% early and late derates without
-pessimism removal, as the reports note. The mean arrival and the port register
-skew come from the clocks check of the same run's sign-off
-(``build/signoff/henna_cbc/report.json``).
+``build/flow-top/timing/`` of run 2026-12-21-release, with the flow's
+extraction. They cover the top's own sinks on the rising
+edge, lockup latches included. The skew holds the spread of the 5% early and
+late derates without pessimism removal, as the reports note. The mean arrival
+and the port register skew come from the clocks check of the sign-off of run
+2026-12-21-release (``build/signoff/henna_cbc/report.json``).
 
 .. list-table:: Clock at the corners
    :header-rows: 1
@@ -234,30 +234,31 @@ skew come from the clocks check of the same run's sign-off
      - Mean arrival at the port registers
      - Port register skew
    * - SS
-     - 371.4 to 472.8 ps
-     - 101.5 ps
-     - 423.9 ps
-     - 19.4 ps
+     - 382.9 to 487.4 ps
+     - 104.5 ps
+     - 436.9 ps
+     - 19.7 ps
    * - TT
      - not measured
      - not measured
-     - 309.9 ps
-     - 15.8 ps
+     - 319.5 ps
+     - 11.9 ps
    * - FF
-     - 214.2 to 277.7 ps
-     - 63.5 ps
-     - 245.8 ps
-     - 16.3 ps
+     - 220.9 to 283.5 ps
+     - 62.6 ps
+     - 254.1 ps
+     - 11.2 ps
 
-The top's tree reaches the partition pins earlier (219.1 ps at SS and 128.4 ps
-at FF at ``u_bank5/clk``, in the same reports), so that the partition's own
-tree, 186 ps on average with 12.8 ps of skew at SS (run 2026-12-21-bank-route),
+The top's tree reaches the partition pins earlier (232.3 ps at SS at
+``u_bank5/clk`` and 131.6 ps at FF at ``u_bank4/clk``, on the worst setup
+paths of the same reports), so that the partition's own
+tree, 186 ps on average with 12.8 ps of skew at SS (run 2026-12-21-release),
 brings its flops level with the top's registers. The Liberty views carry the
 whole insertion delay from the ``clk`` pin.
 
 The south-edge budgets count from the mean arrival at the port registers. The
 strip's registers that face the block should therefore be clocked at the
-``clk`` pin's arrival plus that mean (423.9 ps later at SS), or the
+``clk`` pin's arrival plus that mean (436.9 ps later at SS), or the
 difference comes out of the budget.
 
 Reset
@@ -335,7 +336,7 @@ chain of a partition to ``scan_out[k]``. The kit's scan flop has only an
 inverted output and the latch does not invert, so a chain of odd length
 returns the inverse of the bit shifted in. The table comes from
 ``build/flow-top/scan_chains_final.txt``, traced from the final DEF of run
-2026-12-21-top-grid and the partition's final DEF.
+2026-12-21-release and the partition's final DEF.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -486,7 +487,10 @@ Each lockup latch is a ``DLLx1_ASAP7_75t_L`` on ``clk`` ahead of any clock
 gate, transparent while the clock is low. The partition's first flop thus
 takes, at its next rising edge, the bit that the top's last flop launched at
 the previous one, however late the partition's tree is within half a period.
-The routed reports of run 2026-12-21-top-grid give these shift slacks.
+The flat timing of run 2026-12-21-release, across both levels, gives the
+worst setup and hold in shift. It reports only the worst path of each, so the
+hold from a latch into its partition comes from the routed reports of the
+same run.
 
 .. list-table:: Shift timing
    :header-rows: 1
@@ -497,17 +501,19 @@ The routed reports of run 2026-12-21-top-grid give these shift slacks.
      - FF
      - Report
    * - setup, worst (latch into its partition)
-     - +4,666.8 ps
-     - +4,817.0 ps
-     - ``routed_shift_SS.rpt``, ``routed_shift_FF.rpt``
+     - +4,669.9 ps
+     - +4,821.4 ps
+     - ``henna_cbc_shift_SS.rpt``, ``henna_cbc_shift_FF.rpt`` in
+       ``build/checks/flat/``
    * - hold, worst
-     - +25.2 ps
-     - +6.5 ps
+     - +14.9 ps
+     - +2.3 ps
      - the same
    * - hold from a latch into its partition
-     - +5,096.9 ps
-     - +5,041.5 ps
-     - the same
+     - +5,093.6 ps
+     - +5,037.8 ps
+     - ``routed_shift_SS.rpt``, ``routed_shift_FF.rpt`` in
+       ``build/flow-top/timing/``
 
 Every clock gate is a ``cbc_clock_gate``, which wraps the kit's
 ``ICGx1_ASAP7_75t_R``, and every instance wires its test enable straight to
@@ -530,7 +536,7 @@ Timing
 
 The views that the chip reads (Liberty by corner, netlist, parasitics,
 abstract and constraints by mode) are listed in *Hand-off views*. They were
-written from the routed layout of run 2026-12-21-top-grid and assume the port
+written from the routed layout of run 2026-12-21-release and assume the port
 budgets below, which are those of ``constraints/henna_cbc_func.sdc``. Each
 delay is outside the block and counts from the mean clock arrival at the
 port registers. For an input it is the strip's launch and wire up to the pin,
@@ -611,24 +617,24 @@ that view and are estimates.
      - From
    * - partition's worst setup, a C4 path into the odd SRAM's write data
      - +68.4 ps at SS in sign-off, +56.9 ps in the flow's extraction
-     - run 2026-12-21-bank-route, ``build/flow-bank/timing/routed_func_SS.rpt``
+     - run 2026-12-21-release, sign-off of the partition and
+       ``build/flow-bank/eco.rpt``
    * - SRAM read (C5)
      - 591 ps to spare after placement, not reported on its own after
        routing
      - run 2026-12-21-bank-place
    * - minimum period of each partition as the top sees it
      - +56.6 ps at SS
-     - sign-off of run 2026-12-21-top-grid
+     - sign-off of run 2026-12-21-release
    * - SRAM power in the limits
      - 3.5 mW per active macro
      - ``signoff/cbc_bank.limits.toml``
    * - partition power
      - 15.92 mW at TT, 12.70 mW of it in its two SRAMs
-     - sign-off of the partition, run 2026-12-21-bank-route and again in run
-       2026-12-21-top-grid
+     - sign-off of the partition, run 2026-12-21-release
    * - block power
-     - 155.4 mW at TT, 127.4 mW of it in the eight partitions
-     - sign-off of run 2026-12-21-top-grid
+     - 155.6 mW at TT, 127.4 mW of it in the eight partitions
+     - sign-off of run 2026-12-21-release
 
 The static drop, which the Power section gives, rests on this power and is an
 estimate too. The south-edge timing does not depend on the SRAM view.
@@ -643,40 +649,32 @@ What was run and what was not
 
    * - Run
      - Result
-   * - 2026-12-21-bank-route
-     - The partition was routed, its views written and its whole sign-off
-       ended SIGNOFF PASS (28 checks), with +9.0 ps of hold at FF. Its worst
-       setup path runs into an SRAM and is listed under Estimates. Run 2026-12-21-top-grid repeated the sign-off
-       on the same views with the same verdict.
-   * - 2026-12-21-top-grid
-     - The top was rebuilt from placement, routed and its views written.
-       Its whole sign-off passed every check but the static drop, with
-       +40.3 ps of setup at SS, +12.5 ps of hold at FF and +4,672.5 ps of
-       shift setup. Flat timing across both levels gave +30.9 ps of setup at
-       SS and +5.9 ps of hold at FF in ``func``, and +4,666.9 ps and +5.9 ps
-       in ``shift``. The scan shift simulation passed on all 16 chains of the
-       routed netlist. The testbench, in the same sign-off, read 8 cycles of
-       latency for every bank, 8.000 reads and 31.787 fill bytes per cycle.
+   * - 2026-12-21-release
+     - Both levels were built from a clean checkout by ``make signoff``,
+       routed to GDS and their views written. The sign-off read +68.4 ps of
+       setup at SS and +9.0 ps of hold at FF in the partition, and +50.4 ps,
+       +8.2 ps and +4,674.8 ps of shift setup in the top. Flat timing across
+       both levels gave +39.4 ps of setup at SS and +2.3 ps of hold at FF in
+       ``func``, and +4,669.9 ps and +2.3 ps in ``shift``. The testbench, in
+       the same sign-off, read 8 cycles of latency for every bank, 8.000
+       reads and 31.787 fill bytes per cycle.
 
 Open items:
 
-* The static drop check of the top fails and stays open in
-  ``signoff/pending`` (run 2026-12-21-top-grid). The Power section deals
-  with it.
 * The insertion delay and skew at TT are not in the routed reports.
-* The flow's extraction finds two pins over the 320 ps slew limit at SS (the
-  worst at 330.1 ps on ``u_request.gen_bank[6].index_bank_q[13]/D``, in
-  ``routed_func_SS.rpt``), where the sign-off's extraction reads 307.3 ps.
-* The pin-order check has a recorded pass on the placed layout only (run
-  2026-12-21-top-pins). Its step on the routed layout in ``make signoff`` has
-  no recorded result yet.
-* The abstract of run 2026-12-21-top-grid gives VDD and VSS only as short
-  stubs at the west and east edges on M1, M2, M6 and M8, not as the M9
-  straps that the bumps land on.
 * The kit has no layout for the SRAM, as the GDS merge of run
   2026-12-21-top-route notes.
-* No test patterns have been generated, so fault coverage is not yet
-  measured.
-* No halo or abutment with chip cells has been checked.
 
-.. status: filled in at release
+In run 2026-12-21-release the whole sign-off of both levels, with the release
+bars, ended in SIGNOFF PASS, with 30 checks passed at ``henna_cbc`` and 29 at
+``cbc_bank``. Every project check of ``make signoff`` passed in the same run:
+the routed timing reports, the testbench outside sign-off, the four-state
+reset check (``make xcheck``), the scan shift of both levels, flat timing in
+both modes, the stacked vias, pin order, floorplan and scan chains of the
+routed top, and the target script. Three more items stay open. One mutant of the
+sign-off's review draw (``--seed 2``) releases the partitions' reset three
+edges early. Our own reset bench (``make xcheck``) catches it, but the
+sign-off's bench does not, since that bench may look only at the ports. The
+chip-level halo and the spacing to chip cells and wires along the block's
+edges are not checked. No ATPG has been run, so there are no test patterns
+and no fault coverage.

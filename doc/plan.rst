@@ -867,7 +867,7 @@ the strip and the column. The routed partition holds 2,690 hold buffers.
    * - C4
      - +192.6 ps placed, ideal clock; +68.4 ps routed (SRAM write data)
      - `2026-12-21-bank-place <../runs/2026-12-21-bank-place.rst>`__,
-       sign-off in `2026-12-21-bank-route <../runs/2026-12-21-bank-route.rst>`__
+       sign-off in `2026-12-21-release <../runs/2026-12-21-release.rst>`__
    * - C5
      - 591 ps placed, ideal clock
      - `2026-12-21-bank-place <../runs/2026-12-21-bank-place.rst>`__
@@ -881,13 +881,14 @@ the strip and the column. The routed partition holds 2,690 hold buffers.
      - +161.6 ps placed, ideal clock, earlier top RTL
      - `2026-12-21-top-place <../runs/2026-12-21-top-place.rst>`__
    * - top, worst (per-page read counters)
-     - +59.7 ps placed, ideal clock, TNS 0, hold +40.4 ps
-     - `2026-12-21-top-scan <../runs/2026-12-21-top-scan.rst>`__
+     - +59.7 ps placed, ideal clock, TNS 0, hold +40.4 ps; +50.4 ps routed
+       (prefetch address register), hold +8.2 ps at FF
+     - `2026-12-21-top-scan <../runs/2026-12-21-top-scan.rst>`__,
+       sign-off in `2026-12-21-release <../runs/2026-12-21-release.rst>`__
 
 The partition signs off with +68.4 ps of setup at SS and +9.0 ps of hold at
-FF. The top has no clock tree yet, and on the wires of its trial global route
-it misses by 22.6 ps at two return registers of port 7. Every figure through
-the SRAM is an estimate.
+FF, and the top with +50.4 ps and +8.2 ps. Every figure through the SRAM is an
+estimate.
 
 South edge
 ----------
@@ -974,32 +975,32 @@ taken at SS and hold budgets at FF.
    * - ``henna_cbc``
      - request inputs, ``rst_n``
      - 400 ps
-     - 835.7 ps
+     - 835.8 ps
      - 250.2 ps
    * - ``henna_cbc``
      - fill inputs
      - 450 ps
-     - 885.7 ps
+     - 885.8 ps
      - 250.2 ps
    * - ``henna_cbc``
      - ``pf_ready``, scan inputs
      - 500 ps
-     - 935.7 ps
+     - 935.8 ps
      - 250.2 ps
    * - ``henna_cbc``
      - ``req_ready``, ``req_draw_done``, return outputs
      - 400 ps
-     - -35.7 ps
+     - -35.8 ps
      - -250.2 ps
    * - ``henna_cbc``
      - ``fill_ready``
      - 450 ps
-     - 14.3 ps
+     - 14.2 ps
      - -250.2 ps
    * - ``henna_cbc``
      - prefetch outputs, ``scan_out``
      - 500 ps
-     - 64.3 ps
+     - 64.2 ps
      - -250.2 ps
    * - ``cbc_bank``
      - every input
@@ -1012,7 +1013,7 @@ taken at SS and hold budgets at FF.
      - 312.6 ps
      - -106.1 ps
 
-For example, a request must reach the block's pin by 835.7 ps after the clock
+For example, a request must reach the block's pin by 835.8 ps after the clock
 edge at its ``clk`` pin at SS, and may change there no earlier than 250.2 ps
 after it at FF.
 
@@ -1020,9 +1021,8 @@ The clock arrivals behind these delays are below. An arrival is taken midway
 between the early and the late one, as the sign-off does, and the port
 registers are those that an input reaches or that drive an output (the scan
 enable left out). They were measured by ``make views`` on the routed
-databases (stage ``6_final``, with the hand-off extraction): the partition of
-`2026-12-21-bank-route <../runs/2026-12-21-bank-route.rst>`__, and the top of
-`2026-12-21-top-drop <../runs/2026-12-21-top-drop.rst>`__ before its ECO stage.
+databases (stage ``6_final``, with the hand-off extraction) of both levels in
+`2026-12-21-release <../runs/2026-12-21-release.rst>`__.
 
 .. list-table:: Clock arrival that the budgets assume
    :header-rows: 1
@@ -1048,14 +1048,14 @@ databases (stage ``6_final``, with the hand-off extraction): the partition of
      - 5.5 ps
    * - ``henna_cbc``
      - SS
-     - 435.7 ps
+     - 435.8 ps
      - 2,903, from 414.7 to 449.3 ps
      - 34.6 ps
      - 21.1 ps
    * - ``henna_cbc``
      - FF
      - 250.2 ps
-     - 2,903, from 240.7 to 260.4 ps
+     - 2,903, from 240.7 to 260.5 ps
      - 19.7 ps
      - 10.3 ps
 
@@ -1066,8 +1066,9 @@ SLVT cells may make up at most 28% of the cells of each level. Flops and
 clock buffers are LVT, which keeps their clock-to-output and hold behaviour
 alike in both levels. Other logic is LVT, with SLVT only on the critical
 paths (C4, C8 and C2), and RVT where leakage can be recovered without losing
-slack. The routed partition holds one SLVT cell of 15,428, and the placed top
-6.3% SLVT.
+slack. The routed partition holds one SLVT cell of 15,428, and the routed top
+5,527 of 64,030 (8.6%), in run
+`2026-12-21-release <../runs/2026-12-21-release.rst>`__.
 
 Modes
 -----

@@ -107,3 +107,21 @@ Before the clock tree they rest on ideal clocks.
      - as in 2026-12-21-top-drop
      - 0 router violations after the repair
      - 650 hold buffers added, 189 cells resized, 1,602 nets routed again
+   * - `2026-12-21-closure <2026-12-21-closure.rst>`_
+     - both
+     - make signoff from a clean clone (SIGNOFF PASS at both levels; the target script found a file missing)
+     - +68.4 partition, +50.4 top (SS, sign-off); +39.4 flat
+     - 0
+     - +9.0 partition, +8.2 top (FF, sign-off); +2.3 flat
+     - as in the release
+     - 0 router violations, 0 DRC violations at both levels
+     - drop 1.18% VDD, 1.63% VSS at the top, 0.19% in the partition
+   * - `2026-12-21-release <2026-12-21-release.rst>`_
+     - both
+     - release 1.0: make signoff from a clean clone with the release bars (SIGNOFF PASS at both levels, every script passed)
+     - +68.4 partition, +50.4 top (SS, sign-off); +39.4 flat
+     - 0
+     - +9.0 partition, +8.2 top (FF, sign-off); +2.3 flat
+     - 593 tracks on 582 gcell edges (global routing)
+     - 0 router violations, 0 DRC violations at both levels
+     - 199,912 placed cells in both levels, with taps
