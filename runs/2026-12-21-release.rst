@@ -13,6 +13,8 @@ release bars, under which an open item fails, and compared its figures with
   make signoff BANK_SIGNOFF_FLAGS=--release TOP_SIGNOFF_FLAGS=--release
   make views
   make picture-bank picture-top-routed
+  signoff run signoff/cbc_bank.toml -j 8 --release
+  signoff run signoff/henna_cbc.toml -j 8 --release
 
 ``make signoff`` took 59 min 40 s and ended with exit 0. ``make views`` then
 found every view built and wrote the checksums of its 28 files.
@@ -56,6 +58,14 @@ Verdicts
   PASS check-targets (5 s)
       TARGETS PASS: 0 failed
   11 passed, 0 failed
+
+After ``make signoff``, the release bars were applied once more to each level
+on the same build, one whole sign-off at a time::
+
+  signoff run signoff/cbc_bank.toml -j 8 --release     (7 min 0 s)
+  SIGNOFF PASS cbc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  signoff run signoff/henna_cbc.toml -j 8 --release    (32 min 17 s)
+  SIGNOFF PASS henna_cbc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Figures
 -------
