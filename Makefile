@@ -137,9 +137,9 @@ $(BANK_VIEWS)/cbc_bank.gds: $(BANK_RESULTS)/6_final.odb
 	mkdir -p $(@D)
 	cp $(BANK_RESULTS)/6_final.gds $@
 
-# Routed timing with extracted wires, one corner a session
+# Routed timing with extracted wires, one corner a session; TT for the clock's insertion delay and skew
 timing-bank-routed: $(BANK)/timing/routed_func_SS.rpt $(BANK)/timing/routed_func_FF.rpt \
-  $(BANK)/timing/routed_shift_SS.rpt $(BANK)/timing/routed_shift_FF.rpt
+  $(BANK)/timing/routed_func_TT.rpt $(BANK)/timing/routed_shift_SS.rpt $(BANK)/timing/routed_shift_FF.rpt
 $(BANK)/timing/routed_%.rpt: $(BANK_RESULTS)/6_final.odb $(BANK_VIEWS)/cbc_bank.spef flow/scripts/report_stage.tcl \
   flow/scripts/read_corner.tcl $(wildcard constraints/cbc_bank_*.sdc)
 	mkdir -p $(@D)

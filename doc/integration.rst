@@ -216,9 +216,10 @@ registers, the lockup latches and the eight partition ``clk`` pins, and each
 partition has its own tree behind its pin.
 
 The insertion delay and skew below come from the routed timing reports
-``routed_func_SS.rpt`` and ``routed_func_FF.rpt`` in
-``build/flow-top/timing/`` of run 2026-12-21-release, with the flow's
-extraction. They cover the top's own sinks on the rising
+``routed_func_SS.rpt``, ``routed_func_TT.rpt`` and ``routed_func_FF.rpt`` in
+``build/flow-top/timing/``, on the release 1.0 database of run
+2026-12-21-release with the flow's extraction. The TT report was run later on
+that same database. They cover the top's own sinks on the rising
 edge, lockup latches included. The skew holds the spread of the 5% early and
 late derates without pessimism removal, as the reports note. The mean arrival
 and the port register skew come from the clocks check of the sign-off of run
@@ -239,8 +240,8 @@ and the port register skew come from the clocks check of the sign-off of run
      - 436.9 ps
      - 19.7 ps
    * - TT
-     - not measured
-     - not measured
+     - 279.9 to 356.2 ps
+     - 76.2 ps
      - 319.5 ps
      - 11.9 ps
    * - FF
@@ -250,10 +251,14 @@ and the port register skew come from the clocks check of the sign-off of run
      - 11.2 ps
 
 The top's tree reaches the partition pins earlier (232.3 ps at SS at
-``u_bank5/clk`` and 131.6 ps at FF at ``u_bank4/clk``, on the worst setup
-paths of the same reports), so that the partition's own
-tree, 186 ps on average with 12.8 ps of skew at SS (run 2026-12-21-release),
-brings its flops level with the top's registers. The Liberty views carry the
+``u_bank5/clk``, 171.7 ps at TT at ``u_bank5/clk`` and 131.6 ps at FF at
+``u_bank4/clk``, on the worst setup paths of the same reports), so that the
+partition's own tree, 186 ps on average with 12.8 ps of skew at SS (run
+2026-12-21-release), brings its flops level with the top's registers. At TT
+the partition's routed report (``build/flow-bank/timing/routed_func_TT.rpt``,
+same database) gives 119.3 to 159.1 ps of insertion delay from its ``clk``
+pin and 39.7 ps of skew, the 5% derates' spread included, with the latest
+sink at the even SRAM's clock pin. The Liberty views carry the
 whole insertion delay from the ``clk`` pin.
 
 The south-edge budgets count from the mean arrival at the port registers. The
@@ -597,6 +602,15 @@ The partitions' own port budgets (500 ps outside on every port, in
 ``constraints/cbc_bank_func.sdc``) lie inside the block and do not concern the
 chip.
 
+A chip timer that reads the top's netlist and parasitics with the partition's
+Liberty views in place of the partitions must add 2.0 ps to the hold
+requirement at FF on every path from a partition output into a register of
+the top. On these paths the partition's view is up to 1.64 ps optimistic
+against flat timing, for the reasons that *Henna-CBC hand-off views* gives
+under Checks. The least flat hold slack of these paths is 23.7 ps, so the
+block meets that margin as built. The block's own views hold none of these
+paths, since they run inside it from register to register.
+
 
 Estimates
 =========
@@ -659,11 +673,8 @@ What was run and what was not
        the same sign-off, read 8 cycles of latency for every bank, 8.000
        reads and 31.787 fill bytes per cycle.
 
-Open items:
-
-* The insertion delay and skew at TT are not in the routed reports.
-* The kit has no layout for the SRAM, as the GDS merge of run
-  2026-12-21-top-route notes.
+Open item: the kit has no layout for the SRAM, as the GDS merge of run
+2026-12-21-top-route notes.
 
 In run 2026-12-21-release the whole sign-off of both levels, with the release
 bars, ended in SIGNOFF PASS, with 30 checks passed at ``henna_cbc`` and 29 at

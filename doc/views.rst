@@ -144,11 +144,75 @@ and ``build/flow-top/handoff``.
        netlist with its SPEF, for a handful of port paths and the data input
        and output with the least setup slack. The flat sessions read the same
        constraints as the views, and the comparison fails if those drive an
-       input.
+       input. The top's report also times the partition's FF view in place,
+       on hold from every partition output into a register of the top, with
+       the partitions by their view against both levels flat. It fails where
+       the view's arrival at such a register is more than 2.0 ps later than
+       the flat one.
 
-On the present layouts the views and flat timing agree to within 0.4 ps for
-the partition and 0.8 ps for the top. Setup and hold agree exactly. Clock to
-output differs by a few tenths of a ps. That comes from interpolating the
-view's load axis, which starts at the pin's own wire and then takes large
-steps (14.3, 92.2 and 184.3 fF at the top's ``ret_valid[0]``), at the
-constraints' load of 4 fF (top) or 5 fF (partition) on top of that wire.
+On the routed layouts of run 2026-12-21-release the views and flat timing of
+their own level agree to within 0.4 ps for the partition and 0.8 ps for the
+top. Setup and hold agree exactly. Clock to output differs by a few tenths of
+a ps. That comes from interpolating the view's load axis, which starts at the
+pin's own wire and then takes large steps (14.3, 92.2 and 184.3 fF at the
+top's ``ret_valid[0]``), at the constraints' load of 4 fF (top) or 5 fF
+(partition) on top of that wire.
+
+Inside the top the partition's view is less exact. Of the partition's output
+pins, 1,464 reach a register of the top (the 16 ``scan_out`` pins reach only
+ports). At FF the view puts the early arrival at those registers between
+1.18 ps earlier and 1.64 ps later than flat timing does. A later arrival is
+optimistic for hold, and the worst is ``u_bank5/ret_data[65]`` rising into
+``gen_skid[5].u_skid.gen_entry[1].data_q[65]``. We measured each part of the
+difference on its own, at the top's load on every pin and the top's clock
+slew at every partition's ``clk`` (10.1 to 14.4 ps):
+
+.. list-table:: Partition view against flat timing in the top, hold at FF
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Part
+     - View less flat
+     - Cause
+   * - clock into the partition
+     - +0.23 to +0.38 ps
+     - The view gives ``clk`` as one pin capacitance, so the top's last
+       clock buffer drives a lumped load. Flat, it drives the partition's RC
+       clock net and switches earlier.
+   * - boundary net
+     - up to +1.52 ps
+     - The view's output is a driver at the pin, with the partition's own
+       wire held as the pin's capacitance (0.1 to 7.0 fF). Flat, the
+       partition's output buffer drives its own wire and the top's as one RC
+       net. The part grows with the top's load, from 0.2 ps on average below
+       5.8 fF to 0.8 ps above 11.5 fF.
+   * - clock to output table
+     - -0.10 to -0.38 ps
+     - Interpolation on the load axis (2.9, 5.8, 11.5, 46.1 and 92.2 fF at
+       ``ret_data[65]``) at the top's load, 0.6 to 17.7 fF. It errs early,
+       which is pessimistic for hold.
+   * - OCV derates
+     - 0.00 ps
+     - The top's 5% early derate on the view's arc equals the same derate
+       on every flat cell and wire.
+   * - clock reconvergence
+     - 0.00 ps
+     - Both sessions credit the same common path in the top's tree (the
+       same figure on a sample of 100 of the paths).
+
+No change of the view removes this, since a Liberty pin carries one lumped
+capacitance and the table's interpolation is not the cause. The chip
+therefore carries a margin on these paths, as the integration notes ask. It
+is derived from the two optimistic parts: 0.38 ps and 1.52 ps add up to
+1.9 ps without the interpolation's credit, which vanishes at an axis point,
+so the margin and the tolerance of the check are 2.0 ps. The least flat hold
+slack on these paths is 23.7 ps.
+
+Run 2026-12-21-top-eco put the partition's FF view 3.3 ps on the optimistic
+side on the hold path into ``u_request.tag_q[30]``. That path starts at the
+input ``req_tag[30]``, not in a partition, and its data delay and capture
+clock are the same in both sessions. The 3.3 ps lies in the reference
+register of the south-edge port delays, which the constraints pick when they
+are read. Flat timing picks ``u_bank2/u_return_queue.g_entry[2].entry_q[132]``,
+a register inside a partition whose clock arrives at 229.4 ps at FF, and the
+top's own session picks ``gen_port[6].u_select.ret_data[2]``, at 232.7 ps.

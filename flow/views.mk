@@ -142,10 +142,31 @@ $(TOP_HANDOFF)/liberty_paths_%.txt: $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/henna_
 	FLOW_VIEWS=1 FLOW_SCAN_FREE=1 CORNER=$* ODB=$< SPEF=$(TOP_OUT)/henna_cbc.spef SDC=constraints/henna_cbc_func.sdc \
 	  BANK_VIEWS=$(TOP_BANK_VIEWS) PORTS='$(LIBERTY_PORTS_TOP)' TABLE=$@ CONSTRAINTS=$(TOP_HANDOFF)/liberty_constraints_$*.sdc \
 	  $(call pnr,flow/scripts/liberty_paths.tcl,$(TOP_HANDOFF)/liberty_paths_$*.log)
+
+# The partition's view in the top: hold at FF from every partition output into the top's registers,
+# with the partitions by their view against both levels flat, in the constraints as sign-off reads
+# them. The tolerance is the hold margin that the integration notes ask of the chip on these paths.
+CONTEXT_TOLERANCE := 2.0
+$(TOP_HANDOFF)/liberty_context_view_FF.txt: $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/henna_cbc.spef constraints/henna_cbc_func.sdc \
+  flow/scripts/liberty_paths.tcl flow/scripts/read_corner.tcl
+	mkdir -p $(@D)
+	CONTEXT=1 CORNER=FF ODB=$< SPEF=$(TOP_OUT)/henna_cbc.spef SDC=constraints/henna_cbc_func.sdc BANK_VIEWS=$(TOP_BANK_VIEWS) \
+	  TABLE=$@ $(call pnr,flow/scripts/liberty_paths.tcl,$(TOP_HANDOFF)/liberty_context_view_FF.log)
+$(TOP_HANDOFF)/liberty_context_flat_FF.txt: $(TOP_HANDOFF)/liberty_context_view_FF.txt $(BANK_VIEWS)/cbc_bank.v \
+  $(BANK_VIEWS)/cbc_bank.spef $(TOP_OUT)/henna_cbc.v $(TOP_OUT)/henna_cbc.spef
+	CONTEXT=$< CORNER=FF TOP=henna_cbc NETLISTS='$(BANK_VIEWS)/cbc_bank.v $(TOP_OUT)/henna_cbc.v' \
+	  PARTITION_SPEF='$(foreach bank,0 1 2 3 4 5 6 7,u_bank$(bank) $(BANK_VIEWS)/cbc_bank.spef)' SPEF=$(TOP_OUT)/henna_cbc.spef \
+	  SDC=constraints/henna_cbc_func.sdc TABLE=$@ $(call pnr,flow/scripts/liberty_paths.tcl,$(TOP_HANDOFF)/liberty_context_flat_FF.log)
+
+# A report over the tolerance stays as .tmp, so that the next run compares again
 $(TOP_HANDOFF)/liberty_compare.rpt: $(foreach corner,$(TIMING_CORNERS),$(TOP_HANDOFF)/liberty_paths_$(corner).txt \
-  $(TOP_OUT)/henna_cbc_$(corner).lib) scripts/compare_liberty.py
-	python3 scripts/compare_liberty.py --report $@ $(foreach corner,$(TIMING_CORNERS),--view $(corner) \
-	  $(TOP_OUT)/henna_cbc_$(corner).lib $(TOP_HANDOFF)/liberty_paths_$(corner).txt $(TOP_HANDOFF)/liberty_constraints_$(corner).sdc)
+  $(TOP_OUT)/henna_cbc_$(corner).lib) $(TOP_HANDOFF)/liberty_context_view_FF.txt $(TOP_HANDOFF)/liberty_context_flat_FF.txt \
+  scripts/compare_liberty.py
+	python3 scripts/compare_liberty.py --report $@.tmp $(foreach corner,$(TIMING_CORNERS),--view $(corner) \
+	  $(TOP_OUT)/henna_cbc_$(corner).lib $(TOP_HANDOFF)/liberty_paths_$(corner).txt $(TOP_HANDOFF)/liberty_constraints_$(corner).sdc) \
+	  --context FF $(TOP_HANDOFF)/liberty_context_view_FF.txt $(TOP_HANDOFF)/liberty_context_flat_FF.txt \
+	  --context-tolerance $(CONTEXT_TOLERANCE)
+	mv $@.tmp $@
 
 # Both levels
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Compare a level's timing views (Liberty) with flat timing of the same port paths."""
+"""Compare a level's timing views (Liberty) with flat timing of the same port paths, and the
+partition's view inside the top with flat timing of both levels."""
 
 import argparse
 import re
@@ -197,6 +198,46 @@ def read_paths(path):
     return rows
 
 
+def read_context(path):
+    """Arrivals at the top's registers through each partition output pin, by edge at the pin."""
+    rows = {}
+    with open(path) as source:
+        for line in source:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) != 5 or fields[2] not in ("rise", "fall"):
+                raise ValueError(f"{path}: cannot read {line.strip()}")
+            rows[(fields[1], fields[2])] = (fields[0], fields[3], float(fields[4]))
+    if not rows:
+        raise ValueError(f"{path}: no paths")
+    return rows
+
+
+def compare_context(corner, view_path, flat_path):
+    """Worst pin of each partition port, with view less flat (later in the view is optimistic for hold)."""
+    view_rows = read_context(view_path)
+    flat_rows = read_context(flat_path)
+    if set(view_rows) != set(flat_rows):
+        raise ValueError(f"{flat_path}: its pins and edges differ from those of {view_path}")
+    pins = {}
+    for (pin, edge), (view_corner, register, view_arrival) in view_rows.items():
+        flat_corner, flat_register, flat_arrival = flat_rows[(pin, edge)]
+        if view_corner != corner or flat_corner != corner:
+            raise ValueError(f"{view_path}, {flat_path}: a path of corner {view_corner} or {flat_corner} among {corner}")
+        if register != flat_register:
+            raise ValueError(f"{flat_path}: {pin} ({edge}) ends at {flat_register}, not {register}")
+        pins.setdefault(pin, {})[edge] = (view_arrival, flat_arrival)
+    worst = {}
+    for pin, edges in pins.items():
+        difference = max(view - flat for view, flat in edges.values())
+        port = re.sub(r"\[\d+\]$", "", pin.split("/")[-1])
+        if port not in worst or difference > worst[port][0]:
+            worst[port] = (difference, pin, edges)
+    lowest = min(view - flat for edges in pins.values() for view, flat in edges.values())
+    return worst, len(pins), sum(len(edges) for edges in pins.values()), lowest
+
+
 def view_value(view, port, check, edge, derates, loads):
     """What the level above reads from the view for one arc: clock and data slew 0, the SDC's load."""
     if check in ("setup", "hold"):
@@ -230,8 +271,15 @@ def main():
     parser.add_argument("--view", nargs=4, action="append", required=True,
                         metavar=("CORNER", "LIBERTY", "PATHS", "CONSTRAINTS"),
                         help="a corner's timing view, flat paths and the constraints the view was written from")
+    parser.add_argument("--context", nargs=3, action="append", default=[],
+                        metavar=("CORNER", "VIEW_PATHS", "FLAT_PATHS"),
+                        help="hold paths from partition outputs into the top's registers, with the views and flat")
+    parser.add_argument("--context-tolerance", type=float, metavar="PS",
+                        help="largest view less flat arrival allowed on those paths")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
+    if arguments.context and arguments.context_tolerance is None:
+        parser.error("--context needs --context-tolerance")
 
     lines = []
     largest = {}
@@ -256,6 +304,22 @@ def main():
                         cells.append(f"{'-':>8} {'-':>8}")
                 lines.append(f"{corner:<6} {port:<16} {check:<6} {cells[0]}   {cells[1]}   {worst:6.2f}")
                 largest[(corner, check)] = max(largest.get((corner, check), 0.0), worst)
+        context_counts = []
+        context_lines = []
+        context_largest = {}
+        for corner, view_paths, flat_paths in arguments.context:
+            worst, pin_count, path_count, lowest = compare_context(corner, view_paths, flat_paths)
+            context_counts.append(f"{corner}: {pin_count} pins, {path_count} paths, "
+                                  f"view less flat from {lowest:.2f} to {max(value[0] for value in worst.values()):.2f} ps")
+            for port, (difference, pin, edges) in sorted(worst.items()):
+                cells = []
+                for edge in ("rise", "fall"):
+                    if edge in edges:
+                        cells.append(f"{edges[edge][0]:8.1f} {edges[edge][1]:8.1f}")
+                    else:
+                        cells.append(f"{'-':>8} {'-':>8}")
+                context_lines.append(f"{corner:<6} {pin:<22} {'hold':<6} {cells[0]}   {cells[1]}   {difference:6.2f}")
+                context_largest[corner] = max(context_largest.get(corner, difference), difference)
     except (OSError, ValueError, KeyError, IndexError) as error:
         print(f"LIBERTY COMPARE FAIL: {error}", file=sys.stderr)
         return 1
@@ -271,7 +335,31 @@ def main():
         report.write("\nlargest difference\n")
         for (corner, check), value in sorted(largest.items()):
             report.write(f"{corner:<6} {check:<6} {value:6.2f}\n")
+        if arguments.context:
+            report.write("\nPartition outputs into the top's registers, hold: arrival at the register with the\n")
+            report.write("partitions by their view and flat with their own netlist and SPEF, for each edge at the\n")
+            report.write("partition's pin. Difference is view less flat, positive where the view is optimistic.\n")
+            report.write("The worst pin of each port.\n\n")
+            for line in context_counts:
+                report.write(line + "\n")
+            report.write("\n")
+            report.write(f"{'corner':<6} {'pin':<22} {'check':<6} {'view':>8} {'flat':>8}   {'view':>8} {'flat':>8}   difference\n")
+            report.write(f"{'':<36} {'rise':>17}   {'fall':>17}\n")
+            for line in context_lines:
+                report.write(line + "\n")
+            report.write(f"\nlargest view less flat, tolerance {arguments.context_tolerance:.2f} ps\n")
+            for corner, value in sorted(context_largest.items()):
+                verdict = "within" if value <= arguments.context_tolerance else "OVER"
+                report.write(f"{corner:<6} hold   {value:6.2f} {verdict}\n")
     print(f"LIBERTY COMPARE: {len(lines)} arcs, largest difference {max(largest.values()):.2f} ps")
+    if arguments.context:
+        worst_context = max(context_largest.values())
+        if worst_context > arguments.context_tolerance:
+            print(f"LIBERTY COMPARE FAIL: partition outputs into the top's registers, view {worst_context:.2f} ps "
+                  f"later than flat, over the tolerance of {arguments.context_tolerance:.2f} ps", file=sys.stderr)
+            return 1
+        print(f"LIBERTY COMPARE: partition outputs into the top's registers, view at most {worst_context:.2f} ps "
+              f"later than flat, tolerance {arguments.context_tolerance:.2f} ps")
     return 0
 
 

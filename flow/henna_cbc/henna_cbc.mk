@@ -154,9 +154,10 @@ $(TOP_OUT)/henna_cbc_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/henna_cbc.spef
 	FLOW_VIEWS=1 FLOW_SCAN_FREE=1 CORNER=$* ODB=$< SDC=constraints/henna_cbc_func.sdc VIEWS=$(TOP_OUT) \
 	  BANK_VIEWS=$(TOP_BUILD)/flow/views $(call pnr,flow/henna_cbc/write_views.tcl,$(TOP_BUILD)/views_$*.log)
 
-# routed timing with extracted wires, one corner a session, in both modes
+# routed timing with extracted wires, one corner a session, in both modes, and at TT in func
+# for the clock's insertion delay and skew
 timing-top-routed: $(TOP_BUILD)/timing/routed_func_SS.rpt $(TOP_BUILD)/timing/routed_func_FF.rpt \
-  $(TOP_BUILD)/timing/routed_shift_SS.rpt $(TOP_BUILD)/timing/routed_shift_FF.rpt
+  $(TOP_BUILD)/timing/routed_func_TT.rpt $(TOP_BUILD)/timing/routed_shift_SS.rpt $(TOP_BUILD)/timing/routed_shift_FF.rpt
 $(TOP_BUILD)/timing/routed_%.rpt: $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/henna_cbc.spef flow/henna_cbc/report_routed.tcl \
   flow/scripts/read_corner.tcl $(wildcard constraints/henna_cbc_*.sdc)
 	mkdir -p $(@D)

@@ -1,14 +1,81 @@
-# Flat timing of chosen port paths at one corner (CORNER), in the terms of the level's timing view
-read_db $::env(ODB)
-source flow/scripts/read_corner.tcl
-if {[info exists ::env(BANK_VIEWS)]} {
-  read_liberty $::env(BANK_VIEWS)/cbc_bank_$::env(CORNER).lib
+# Flat timing of chosen port paths at one corner (CORNER), in the terms of the level's timing view.
+# With CONTEXT, the hold paths from the partitions' outputs into the top's registers instead: with
+# the partitions by their view (ODB), or flat with their own netlists and parasitics (NETLISTS).
+if {[info exists ::env(NETLISTS)]} {
+  source flow/scripts/read_corner.tcl
+  set platform $::env(FLOW_HOME)/platforms/asap7
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeram_256x128.lef
+  foreach netlist $::env(NETLISTS) {
+    read_verilog $netlist
+  }
+  link_design -hier $::env(TOP)
+} else {
+  read_db $::env(ODB)
+  source flow/scripts/read_corner.tcl
+  if {[info exists ::env(BANK_VIEWS)]} {
+    read_liberty $::env(BANK_VIEWS)/cbc_bank_$::env(CORNER).lib
+  }
 }
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+if {[info exists ::env(NETLISTS)]} {
+  # The SRAM derate of the partition's constraints, which the top's do not hold
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+  foreach {instance spef} $::env(PARTITION_SPEF) {
+    read_spef -path $instance $spef
+  }
+}
 read_spef $::env(SPEF)
+
+# Partition outputs into the top's registers: the earliest arrival at the register, for each edge
+# at the pin. The flat session takes the pins and registers of the view session's table.
+if {[info exists ::env(CONTEXT)]} {
+  set pairs {}
+  if {[info exists ::env(NETLISTS)]} {
+    set source [open $::env(CONTEXT)]
+    foreach line [split [read $source] \n] {
+      if {[llength $line] == 5 && [lindex $line 0] ne "#"} {
+        lappend pairs [lindex $line 1] [lindex $line 2] [lindex $line 3]
+      }
+    }
+    close $source
+  } else {
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == cbc_bank"]] {
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      foreach edge {rise fall} {
+        set path [lindex [find_timing_paths -${edge}_through $pin -path_delay min] 0]
+        if {$path eq ""} {
+          continue
+        }
+        set endpoint [get_property $path endpoint]
+        if {![get_property $endpoint is_port]} {
+          lappend pairs [get_full_name $pin] $edge [get_full_name $endpoint]
+        }
+      }
+    }
+  }
+  set table [open $::env(TABLE) w]
+  puts $table "# corner pin edge register ps"
+  foreach {pin edge endpoint} $pairs {
+    set path [lindex [find_timing_paths -${edge}_through [get_pins $pin] -to [get_pins $endpoint] -path_delay min] 0]
+    if {$path eq ""} {
+      error "no hold path through $pin ($edge) to $endpoint"
+    }
+    puts $table "$::env(CORNER) $pin $edge $endpoint [format %.2f [get_property $path arrival]]"
+  }
+  close $table
+  exit
+}
+
 write_sdc $::env(CONSTRAINTS)
 
 # A timing view carries no clock uncertainty, since the level above adds its own

@@ -19,5 +19,10 @@ report_checks -path_delay min -group_path_count 5 -format end >> $::env(REPORT)
 report_checks -path_delay max -group_path_count 1 >> $::env(REPORT)
 report_checks -path_delay min -group_path_count 1 >> $::env(REPORT)
 report_clock_skew >> $::env(REPORT)
+
+# Insertion delay at TT only, so that the SS and FF reports stay as released and compare line for line
+if {$::env(CORNER) eq "TT"} {
+  report_clock_latency -include_internal_latency >> $::env(REPORT)
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(REPORT)
 
