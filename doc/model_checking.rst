@@ -17,10 +17,10 @@ verifier with four threads, compiles it with ``cc -O2 -mcx16``, stops any run
 after five minutes and fails if a model that must pass finds an error.
 
 Every model has a constant ``VARIANT``. Variant 0 is the design as specified.
-The other variants put back one fault from the design review, and the target
-also fails unless each of them stops with its counterexample. Those runs use
-one thread, so that the checker reports the shortest trace, and the same one
-every time.
+The variants that must fail put back one fault from the design review or from
+release 1.0, and the target also fails unless each of them stops with its
+counterexample. Those runs use one thread, so that the checker reports the
+shortest trace, and the same one every time.
 
 Page lifetime
 =============
@@ -32,17 +32,18 @@ head moves draw-begins into the command queue, applies draw-ends and
 dispatches beats, the command queue head starts a draw, the done pulse fires,
 the collector issues reads and their returns come back later, and ending pages
 are freed. A message that its state does not expect is an error, for example
-a beat for a free page, a second outstanding prefetch with the same
+a beat dispatched into a free page, a second outstanding prefetch with the same
 ``fill_id``, a done pulse while no draw-begin of that tag waits, or a
 draw-begin started while the tag's previous draw is still mapped.
 
 The rules are those of the specification. A draw-end comes only after that
 draw's done pulse and does not stop the streamer. A page is freed when it is
 ending, its outstanding reads are zero and its outstanding prefetches are
-zero, and a prefetch counts as returned when its beat is dispatched from the
-fill FIFO. The scheduler launches a draw on the first done pulse of its tag
-after it sent that draw's draw-begin, and reads a draw only between its launch
-and its draw-end.
+zero. A prefetch counts as returned when its beat is dispatched from the fill
+FIFO, and the page tracker counts it one cycle later, as described in Stray
+fill beats below. The scheduler launches a draw on the first done pulse of its
+tag after it sent that draw's draw-begin, and reads a draw only between its
+launch and its draw-end.
 
 .. list-table:: Size of the page-lifetime model
    :header-rows: 1
@@ -101,12 +102,206 @@ all reached.
 
 The model leaves out the partition pipeline, which has its own model below,
 and so treats a dispatched beat as written. It leaves out pending-write
-credits, so a beat at the FIFO head is always dispatched, and ``pf_ready`` and
-``fill_ready`` stalls, whose effect is covered by the free order of the rules.
+credits, so a beat at the FIFO head that passes the stray test is always
+dispatched, and ``pf_ready`` and ``fill_ready`` stalls, whose effect is
+covered by the free order of the rules.
 It also leaves out read merging (each read is one return), draw-begins with an
 empty mask, reset, and the parity preference of allocation, since the model
 lets a draw take any free pages. A fault that needs more than two tags, three
 pages or a draw of three or four ranges is outside what it can show.
+
+Stray fill beats
+================
+
+Release 1.1 drops a fill beat that answers no prefetch. A beat whose page has
+no prefetch outstanding when it is at the fill FIFO head is popped in one
+cycle without being dispatched, so it takes no pending-write credit, writes no
+bank and changes no count. The page tracker counts a prefetch and a dispatched
+beat one cycle late, through its input registers, so the head adds both
+waiting updates to the registered count::
+
+   page_open[g] = count[g] + (prefetch_valid_q && prefetch_page_q == g)
+                           > (dispatch_valid_q && dispatch_page_q == g)
+
+The page-lifetime model holds these registers as ``prefetch_q`` and
+``dispatch_q`` beside each page's registered prefetch count. Every rule of the
+top (the FIFO head, the streamer, a draw start, a done pulse and a page free)
+is a clock edge. It takes its decision on the values from before the edge,
+counts the waiting updates and then loads the register with its own prefetch
+or dispatch. One more rule is an edge at which the top does nothing else. The
+scheduler and L1 still act freely between edges. The dispatched-beat count,
+from which the done pulse comes, is also updated from ``dispatch_q``, and a
+freed page keeps its prefetch count, as in the RTL. A beat reaches the head at
+least two cycles after its prefetch was transferred, so L1 returns a beat only
+after its prefetch has been counted.
+
+A stray beat, for any page and beat index, is sent only while its page has no
+prefetch at L1 and the fill FIFO is empty, and the model takes it at the head
+in the same step. Only the counts at the head decide a stray's fate, and the
+model reaches the head with every set of counts that a stray queued behind
+other entries could see. In particular, a stray can follow a dispatched beat
+of its page in the next cycle, while that beat is still in ``dispatch_q``. A
+stray for a page that has a prefetch outstanding, such as a duplicate or a
+stray for a page just given to a new draw, is outside the model (design
+review E4). The specification leaves that case undefined, and variant 7 shows
+its outcome.
+
+The model adds these checks to those of Page lifetime:
+
+- No answered beat is dropped.
+- A dropped beat changes nothing. After the edge's own count updates,
+  ``dispatch_q`` stays empty, and the page and every prefetch count stay as
+  they were. ``dispatch_q`` stands for the dispatch strobe, which in the RTL
+  also drives the bank write and the credit take. The model's drop path
+  writes nothing, so this check only guards the model, and the testbench must
+  assert the same on the RTL.
+- No page is lost. No prefetch count goes below zero or above the beats of a
+  range, no beat is dispatched into a free page or into a page that has all
+  its beats, and the liveness property now also asks that every prefetch count
+  is zero and both registers are empty. Deadlock checking stays on.
+
+Cover statements in the stray rule show that a stray meets a dispatched beat
+of its page that is still waiting to be counted (the case of design review
+E1), a page that is being read, a page that is still being filled and a free
+page. A cover also shows a beat at the head while a later prefetch of its page
+waits to be counted.
+
+.. list-table:: Variants for release 1.1
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Variant
+     - Change
+     - Error
+   * - 5
+     - stray beats dispatched, as in release 1.0
+     - beat for a free page
+   * - 6
+     - stray test on the registered count alone (design review E1)
+     - prefetch count wraps below zero
+   * - 7
+     - strays also for pages with a prefetch outstanding (design review E4)
+     - answered beat dropped
+
+Two more runs were made by hand, with the liveness property taken out, and
+are not part of ``make model``. Without the prefetch term the stray test finds
+no error in 4,080,591 states, because L1 never returns a beat before its
+prefetch is counted. When the model also lets L1 return a beat in the cycle
+after its prefetch, the same test drops an answered beat after 51 states. The
+prefetch term therefore only guards against a faster fill path than the RTL
+has.
+
+The first version of this model queued strays in the fill FIFO like other
+beats, one at a time. It reached 22.6 million states and did not finish its
+liveness check in ten minutes, and with strays only into an empty FIFO it
+still had 15.6 million. Taking the stray at the head in one step brought the
+model back to 4.1 million states. Apart from that, the model
+leaves out what Page lifetime leaves out, including reset. Its start state
+stands for the state after reset, so a stray there is a beat in the first
+cycles after reset.
+
+Counterexamples of release 1.1
+------------------------------
+
+The tables give each trace in the RTL's cycles, with the fill FIFO empty,
+credits held and ``fill_ready`` high. Every fill beat has ``fill_config`` low.
+A fill transfer in cycle n is at the FIFO head in cycle n+1. A prefetch
+transferred or a beat dispatched in cycle n waits in the tracker's input
+register in cycle n+1 and is in its count from cycle n+2. P is any page and b
+any beat index.
+
+Variant 5, release 1.0. A stray after reset is dispatched into a free page.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Cycle
+     - At the pins
+     - In the top
+   * - 0
+     - fill beat with ``fill_id`` {P, b}, every page free
+     -
+   * - 1
+     -
+     - beat at the head, P's count is 0. Release 1.0 dispatches it, so it
+       writes P's banks and takes a credit. Release 1.1 pops it with
+       ``dispatch_valid`` low.
+   * - 2
+     -
+     - 1.0: ``dispatch_valid_q`` for P
+   * - 3
+     -
+     - 1.0: P's count is 255, so P is never freed after its next draw-end.
+       1.1: P's count stays 0.
+
+Variant 6, design review E1. A copy of a beat that leaves its page with no
+prefetch outstanding arrives one cycle behind it. In the model the draw has
+one range and the copy follows beat 0 while the streamer waits for
+``pf_ready``. The bench can use the same sequence on beat 127 instead, as the
+review does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Cycle
+     - At the pins
+     - In the top
+   * - 0
+     - prefetch {P, b}, the only one of P outstanding, then ``pf_ready``
+       low
+     -
+   * - 1
+     - fill beat {P, b}
+     - ``prefetch_valid_q`` for P
+   * - 2
+     - fill beat {P, b} again (the copy)
+     - P's count is 1, the beat is at the head and is dispatched
+   * - 3
+     -
+     - P's count is 1 and ``dispatch_valid_q`` is set for P. The copy is at
+       the head. Release 1.1 finds 1 + 0 > 1 false and drops it. Variant 6
+       finds 1 > 0 and dispatches it over word b.
+   * - 4
+     -
+     - P's count is 0. Variant 6: ``dispatch_valid_q`` for the copy.
+   * - 5
+     -
+     - Variant 6: P's count wraps to 255 (the model stops here). 1.1: P's
+       count stays 0, and P is freed after its draw-end once its reads are
+       done.
+
+Variant 7, design review E4. A stray for a page with a prefetch outstanding
+is taken for an answer, and a later answered beat of the page finds the count
+at zero and is dropped. This is the outcome of the undefined case in release
+1.1.
+With more prefetches of P outstanding, the dropped beat is the last of P's
+beats to reach the head.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Cycle
+     - At the pins
+     - In the top
+   * - 0
+     - prefetch {P, 0}, then ``pf_ready`` low, and a fill beat {P, b} that
+       answers nothing
+     -
+   * - 1
+     - fill beat {P, 0}
+     - P's count is 0 and ``prefetch_valid_q`` is set for P. The stray is at
+       the head, finds 0 + 1 > 0 and is dispatched over word b.
+   * - 2
+     -
+     - P's count is 1 and ``dispatch_valid_q`` is set for P. The real beat
+       is at the head, finds 1 + 0 > 1 false and is dropped.
+   * - 3
+     -
+     - P's count is 0 and its beat count is 1. The counts agree, so P is
+       still freed, but word b holds the stray and beat 0 is lost.
 
 Pending-write pipeline
 ======================
@@ -193,41 +388,59 @@ compiling it.
      - Rules fired
      - Time
    * - ``page_lifetime-v0``
-     - as specified
+     - release 1.1 as specified
      - no error
-     - 2,650,725
-     - 10,408,305
-     - 75 s
+     - 4,080,591
+     - 21,895,219
+     - 162 s
    * - ``page_lifetime-v4``
      - free ignores prefetches
      - no error
-     - 2,650,725
-     - 10,408,305
-     - 74 s
+     - 4,080,591
+     - 21,895,219
+     - 178 s
    * - ``page_lifetime-v1``
      - R3, done as a level
      - counterexample
-     - 771
-     - 1,534
+     - 1,966
+     - 5,264
      - under 1 s
    * - ``page_lifetime-v2``
      - R4, draw-end in mid-fill, free ignores prefetches
      - counterexample
-     - 1,340
-     - 2,947
+     - 1,499
+     - 3,971
      - under 1 s
    * - ``page_lifetime-v3``
      - S2, draw-end before done
      - counterexample
-     - 2,251
-     - 4,994
+     - 2,637
+     - 6,992
+     - under 1 s
+   * - ``page_lifetime-v5``
+     - stray beats dispatched, as in release 1.0
+     - counterexample
+     - 3
+     - 4
+     - under 1 s
+   * - ``page_lifetime-v6``
+     - E1, stray test on the registered count alone
+     - counterexample
+     - 222
+     - 626
+     - under 1 s
+   * - ``page_lifetime-v7``
+     - E4, strays also for pages with a prefetch outstanding
+     - counterexample
+     - 101
+     - 316
      - under 1 s
    * - ``pending_write-v0``
      - as specified
      - no error
      - 2,837
      - 21,195
-     - under 1 s
+     - 1 s
    * - ``pending_write-slots4``
      - as specified, 4 slots
      - no error
@@ -254,16 +467,19 @@ compiling it.
      - under 1 s
 
 Most of the page-lifetime run is the liveness proof, and the states
-themselves are explored in about 18 s. A counterexample run stops at its
-first error, so its states are those explored up to that point. The whole
-target, with generating and compiling the ten verifiers, took 3 min 11 s.
+themselves are explored in about 35 s. Release 1.0's model had 2,650,725
+states and took 75 s. A counterexample run stops at its first error, so its
+states are those explored up to that point. The whole target, with generating
+and compiling the thirteen verifiers, took 6 min 34 s, with other jobs on
+the machine (load about 4).
 
 Counterexamples
 ===============
 
 The traces are kept step by step in ``tests/cases/model_page_lifetime.txt``
 and ``tests/cases/model_pending_write.txt``. Each one is a case that a bench
-run drives or asserts.
+run drives or asserts. The counterexamples of release 1.1 are given as cycle
+tables in Stray fill beats.
 
 .. list-table:: Counterexamples and the bench runs that cover them
    :header-rows: 1
@@ -279,9 +495,9 @@ run drives or asserts.
        and its rename entry names the old draw's page.
      - ``+test=draw_reuse``
    * - R4
-     - A draw-end reaches the FIFO head while a beat of its draw waits behind
-       it. The page has no reads and is freed, and the beat then arrives for
-       a free page. Had the page been given to a new draw first, the beat
+     - A draw-end reaches the FIFO head before a beat of its draw. The page
+       has no reads and is freed, and the beat then arrives for a free
+       page. Had the page been given to a new draw first, the beat
        would have counted toward that draw.
      - ``+test=draw_reuse``
    * - S2
@@ -325,9 +541,10 @@ each of them, and the RTL must follow them.
    outstanding-read and outstanding-prefetch counts are zero. A read counts
    from its dispatch at C2 until its return is delivered.
 #. A draw-end whose tag has no started draw cannot occur under the scheduler
-   rules, and its outcome is undefined. A beat for a free page, a beat for a
-   page with no outstanding prefetch and a second outstanding prefetch with
-   one ``fill_id`` cannot occur either.
+   rules, and its outcome is undefined. A second outstanding prefetch with
+   one ``fill_id`` cannot occur either. From release 1.1 a beat for a page
+   with no outstanding prefetch, which includes every free page, is dropped
+   at the FIFO head.
 #. A draw-begin at the fill FIFO head always moves into the command queue at
    once. The queue needs one entry per tag and never overflows, which the
    model checks. With an early draw-end a tag can have two draw-begins
@@ -357,3 +574,11 @@ each of them, and the RTL must follow them.
    ``fill_credit`` therefore carries one bit per sub-bank.
 #. With no reads and no fills, the buffer is empty after as many cycles as the
    entries of its fuller sub-bank, at most the depth.
+#. The stray test counts a page's prefetch as outstanding from the cycle
+   after its transfer, and a dispatched beat as answered from the cycle after
+   its dispatch, whatever the tracker's registered count shows in those
+   cycles.
+#. A beat for a page that has a prefetch outstanding is dispatched even when
+   it answers none. That case stays undefined, and its outcome is the one of
+   variant 7. The stray is taken for an answer, one answered beat of the page
+   is dropped, and the page's counts stay consistent.

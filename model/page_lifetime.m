@@ -14,10 +14,16 @@ const
   -- without waiting for prefetches (design review R4),
   -- 3 draw-end before done stops the streamer and acts on the tag's
   -- rename entries (design review S2),
-  -- 4 free without waiting for prefetches, draw-end only after done
+  -- 4 free without waiting for prefetches, draw-end only after done,
+  -- 5 stray beats dispatched, as in release 1.0,
+  -- 6 stray test on the registered count alone (design review E1),
+  -- 7 strays also for pages with a prefetch outstanding (design review E4)
   VARIANT: 0;
   EARLY_END: (VARIANT = 2 | VARIANT = 3);
   FREE_IGNORES_PREFETCHES: (VARIANT = 2 | VARIANT = 4);
+  DISPATCH_STRAYS: (VARIANT = 5);
+  REGISTERED_COUNT_ONLY: (VARIANT = 6);
+  STRAYS_ANYWHERE: (VARIANT = 7);
 
 type
   tag_t: scalarset(TAGS);
@@ -65,7 +71,6 @@ type
     owner: draw_t;
     ending: boolean;
     reads: 0..READS;
-    prefetches: 0..BEATS;
     beats: 0..BEATS;
     -- a word is true when it holds its owner's data
     word: array [beat_t] of boolean;
@@ -89,6 +94,13 @@ type
     beat: beat_t;
   end;
 
+  -- a tracker input register, with the prefetch's beat for the L1 latency rule
+  update_t: record
+    valid: boolean;
+    page: page_t;
+    beat: beat_t;
+  end;
+
 var
   -- scheduler and collector
   phase: array [tag_t] of phase_t;
@@ -108,6 +120,12 @@ var
   streamer: streamer_t;
   rename: array [tag_t] of array [range_t] of page_t;
   page: array [page_t] of page_state_t;
+
+  -- page tracker: registered prefetch counts, which a free page keeps,
+  -- and the prefetch and dispatched beat that are counted at the next edge
+  prefetch_count: array [page_t] of 0..BEATS;
+  prefetch_q: update_t;
+  dispatch_q: update_t;
 
 -- a draw marks its first ranges
 function mask_of(count: 1..RANGES): mask_t;
@@ -182,6 +200,42 @@ begin
   return true;
 end;
 
+-- prefetches of page p that the fill head sees outstanding
+function outstanding(p: page_t): -1..BEATS+1;
+var count: -1..BEATS+1;
+begin
+  count := prefetch_count[p];
+  if prefetch_q.valid then
+    if prefetch_q.page = p then
+      count := count + 1;
+    end;
+  end;
+  if dispatch_q.valid then
+    if dispatch_q.page = p then
+      count := count - 1;
+    end;
+  end;
+  return count;
+end;
+
+function prefetch_waiting(p: page_t): boolean;
+begin
+  if prefetch_q.valid then
+    return prefetch_q.page = p;
+  end;
+  return false;
+end;
+
+function counted(p: page_t; b: beat_t): boolean;
+begin
+  if prefetch_q.valid then
+    if prefetch_q.page = p & prefetch_q.beat = b then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
 procedure push(entry: transfer_t);
 begin
   fifo[fifo_count] := entry;
@@ -195,6 +249,83 @@ begin
   end;
   undefine fifo[FIFO_DEPTH-1];
   fifo_count := fifo_count - 1;
+end;
+
+-- Every rule of the top is a clock edge, at which the tracker counts the
+-- prefetch and the dispatched beat registered at the edge before.
+procedure count_updates();
+var p: page_t;
+begin
+  for g: page_t do
+    if outstanding(g) < 0 then
+      error "prefetch count wraps below zero";
+    end;
+    if outstanding(g) > BEATS then
+      error "prefetch count overflows";
+    end;
+  end;
+  for g: page_t do
+    prefetch_count[g] := outstanding(g);
+  end;
+  if dispatch_q.valid then
+    p := dispatch_q.page;
+    if page[p].allocated then
+      if page[p].beats = BEATS then
+        error "more beats counted than the range has";
+      end;
+      page[p].beats := page[p].beats + 1;
+    end;
+  end;
+  undefine prefetch_q;
+  prefetch_q.valid := false;
+  undefine dispatch_q;
+  dispatch_q.valid := false;
+end;
+
+-- The test uses the registers as they stand before the edge. The dispatch
+-- register also carries the bank write and the credit take.
+procedure head_beat(entry: transfer_t; answered: boolean);
+var p: page_t;
+var open: boolean;
+var kept: page_state_t;
+var counts: array [page_t] of 0..BEATS;
+begin
+  p := entry.page;
+  if DISPATCH_STRAYS then
+    open := true;
+  elsif REGISTERED_COUNT_ONLY then
+    open := prefetch_count[p] > 0;
+  else
+    open := outstanding(p) > 0;
+  end;
+  count_updates();
+  kept := page[p];
+  counts := prefetch_count;
+
+  if open then
+    if !page[p].allocated then
+      error "beat for a free page";
+    end;
+    if page[p].beats = BEATS then
+      error "beat for a page that expects none";
+    end;
+    page[p].word[entry.beat] := false;
+    if answered then
+      page[p].word[entry.beat] := (entry.issuer = page[p].owner);
+    end;
+    dispatch_q.valid := true;
+    dispatch_q.page := p;
+  else
+    if answered then
+      error "answered beat dropped";
+    end;
+  end;
+
+  if !open then
+    assert !dispatch_q.valid & prefetch_count = counts
+      & (page[p].allocated -> page[p] = kept)
+      "dropped beat changed its page or a count";
+  end;
 end;
 
 procedure launch(t: tag_t);
@@ -248,7 +379,12 @@ begin
     end;
     undefine page[p];
     page[p].allocated := false;
+    prefetch_count[p] := 0;
   end;
+  undefine prefetch_q;
+  prefetch_q.valid := false;
+  undefine dispatch_q;
+  dispatch_q.valid := false;
   for i: 0..COMMANDS-1 do
     undefine command[i];
   end;
@@ -333,9 +469,11 @@ end;
 
 -- L1 returns beats in any order
 
+-- A beat reaches the fill head at least two edges after its prefetch, so its
+-- prefetch has always been counted by then.
 ruleset p: page_t; b: beat_t do
   rule "return beat"
-    l1[p][b].valid & fifo_count < FIFO_DEPTH
+    l1[p][b].valid & counted(p, b) & fifo_count < FIFO_DEPTH
   ==>
   var entry: transfer_t;
   begin
@@ -359,10 +497,10 @@ rule "fill FIFO head"
   & !(EARLY_END & fifo[0].kind = DRAW_BEGIN & command_count = COMMANDS)
 ==>
 var t: tag_t;
-var p: page_t;
 begin
   switch fifo[0].kind
   case DRAW_BEGIN:
+    count_updates();
     t := fifo[0].tag;
     if command_count = COMMANDS then
       error "command queue overflow";
@@ -373,6 +511,7 @@ begin
     command_count := command_count + 1;
 
   case DRAW_END:
+    count_updates();
     t := fifo[0].tag;
     if started[t].active then
       for r: range_t do
@@ -400,18 +539,45 @@ begin
     end;
 
   case BEAT:
-    p := fifo[0].page;
-    if !page[p].allocated then
-      error "beat for a free page";
-    end;
-    if page[p].prefetches = 0 | page[p].beats = BEATS then
-      error "beat for a page that expects none";
-    end;
-    page[p].word[fifo[0].beat] := (fifo[0].issuer = page[p].owner);
-    page[p].prefetches := page[p].prefetches - 1;
-    page[p].beats := page[p].beats + 1;
+    head_beat(fifo[0], true);
   end;
   pop();
+end;
+
+-- a clock edge at which the top does nothing else
+
+rule "count waiting updates"
+  prefetch_q.valid | dispatch_q.valid
+==>
+begin
+  count_updates();
+end;
+
+-- A stray beat answers no prefetch. It is sent only into an empty FIFO and for
+-- a page with no prefetch at L1, and it is taken at the head at once. Where it
+-- would have waited in the FIFO makes no difference, since only the counts at
+-- the head decide its fate.
+ruleset p: page_t; b: beat_t do
+  rule "stray beat at the head"
+    fifo_count = 0
+    & (STRAYS_ANYWHERE | forall c: beat_t do !l1[p][c].valid end)
+  ==>
+  var entry: transfer_t;
+  begin
+    cover "stray beat while a dispatched beat of its page waits to be counted"
+      dispatch_q.valid & dispatch_q.page = p & outstanding(p) = 0;
+    cover "stray beat for a page that is being read"
+      page[p].allocated & page[p].reads > 0;
+    cover "stray beat for a page still being filled"
+      page[p].allocated & page[p].beats < BEATS & streamer.active;
+    cover "stray beat for a free page"
+      !page[p].allocated;
+    undefine entry;
+    entry.kind := BEAT;
+    entry.page := p;
+    entry.beat := b;
+    head_beat(entry, false);
+  end;
 end;
 
 -- command queue head starts a draw; pages are taken in any order
@@ -431,6 +597,7 @@ ruleset first: page_t; second: page_t do
     if started[t].active then
       error "draw-begin started while the tag's previous draw is mapped";
     end;
+    count_updates();
     taken := 0;
     for r: range_t do
       if command[0].mask[r] then
@@ -441,7 +608,6 @@ ruleset first: page_t; second: page_t do
         page[p].owner := draw_of(t, command[0].generation);
         page[p].ending := false;
         page[p].reads := 0;
-        page[p].prefetches := 0;
         page[p].beats := 0;
         for b: beat_t do
           page[p].word[b] := false;
@@ -481,9 +647,12 @@ begin
   if l1[p][b].valid then
     error "second prefetch outstanding on one fill id";
   end;
+  count_updates();
   l1[p][b].valid := true;
   l1[p][b].issuer := draw_of(t, started[t].generation);
-  page[p].prefetches := page[p].prefetches + 1;
+  prefetch_q.valid := true;
+  prefetch_q.page := p;
+  prefetch_q.beat := b;
   if b < BEATS-1 then
     streamer.beat := b + 1;
   else
@@ -502,6 +671,7 @@ ruleset t: tag_t do
     if phase[t] != BEGIN_SENT then
       error "done pulse while the scheduler waits for none";
     end;
+    count_updates();
     launch(t);
   end;
 
@@ -509,6 +679,7 @@ ruleset t: tag_t do
     VARIANT = 1 & phase[t] = BEGIN_SENT & started[t].active & complete(t)
   ==>
   begin
+    count_updates();
     launch(t);
   end;
 end;
@@ -516,9 +687,10 @@ end;
 ruleset p: page_t do
   rule "free page"
     page[p].allocated & page[p].ending & page[p].reads = 0
-    & (page[p].prefetches = 0 | FREE_IGNORES_PREFETCHES)
+    & (prefetch_count[p] = 0 & !prefetch_waiting(p) | FREE_IGNORES_PREFETCHES)
   ==>
   begin
+    count_updates();
     undefine page[p];
     page[p].allocated := false;
   end;
@@ -550,7 +722,8 @@ invariant "read sees its own draw"
 liveness "every draw ends and every page is freed"
   fifo_count = 0 & command_count = 0 & !streamer.active
   & forall t: tag_t do phase[t] = IDLE & !started[t].active end
-  & forall p: page_t do !page[p].allocated end
+  & forall p: page_t do !page[p].allocated & prefetch_count[p] = 0 end
+  & !prefetch_q.valid & !dispatch_q.valid
   & forall i: read_t do !reads[i].valid end;
 
 -- reached at least once, so the checks above are not vacuous
@@ -572,3 +745,7 @@ cover "draw-end and the next draw-begin of a tag in the fill FIFO"
     fifo_count = 2 & fifo[0].kind = DRAW_END & fifo[1].kind = DRAW_BEGIN
     & fifo[0].tag = t & fifo[1].tag = t
   end;
+
+cover "beat at the head while a prefetch of its page waits to be counted"
+  fifo_count > 0 & fifo[0].kind = BEAT
+  & prefetch_q.valid & prefetch_q.page = fifo[0].page;
