@@ -199,7 +199,7 @@ early-top-synth: synth-top views-bank
 TOP_CI_STEPS = early-top-synth
 
 # Continuous integration: every step runs, and the run fails if one does
-CI_STEPS = ci-signoff-bank ci-signoff-top check-bump-map xcheck check-bank-placed check-bank-place timing-bank equivalence-bank early-bank $(TOP_CI_STEPS) scan-shift-bank
+CI_STEPS = ci-signoff-bank ci-signoff-top ci-signoff-eco check-bump-map xcheck check-bank-placed check-bank-place timing-bank equivalence-bank early-bank $(TOP_CI_STEPS) scan-shift-bank
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
 include scripts/checks.mk
@@ -210,9 +210,11 @@ scan-shift-bank: views-bank
 # Bench runs in both simulators, outside sign-off
 include tools/sim.mk
 
-# Whole sign-off of both levels from the sources, then the project's own checks;
-# every step runs, and the run fails if one does
-SIGNOFF_STEPS = signoff-bank signoff-top timing-bank-routed timing-top-routed sim xcheck scan-shift-bank scan-shift-top flat-timing check-top-final check-targets
+# Release 1.1: whole sign-off of the partition and of the shipped top (release 1.0's top
+# with ECO 1) from the sources, then the project's own checks; every step runs, and the run
+# fails if one does. Release 1.0's top keeps its own sign-off as signoff-top.
+SIGNOFF_STEPS = signoff-bank eco-signoff-top timing-bank-routed eco-sim eco-xcheck scan-shift-bank eco-scan-shift \
+  eco-flat-timing eco-check-final eco-check-targets
 
 # The bump list and the drop check's feed points, against their generator
 .PHONY: check-bump-map
@@ -233,7 +235,10 @@ signoff:
 
 # Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode
 .PHONY: views
-views: views-bank views-top
+views: views-bank eco-views
 
 # Hand-off views beyond the layout's own: netlists, parasitics and constraints by corner and mode
 include flow/views.mk
+
+# ECO 1 on release 1.0
+include eco/eco.mk

@@ -299,3 +299,68 @@ part in it. Its findings were fixed in the plan, and the layout follows it.
        net between two of its own.
      - ``scripts/bump_map.py`` writes the pads and the feed points, and the
        drop check finds every feed point on a strap of its net.
+
+Review of ECO 1
+---------------
+
+The plan's section on ECO 1 (stray fill beats) was reviewed in the same way,
+with the interface and the RTL of release 1.0. The findings and their fixes:
+
+.. list-table:: Findings on ECO 1
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - Page 5 has only beat 127 outstanding (count 1). L1 returns it and a
+       copy in the next cycle. When the copy reaches the head, the first
+       beat's decrement still waits in the tracker's input register, so the
+       registered count reads 1 and the copy is dispatched: it writes banks 6
+       and 7, the count wraps to 255 and page 5 is never freed.
+     - high
+     - Outstanding is the count plus a prefetch of the page still waiting to
+       be counted, less a dispatched beat of the page still waiting to be
+       counted, all from registers that exist (Interface, section Stray fill
+       beats).
+     - Bench run ``+test=stray_copy``; the page-lifetime model's variant 6
+       (test on the registered count alone) fails with "prefetch count wraps
+       below zero".
+   * - E2
+     - The flow's ECO stage held only start cells whose type was unchanged,
+       and at the top it resized 189 cells in release 1.0. A resized start cell
+       that overlaps a neighbour is shifted by legalization, so the frozen
+       placement item fails while the stage's own count, taken before
+       legalization, reads 0 moved.
+     - medium
+     - Every released cell is held (dont_touch and LOCKED) through the ECO's
+       own sizing and the flow's repair stage and both legalizations. Repair
+       adds buffers and sizes new cells only, and the stage now also counts
+       held cells shifted after legalization. Cells resized is a goal of 0.
+     - The ECO sign-off's frozen check (pins, pin order, outline, placement,
+       clock tree) and its goals.
+   * - E3
+     - Release 1.0's RTL comparison already left 160 read-counter points to
+       random runs. A changed page tracker would set its 1.0 counters, patched
+       in place, against a fresh synthesis, and in the equivalence check an
+       undecided point fails.
+     - medium
+     - The tracker's count logic is unchanged and only passes out registers
+       that it has. The test sits in the fill dispatch. The netlist patch is
+       made first on release 1.0's synthesized netlist and proved against the
+       resynthesized patched RTL before any layout work.
+     - The early equivalence run (``make eco-equiv-netlist``) and the ECO
+       sign-off's equiv and rtl checks.
+   * - E4
+     - With a stray beat allowed for a page that has a real prefetch
+       outstanding, the stray takes the count to zero and the real beat is
+       then dropped, so a model that allows any stray fails "no answered beat
+       is dropped".
+     - low
+     - The model sends strays only to pages with no prefetch truly
+       outstanding, and the interface states the outcome of that undefined
+       case.
+     - The page-lifetime model (variant 7 shows the case).

@@ -376,7 +376,8 @@ testbench checks them with assertions on its own stimulus.
    tag may begin.
 4. L1 returns exactly one beat for each prefetch transfer, in any order, and
    nothing for a prefetch transferred before a reset (the L1 side is reset
-   together with the block).
+   together with the block). From release 1.1 a beat for a page with no
+   prefetch outstanding is dropped (Stray fill beats below).
 5. A range's base address does not wrap within the range, so base_r + 127 is
    below 2^43.
 6. The collector takes every return.
@@ -387,8 +388,64 @@ The block keeps ``pf_valid``, ``pf_addr`` and ``pf_id`` unchanged until
 A read that breaks rule 1 because its draw has not had its done pulse yet is
 still answered exactly once with its tag, at the usual latency. Its data is
 undefined. It may be the page's old contents, part of the new fill, or, in
-simulation, unknown where the SRAM word was never written. If any other rule
-is broken, the block's behaviour is undefined until the next reset.
+simulation, unknown where the SRAM word was never written. A fill beat that
+breaks rule 4 is handled as the next section describes. If any other rule is
+broken, the block's behaviour is undefined until the next reset.
+
+
+Stray fill beats (change of release 1.1)
+========================================
+
+Release 1.0 dispatched every fill beat to its two banks. A beat that answers no
+prefetch (a stray) could then overwrite constants of a draw that is still being
+read, and it took its page's prefetch count below zero, so the page was never
+freed and later draw-begins waited for pages until the next reset. Release 1.1
+drops such a beat when it can tell that nothing waits for it.
+
+A fill beat (``fill_config`` low) at the head of the fill FIFO is dropped when
+its page, the page field of ``fill_id``, has no prefetch outstanding. A dropped
+beat is popped in one cycle, like a draw-end. It takes no pending-write credit,
+writes no bank and changes no count. All other beats are dispatched as before.
+
+The page tracker counts a prefetch and a dispatched beat one cycle after the
+event, so the test adds what is still waiting to be counted. For page p in
+cycle c:
+
+    outstanding(p) = count(p) + prefetch(p) - beat(p)
+
+where count(p) is the tracker's prefetch count, prefetch(p) is 1 if a prefetch
+of p was transferred in cycle c-1, and beat(p) is 1 if a beat of p was
+dispatched in cycle c-1. The beat is dropped when outstanding(p) is zero. Some
+cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - a stray beat for a free page, or for a page whose prefetches have all
+       been answered (a finished draw that is still being read)
+     - Dropped. The draw's reads return its own data, and the page is freed
+       once its draw-end and reads drain.
+   * - a copy of a page's last beat, right behind it at the FIFO head
+     - Dropped. The first beat's dispatch is still waiting to be counted, and
+       outstanding(p) is 1 - 1 = 0.
+   * - a beat answering a prefetch transferred in the cycle before
+     - Dispatched. That prefetch is still waiting to be counted, and it counts.
+   * - a stray beat in the first cycles after a reset
+     - Dropped, since a reset leaves every page without prefetches.
+   * - a stray beat for a page with a prefetch truly outstanding (a duplicate,
+       or a stray for a page just given to a new draw)
+     - Undefined, as in release 1.0. The beat is dispatched and counted as an
+       answer, so the real answer that follows may be dropped, and a word of
+       the page may hold the stray's data until it is filled again. The page
+       is still freed.
+
+The drop changes no pin, latency, throughput, reset or scan behaviour. The
+fill registers beside each partition take the head's index and data whenever
+its credits are held, and only their valid bit carries the drop, so a partition
+sees a dropped beat as no beat.
 
 
 Where requests meet

@@ -10,17 +10,9 @@ TOP_SOURCES = $(shell grep -hv '^\#' rtl/bank.f rtl/top.f)
 TOP_FLOW = $(call flow,flow/henna_cbc/config.mk,$(CURDIR)/$(TOP_BUILD)/flow,$(CURDIR)/$(TOP_NETLIST),$(1))
 
 .PHONY: synth-top floorplan-top place-top check-top-place route-trial-top early-top top-picture
+ifneq ($(TOP_ECO),1)
 TOP_TARGETS += check-top-place route-trial-top early-top top-picture
-
-# synthesis, with the partition as a black box
-synth-top: $(TOP_NETLIST)
-
-$(TOP_BUILD)/henna_cbc.f: rtl/bank.f rtl/top.f
-	mkdir -p $(TOP_BUILD)
-	cat rtl/bank.f rtl/top.f > $@
-
-$(TOP_NETLIST): $(TOP_BUILD)/henna_cbc.f $(TOP_SOURCES) constraints/henna_cbc_func.sdc
-	$(call synthesize,henna_cbc,$(TOP_BUILD)/henna_cbc.f,constraints/henna_cbc_func.sdc,$(TOP_BUILD)/synth,cbc_bank)
+endif
 
 # The flow and the early check read the partition's views from a copy of their own, which
 # changes only when a view's content does. The partition's flow rewrites its views as it
@@ -34,6 +26,27 @@ $(TOP_BUILD)/flow/views/%: top-views-changed
 
 .PHONY: top-views-changed
 top-views-changed:
+
+# From the clock tree on, each stage starts from the database that the stage before saved
+# and writes a DEF beside it. A stage reruns when its database or its own scripts change.
+TOP_FINAL = $(TOP_BUILD)/henna_cbc_final.def
+TOP_OUT = $(TOP_BUILD)/views
+
+.PHONY: cts-top grt-top route-top eco-top final-top timing-top-routed views-top picture-top-routed signoff-top
+TOP_TARGETS += final-top timing-top-routed views-top picture-top-routed
+
+# Release 1.0's own stages, from synthesis to the repair after routing. An ECO build
+# (TOP_ECO=1) makes its routed database from release 1.0's instead, in eco/eco.mk.
+ifneq ($(TOP_ECO),1)
+# synthesis, with the partition as a black box
+synth-top: $(TOP_NETLIST)
+
+$(TOP_BUILD)/henna_cbc.f: rtl/bank.f rtl/top.f
+	mkdir -p $(TOP_BUILD)
+	cat rtl/bank.f rtl/top.f > $@
+
+$(TOP_NETLIST): $(TOP_BUILD)/henna_cbc.f $(TOP_SOURCES) constraints/henna_cbc_func.sdc
+	$(call synthesize,henna_cbc,$(TOP_BUILD)/henna_cbc.f,constraints/henna_cbc_func.sdc,$(TOP_BUILD)/synth,cbc_bank)
 
 # Every input of the layout by content, so that two runs can be shown to have read the same
 TOP_LAYOUT_FILES = tools/flow.mk flow/henna_cbc/config.mk $(wildcard flow/henna_cbc/*.tcl) flow/henna_cbc/pin_order.txt flow/henna_cbc/bumps.txt \
@@ -85,14 +98,6 @@ top-picture: place-top
 	  $(PICTURE_EXE) -no_init -exit flow/henna_cbc/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 	convert $(TOP_BUILD)/henna_cbc_place.png -resize 700x -colors 16 $(TOP_BUILD)/henna_cbc_place.png
 
-# From the clock tree on, each stage starts from the database that the stage before saved
-# and writes a DEF beside it. A stage reruns when its database or its own scripts change.
-TOP_FINAL = $(TOP_BUILD)/henna_cbc_final.def
-TOP_OUT = $(TOP_BUILD)/views
-
-.PHONY: cts-top grt-top route-top eco-top final-top timing-top-routed views-top picture-top-routed signoff-top
-TOP_TARGETS += final-top timing-top-routed views-top picture-top-routed
-
 # clock tree from clk, balanced against the partitions' insertion delay, then repair at SS and FF
 cts-top: $(TOP_BUILD)/henna_cbc_cts.def
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/henna_cbc/post_cts.tcl flow/henna_cbc/wire_rc.tcl
@@ -129,6 +134,8 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
 	cp $(TOP_RESULTS)/5_4_eco.odb $@
 $(TOP_BUILD)/henna_cbc_eco.def: $(TOP_RESULTS)/5_route.odb
 	ODB=$< DEF=$@ $(call pnr,flow/scripts/write_def.tcl,$(TOP_BUILD)/eco_def.log)
+
+endif
 
 # final database and DEF, and the GDS merged with the partition's GDS, which brings the SRAMs
 final-top: $(TOP_FINAL) $(TOP_OUT)/henna_cbc.gds
@@ -175,9 +182,10 @@ $(TOP_BUILD)/henna_cbc_route.png: $(TOP_FINAL) flow/henna_cbc/picture.tcl
 
 # Whole sign-off of the top on the routed layout and its views. It runs long at this size,
 # so it keeps its log and takes the cores that one sign-off may use.
+TOP_SIGNOFF_CONFIG ?= signoff/henna_cbc.toml
 TOP_SIGNOFF_FLAGS ?=
 TOP_SIGNOFF_CORES ?= 8
 signoff-top: final-top views-top
-	signoff run signoff/henna_cbc.toml -j $(TOP_SIGNOFF_CORES) $(TOP_SIGNOFF_FLAGS) \
+	signoff run $(TOP_SIGNOFF_CONFIG) -j $(TOP_SIGNOFF_CORES) $(TOP_SIGNOFF_FLAGS) \
 	  > $(TOP_BUILD)/signoff.log 2>&1; \
 	  status=$$?; tail -60 $(TOP_BUILD)/signoff.log; exit $$status

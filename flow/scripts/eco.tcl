@@ -145,6 +145,25 @@ foreach corner {slow fast} {
 global_route -start_incremental
 lassign [layout_state $block] old_cells old_nets
 
+# An ECO on a released layout holds every cell of the released layout through repair
+# and legalization (HOLD_LIST names them, one a line): repair then adds buffers and sizes
+# the ECO's own cells only, so no released cell is resized and then shifted.
+set held_start {}
+if {[info exists ::env(HOLD_LIST)]} {
+  set stream [open $::env(HOLD_LIST)]
+  set released [lsort [split [string trim [read $stream]] \n]]
+  close $stream
+  foreach inst [$block getInsts] {
+    if {[lsearch -sorted -exact $released [$inst getName]] >= 0 && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_start [list $inst [$inst getPlacementStatus]]
+      if {[$inst isPlaced]} {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+  }
+}
+
 # repair_design works only on the nets that the timer finds over a limit, with every other
 # net held by dont_touch. Left free, it buffered 3,500 nets into and over the partitions
 # against crosstalk that no limit asks for, and setup at the top fell from +31 to -130 ps.
@@ -167,7 +186,8 @@ if {[dict size $limited]} {
 # The top sets HOLD_MARGIN, since flat timing through the partitions read hold up to
 # 3.3 ps worse than their timing views.
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : -0.001}]
-repair_timing -setup_margin 0 -hold_margin $hold_margin
+set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 0}]
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 lassign [layout_state $block] new_cells new_nets
 
 set added {}
@@ -219,6 +239,19 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement
+foreach held_cell $held_start {
+  lassign $held_cell inst status
+  $inst setDoNotTouch 0
+  $inst setPlacementStatus $status
+}
+
+# Start cells that legalization moved all the same
+set shifted 0
+foreach inst [concat $held [lmap held_cell $held_start {lindex $held_cell 0}]] {
+  if {[list {*}[$inst getOrigin] [$inst getOrient]] ne [lrange [dict get $old_cells [$inst getName]] 1 end]} {
+    incr shifted
+  }
+}
 
 # Nets whose pins changed or moved lose their wires and are routed again
 lassign [layout_state $block] placed_cells placed_nets
@@ -272,4 +305,5 @@ puts "eco: after $after"
 
 write_report $block [list \
   "result repaired: [llength $added] cells added, [llength $resized] resized, [llength $moved] moved, $removed removed" \
-  "nets routed again [llength $touched], router violations $markers, detailed route $route_time s"] $before $after
+  "nets routed again [llength $touched], router violations $markers, detailed route $route_time s" \
+  "held cells shifted by legalization $shifted"] $before $after
