@@ -127,7 +127,7 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_cell_moves -skip_placing_again
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 foreach net $untouched {
   $net setDoNotTouch 0
 }
