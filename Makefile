@@ -237,7 +237,10 @@ signoff:
 .PHONY: views
 views: views-bank eco-views
 
-# Hand-off views beyond the layout's own: netlists, parasitics and constraints by corner and mode
+# Hand-off views beyond the layout's own: netlists, parasitics and constraints by corner and mode.
+# The top handed off is release 1.1's, the ECO's build.
+HANDOFF_TOP := eco-views
+HANDOFF_TOP_VIEWS := build/eco/views
 include flow/views.mk
 
 # ECO 1 on release 1.0

@@ -174,8 +174,10 @@ $(TOP_HANDOFF)/liberty_compare.rpt: $(foreach corner,$(TIMING_CORNERS),$(TOP_HAN
 VIEWS_MANIFEST ?= build/views.sha256
 level_views = $(addprefix $(2)/$(1),.gds .lef .v _physical.v $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%.spef) \
   $(VIEW_MODES:%=_%.sdc) $(TIMING_CORNERS:%=_budgets_%.sdc))
-HANDOFF_VIEWS = $(call level_views,cbc_bank,$(BANK_VIEWS)) $(call level_views,henna_cbc,$(TOP_OUT))
+HANDOFF_TOP ?= views-top
+HANDOFF_TOP_VIEWS ?= $(TOP_OUT)
+HANDOFF_VIEWS = $(call level_views,cbc_bank,$(BANK_VIEWS)) $(call level_views,henna_cbc,$(HANDOFF_TOP_VIEWS))
 views: $(VIEWS_MANIFEST)
-$(VIEWS_MANIFEST): views-bank views-top
+$(VIEWS_MANIFEST): views-bank $(HANDOFF_TOP)
 	sha256sum $(HANDOFF_VIEWS) > $@.tmp
 	mv $@.tmp $@

@@ -27,6 +27,9 @@ $(TOP_BUILD)/flow/views/%: top-views-changed
 .PHONY: top-views-changed
 top-views-changed:
 
+# The partition's own chains come from its routed DEF, for the inversions of each whole chain.
+BANK_DEF ?= build/flow-bank/final.def
+
 # From the clock tree on, each stage starts from the database that the stage before saved
 # and writes a DEF beside it. A stage reruns when its database or its own scripts change.
 TOP_FINAL = $(TOP_BUILD)/henna_cbc_final.def
@@ -74,8 +77,6 @@ $(TOP_PLACED_DEF): $(TOP_RESULTS)/3_place.odb
 	ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb VIEWS=$(TOP_BUILD)/flow/views SDC=constraints/henna_cbc_shift.sdc \
 	  $(call pnr,flow/henna_cbc/report_place.tcl,$(TOP_BUILD)/timing_repair_shift.rpt)
 
-# The partition's own chains come from its routed DEF, for the inversions of each whole chain.
-BANK_DEF ?= build/flow-bank/final.def
 
 check-top-place: place-top
 	ODB=$(TOP_RESULTS)/2_floorplan.odb $(call pnr,flow/scripts/check_power_stacks.tcl,$(TOP_BUILD)/check_power_stacks_floorplan.log)
