@@ -32,3 +32,20 @@ henna_cbc,setup_slack_ns,0.050373
 henna_cbc,synth_cells,31015
 henna_cbc,timed_endpoints,55784
 henna_cbc,wire_length_um,1.10213e+06
+henna_cbc-eco1,bench_fill_bytes_per_cycle,31.787
+henna_cbc-eco1,bench_read_latency_max_cycles,8
+henna_cbc-eco1,bench_read_latency_min_cycles,8
+henna_cbc-eco1,bench_reads_per_cycle,8
+henna_cbc-eco1,cell_area_um2,10028.8
+henna_cbc-eco1,core_area_um2,38996.4
+henna_cbc-eco1,die_area_um2,128334
+henna_cbc-eco1,excepted_endpoints,0
+henna_cbc-eco1,exceptions,2
+henna_cbc-eco1,hold_slack_ns,0.009086
+henna_cbc-eco1,period_ns,1
+henna_cbc-eco1,power_mw,155.694
+henna_cbc-eco1,read_latency_spread_cycles,0
+henna_cbc-eco1,setup_slack_ns,0.049146
+henna_cbc-eco1,synth_cells,30519
+henna_cbc-eco1,timed_endpoints,55784
+henna_cbc-eco1,wire_length_um,1.10899e+06
