@@ -5,11 +5,23 @@ Henna-CBC hand-off views
 The chip team receives ``henna_cbc`` as one hard block, and with it the
 views of the partition ``cbc_bank`` that the block holds eight times. Every
 view is written from the routed database of its level (stage ``6_final``) and
-its own extraction. ``make views`` builds them all, ``make views-bank`` and
-``make views-top`` build one level each, and views are never committed. The
-partition's views are written to ``build/flow-bank/views`` and the top's to
-``build/flow-top/views``. ``make views`` also lists a checksum of every view in
-``build/views.sha256``, and stops if one is missing.
+its own extraction. ``make views`` builds them all, and views are never
+committed. The partition's views are written to ``build/flow-bank/views``
+(``make views-bank``). The top handed off is release 1.1's, which is release
+1.0's top with ECO 1 (stray fill beats), and its views are written to
+``build/eco/views`` (``make eco-views``) by the same rules. Release 1.0's own
+top views stay buildable in ``build/flow-top/views`` (``make views-top``).
+``make views`` also lists a checksum of every view in ``build/views.sha256``,
+and stops if one is missing.
+
+Release 1.1 changes no pin, pin order, outline, clock tree or timing budget,
+so the abstract, the pin side of every view and the budget files are as in
+release 1.0. The netlist, parasitics, layout and timing views of the top
+differ, since they hold the ECO's 367 cells (the stray test, its selects and
+their buffers). The fill interface has one new rule, that a fill beat for a
+page with no prefetch outstanding is dropped (`Henna-CBC interface
+<interface.rst>`__, section Stray fill beats). The figures of both releases
+are compared in `Henna-CBC integration notes <integration.rst>`__.
 
 How the chip team places, clocks and powers the block is in `Henna-CBC
 integration notes <integration.rst>`__, and the budgets are derived in
@@ -120,7 +132,7 @@ Checks
 
 ``make views`` checks its own results, and each check stops the build when it
 fails or cannot read its input. The logs are in ``build/flow-bank/handoff``
-and ``build/flow-top/handoff``.
+and ``build/eco/handoff`` (``build/flow-top/handoff`` for release 1.0's top).
 
 .. list-table::
    :header-rows: 1

@@ -133,3 +133,11 @@ eco-views: eco-top
 .PHONY: ci-signoff-eco
 ci-signoff-eco: eco-sources
 	signoff run signoff/henna_cbc_eco.toml -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) --out $(ECO_BUILD)/signoff-ci
+
+# Picture of the band with the ECO's cells highlighted
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/eco_cells.png
+$(ECO_BUILD)/eco_cells.png: $(ECO_BUILD)/henna_cbc_final.def eco/picture.tcl
+	DEF=$< VIEWS=$(ECO_BUILD)/flow/views HOLD_LIST=$(ECO_BUILD)/released.txt AREA="100 90 330 200" PNG=$@ \
+	  QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -gui -no_init eco/picture.tcl > $(ECO_BUILD)/eco_picture.log 2>&1
+	convert $@ -resize 900x -colors 32 $@
