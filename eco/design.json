@@ -56,7 +56,7 @@
       "+test=fill_pressure",
       "+test=draw_reuse",
       "+test=credits",
-      "+test=reset",
+      "+test=reset +then=stray",
       "+test=workload"
     ]
   },
