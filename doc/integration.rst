@@ -11,8 +11,51 @@ at 1.0 GHz, and one synchronous reset, ``rst_n``. What is seen at the ports is
 specified in *Henna-CBC interface*, and the sizes are derived in *Henna-CBC
 plan*.
 
-The layout described here is that of run 2026-12-21-release, which built
-both levels from a clean checkout.
+The layout described here is that of run 2026-12-21-release (release 1.0),
+which built both levels from a clean checkout. Release 1.1 is that layout with
+ECO 1, and the next section says what it changes.
+
+
+Release 1.1
+===========
+
+Release 1.1 adds one rule at the fill interface: a fill beat whose page has no
+prefetch outstanding is dropped at the FIFO head instead of being written
+(*Henna-CBC interface*, section Stray fill beats). It was made as an ECO on
+release 1.0's routed top, and the partition is unchanged. For the chip team
+nothing else changes. The pins, their order and shapes, the outline, the
+supply pins and bump map, the clock tree and every timing budget are as in
+release 1.0, and the abstract ``henna_cbc.lef`` is the same file line for
+line. The budget files by corner state a mean clock arrival at the port
+registers 0.1 to 0.2 ps later than release 1.0's.
+
+.. list-table:: Figures of the top that moved (runs 2026-12-21-release and 2026-12-22-release)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - cells placed in the top (taps included)
+     - 67,512
+     - 67,879 (367 added, none resized, moved or removed)
+   * - setup at SS, top's sign-off
+     - +50.4 ps
+     - +49.1 ps
+   * - hold at FF, top's sign-off
+     - +8.2 ps
+     - +9.1 ps
+   * - flat timing across both levels, setup at SS and hold at FF
+     - +39.4 ps and +2.3 ps
+     - +38.3 ps and +2.4 ps
+   * - static drop, VDD and VSS
+     - 1.18% and 1.63%
+     - 1.18% and 1.63%
+   * - power at TT in the workload
+     - 155.6 mW
+     - 155.7 mW
+
+The remaining sections hold for both releases where they give no release.
 
 
 Outline and placement

@@ -1045,7 +1045,8 @@ not check them.
      - the top loads all lanes of a bank whenever any port sends to it
    * - ``fill_index``, ``fill_data``
      - ``fill_valid`` low
-     - hold their last value
+     - hold their last value, except in release 1.1 after a dropped stray beat
+       that held its banks' credits, whose index and data they then carry
    * - ``ret_mask``, ``ret_tag``, ``ret_page``, ``ret_data``
      - ``ret_valid`` low
      - hold their last value, unknown before the first entry
