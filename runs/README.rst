@@ -125,3 +125,30 @@ Before the clock tree they rest on ideal clocks.
      - 593 tracks on 582 gcell edges (global routing)
      - 0 router violations, 0 DRC violations at both levels
      - 199,912 placed cells in both levels, with taps
+   * - `2026-12-22-eco1 <2026-12-22-eco1.rst>`_
+     - ``henna_cbc``
+     - ECO 1 on release 1.0's routed top: patch, incremental route, repair, GDS and whole sign-off on the development build (29 passed; levels failed on a stale partition run, then passed)
+     - +49.1 (SS, sign-off); +38.3 flat
+     - 0
+     - +9.1 (FF, sign-off); +2.4 flat
+     - as in release 1.0
+     - 0 router violations, 0 DRC violations
+     - 367 cells added, none resized, moved or removed; 1,235 nets rerouted
+   * - rehearsal (`2026-12-22-release <2026-12-22-release.rst>`_, section Rehearsal)
+     - both
+     - make signoff from a clean clone of be7c1ae with the release bars, before the ECO's bench cases landed (SIGNOFF PASS at both levels, every script passed)
+     - as in 2026-12-22-eco1
+     - 0
+     - as in 2026-12-22-eco1
+     - as in release 1.0
+     - 0 router violations, 0 DRC violations
+     - identical final DEFs to the development build
+   * - `2026-12-22-release <2026-12-22-release.rst>`_
+     - both
+     - release 1.1: make signoff from a clean clone of 40973a8 with the release bars (SIGNOFF PASS at the partition and the shipped top, every script passed)
+     - +68.4 partition, +49.1 top (SS, sign-off); +38.3 flat
+     - 0
+     - +9.0 partition, +9.1 top (FF, sign-off); +2.4 flat
+     - as in release 1.0
+     - 0 router violations, 0 DRC violations at both levels
+     - 200,279 placed cells in both levels, with taps; ECO 367 cells added, none resized, moved or removed
