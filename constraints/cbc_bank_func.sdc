@@ -1,7 +1,10 @@
 # cbc_bank functional mode (ps, fF)
 
-# Clock
-create_clock -name clk -period 1000 [get_ports clk]
+# Clock: 1000 ps, unless a speed grade's constraints set cbc_clock_period before they read these
+if {![info exists cbc_clock_period]} {
+  set cbc_clock_period 1000
+}
+create_clock -name clk -period $cbc_clock_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -34,7 +37,9 @@ set_load 5 [all_outputs]
 # Port budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 500 $data_inputs
+# Half the period on the partition's side of each port, half on the top's
+set port_budget [expr {$cbc_clock_period / 2.0}]
+set_input_delay {*}$outside -max $port_budget $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
-set_output_delay {*}$outside -max 500 [all_outputs]
+set_output_delay {*}$outside -max $port_budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -1,7 +1,10 @@
 # henna_cbc functional mode (ps, fF)
 
-# clk
-create_clock -name clk -period 1000 [get_ports clk]
+# clk: 1000 ps, unless a speed grade's constraints set cbc_clock_period before they read these
+if {![info exists cbc_clock_period]} {
+  set cbc_clock_period 1000
+}
+create_clock -name clk -period $cbc_clock_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 set_timing_derate -early -cell_delay 0.95
@@ -62,8 +65,9 @@ set_output_delay {*}$outside -min 0 [get_ports {pf_valid pf_addr* pf_id*}]
 set_input_delay {*}$outside -max 400 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
-# The scan pins carry no data in this mode. They get the shift budget's share of one period, 500 ps each way.
-set_input_delay {*}$outside -max 500 [get_ports {scan_en scan_in*}]
+# The scan pins carry no data in this mode. They get half a period each way, as the partition's ports do.
+set scan_budget [expr {$cbc_clock_period / 2.0}]
+set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max 500 [get_ports scan_out*]
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

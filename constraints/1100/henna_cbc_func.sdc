@@ -1,0 +1,3 @@
+# henna_cbc functional mode, 1.1 GHz grade (ps, fF): release 1.1's constraints with the clock at 909 ps
+set cbc_clock_period 909
+source constraints/henna_cbc_func.sdc
