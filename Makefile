@@ -10,10 +10,18 @@ all: bank top
 bank: check-bank-place timing-bank equivalence-bank early-bank views-bank timing-bank-routed picture-bank
 
 BANK := build/flow-bank
+# Folder of the constraints: a speed grade's own folder holds files that set its period and
+# read these
+SDC_DIR := constraints
 BANK_FILES ?= rtl/bank.f
 BANK_SOURCES = $(shell grep -v '^\#' $(BANK_FILES) 2>/dev/null)
 BANK_CONFIG := flow/cbc_bank/config.mk
-BANK_SDC := constraints/cbc_bank_func.sdc
+# A grade's configuration reads this one, which then counts among a stage's inputs too
+BANK_CONFIGS = $(sort $(BANK_CONFIG) flow/cbc_bank/config.mk)
+BANK_SDC := $(SDC_DIR)/cbc_bank_func.sdc
+# The constraints that a grade's file reads count among a stage's inputs too
+BANK_SDC_FILES := $(sort $(BANK_SDC) constraints/cbc_bank_func.sdc)
+BANK_SIGNOFF_CONFIG := signoff/cbc_bank.toml
 BANK_WORK := $(abspath $(BANK))/flow
 BANK_RESULTS := $(BANK_WORK)/results/asap7/cbc_bank/base
 BANK_NETLIST := $(BANK)/synth/cbc_bank.v
@@ -30,13 +38,13 @@ $(BANK)/keys/$(1).sha: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-$(eval $(call key,synth,$(BANK_FILES) $(BANK_SOURCES) tools/synth.tcl tools/flow.mk $(BANK_SDC)))
-$(eval $(call key,floorplan,$(BANK_CONFIG) $(BANK_SDC) flow/cbc_bank/pins.tcl flow/cbc_bank/pin_order.txt \
+$(eval $(call key,synth,$(BANK_FILES) $(BANK_SOURCES) tools/synth.tcl tools/flow.mk $(BANK_SDC_FILES)))
+$(eval $(call key,floorplan,$(BANK_CONFIGS) $(BANK_SDC_FILES) flow/cbc_bank/pins.tcl flow/cbc_bank/pin_order.txt \
   flow/cbc_bank/macro_place.tcl flow/cbc_bank/pdn.tcl flow/cbc_bank/wire_rc.tcl flow/scripts/scan_swap.tcl \
   flow/scripts/check_supplies.tcl))
-$(eval $(call key,place,$(BANK_CONFIG) flow/scripts/scan_stitch.tcl))
-$(eval $(call key,cts,$(BANK_CONFIG) $(BANK_SDC) flow/scripts/sram_clock_detach.tcl flow/scripts/post_cts.tcl))
-$(eval $(call key,eco,$(BANK_SDC) flow/scripts/eco.tcl))
+$(eval $(call key,place,$(BANK_CONFIGS) flow/scripts/scan_stitch.tcl))
+$(eval $(call key,cts,$(BANK_CONFIGS) $(BANK_SDC_FILES) flow/scripts/sram_clock_detach.tcl flow/scripts/post_cts.tcl))
+$(eval $(call key,eco,$(BANK_SDC_FILES) flow/scripts/eco.tcl))
 
 # Synthesis
 synth-bank: $(BANK_NETLIST)
@@ -72,8 +80,8 @@ $(BANK)/check_placed.log: $(BANK_RESULTS)/3_place.odb $(BANK_SDC) flow/scripts/c
 
 # Placed timing in both modes, as sign-off reads the constraints
 timing-bank: $(BANK)/timing_func.rpt $(BANK)/timing_shift.rpt
-$(BANK)/timing_%.rpt: $(BANK_RESULTS)/3_place.odb constraints/cbc_bank_%.sdc flow/scripts/report_timing.tcl
-	ODB=$< SDC=constraints/cbc_bank_$*.sdc REPORT=$@ $(call pnr,flow/scripts/report_timing.tcl,$(BANK)/timing_$*.log)
+$(BANK)/timing_%.rpt: $(BANK_RESULTS)/3_place.odb $(SDC_DIR)/cbc_bank_%.sdc flow/scripts/report_timing.tcl
+	ODB=$< SDC=$(SDC_DIR)/cbc_bank_$*.sdc REPORT=$@ $(call pnr,flow/scripts/report_timing.tcl,$(BANK)/timing_$*.log)
 	@grep -E "^(wns|tns|hold)" $@ | sed 's/^/$*: /'
 
 # Equivalence of the placed netlist with the RTL, scan held off
@@ -88,7 +96,7 @@ $(BANK)/equivalence/result.log: $(BANK_RESULTS)/3_place.odb $(BANK)/keys/synth.s
 
 # Early sign-off on the placed DEF
 early-bank: $(BANK_PLACED)
-	signoff run signoff/cbc_bank.toml --early $(BANK_PLACED) --out $(BANK)/signoff-early
+	signoff run $(BANK_SIGNOFF_CONFIG) --early $(BANK_PLACED) --out $(BANK)/signoff-early
 
 # Clock tree from the clk pin, SRAMs on the register tree, then timing repair at both corners
 cts-bank: $(BANK)/cts.def
@@ -141,9 +149,9 @@ $(BANK_VIEWS)/cbc_bank.gds: $(BANK_RESULTS)/6_final.odb
 timing-bank-routed: $(BANK)/timing/routed_func_SS.rpt $(BANK)/timing/routed_func_FF.rpt \
   $(BANK)/timing/routed_func_TT.rpt $(BANK)/timing/routed_shift_SS.rpt $(BANK)/timing/routed_shift_FF.rpt
 $(BANK)/timing/routed_%.rpt: $(BANK_RESULTS)/6_final.odb $(BANK_VIEWS)/cbc_bank.spef flow/scripts/report_stage.tcl \
-  flow/scripts/read_corner.tcl $(wildcard constraints/cbc_bank_*.sdc)
+  flow/scripts/read_corner.tcl $(wildcard constraints/cbc_bank_*.sdc $(SDC_DIR)/cbc_bank_*.sdc)
 	mkdir -p $(@D)
-	ODB=$< SPEF=$(BANK_VIEWS)/cbc_bank.spef SDC=constraints/cbc_bank_$(word 1,$(subst _, ,$*)).sdc \
+	ODB=$< SPEF=$(BANK_VIEWS)/cbc_bank.spef SDC=$(SDC_DIR)/cbc_bank_$(word 1,$(subst _, ,$*)).sdc \
 	  CORNER=$(word 2,$(subst _, ,$*)) REPORT=$@ $(call pnr,flow/scripts/report_stage.tcl,$(BANK)/timing/routed_$*.log)
 	@grep -E "^(wns|tns|hold) " $@ | sed 's/^/$*: /'
 
@@ -154,7 +162,7 @@ views-bank: $(BANK_VIEWS)/cbc_bank.lef $(BANK_VIEWS)/cbc_bank.v $(BANK_VIEWS)/cb
 $(BANK_VIEWS)/cbc_bank.lef $(BANK_VIEWS)/cbc_bank.v $(BANK_VIEWS)/cbc_bank.spef &: $(BANK_RESULTS)/6_final.odb \
   flow/scripts/write_handoff.tcl
 	ODB=$< VIEWS=$(BANK_VIEWS) $(call pnr,flow/scripts/write_handoff.tcl,$(BANK)/handoff.log)
-$(BANK_VIEWS)/cbc_bank_%.lib: $(BANK_RESULTS)/6_final.odb $(BANK_VIEWS)/cbc_bank.spef $(BANK_SDC) flow/scripts/write_views.tcl \
+$(BANK_VIEWS)/cbc_bank_%.lib: $(BANK_RESULTS)/6_final.odb $(BANK_VIEWS)/cbc_bank.spef $(BANK_SDC_FILES) flow/scripts/write_views.tcl \
   flow/scripts/read_corner.tcl
 	FLOW_VIEWS=1 FLOW_SCAN_FREE=1 CORNER=$* ODB=$< SDC=$(BANK_SDC) VIEWS=$(BANK_VIEWS) \
 	  $(call pnr,flow/scripts/write_views.tcl,$(BANK)/views_$*.log)
@@ -173,7 +181,7 @@ $(BANK)/routed.png: $(BANK_FINAL) flow/scripts/picture.tcl
 BANK_SIGNOFF_FLAGS ?=
 BANK_SIGNOFF_CORES ?= 8
 signoff-bank: final-bank views-bank
-	signoff run signoff/cbc_bank.toml -j $(BANK_SIGNOFF_CORES) $(BANK_SIGNOFF_FLAGS) > $(BANK)/signoff.log 2>&1; \
+	signoff run $(BANK_SIGNOFF_CONFIG) -j $(BANK_SIGNOFF_CORES) $(BANK_SIGNOFF_FLAGS) > $(BANK)/signoff.log 2>&1; \
 	  status=$$?; tail -60 $(BANK)/signoff.log; exit $$status
 
 # Sign-off of the sources and the bench, as continuous integration runs it
@@ -193,13 +201,13 @@ top: $(TOP_TARGETS)
 
 # Early sign-off of the top on its synthesized netlist, with the partition's routed views
 early-top-synth: synth-top views-bank
-	signoff run signoff/henna_cbc.toml --early $(TOP_NETLIST) --out build/flow-top/signoff-early-synth \
+	signoff run $(TOP_SIGNOFF_CONFIG) --early $(TOP_NETLIST) --out $(TOP_BUILD)/signoff-early-synth \
 	  -D bank_views=$(BANK_VIEWS)
 
 TOP_CI_STEPS = early-top-synth
 
 # Continuous integration: every step runs, and the run fails if one does
-CI_STEPS = ci-signoff-bank ci-signoff-top ci-signoff-eco check-bump-map xcheck check-bank-placed check-bank-place timing-bank equivalence-bank early-bank $(TOP_CI_STEPS) scan-shift-bank
+CI_STEPS = ci-signoff-bank ci-signoff-top ci-signoff-eco ci-signoff-1100 early-bank-1100 early-top-synth-1100 check-bump-map xcheck check-bank-placed check-bank-place timing-bank equivalence-bank early-bank $(TOP_CI_STEPS) scan-shift-bank
 ci:
 	scripts/run_steps.sh $(CI_STEPS)
 include scripts/checks.mk
@@ -245,3 +253,6 @@ include flow/views.mk
 
 # ECO 1 on release 1.0
 include eco/eco.mk
+
+# The 1.1 GHz grade
+include flow/grade_1100.mk

@@ -38,9 +38,9 @@ $(foreach corner,$(VIEW_CORNERS),$(BANK_VIEWS)/cbc_bank_$(corner).spef): $(BANK_
 
 # Constraints by mode, resolved on the routed layout at SS, and the slack that the read-back must repeat
 $(foreach mode,$(VIEW_MODES),$(BANK_VIEWS)/cbc_bank_$(mode).sdc): $(BANK_VIEWS)/cbc_bank_%.sdc: $(BANK_RESULTS)/6_final.odb \
-  $(BANK_VIEWS)/cbc_bank.spef constraints/cbc_bank_%.sdc flow/scripts/write_mode_sdc.tcl flow/scripts/read_corner.tcl
+  $(BANK_VIEWS)/cbc_bank.spef $(SDC_DIR)/cbc_bank_%.sdc flow/scripts/write_mode_sdc.tcl flow/scripts/read_corner.tcl
 	mkdir -p $(BANK_HANDOFF)
-	CORNER=SS ODB=$< SPEF=$(BANK_VIEWS)/cbc_bank.spef SDC=constraints/cbc_bank_$*.sdc OUT=$@ FIGURES=$(BANK_HANDOFF)/$*.figures \
+	CORNER=SS ODB=$< SPEF=$(BANK_VIEWS)/cbc_bank.spef SDC=$(SDC_DIR)/cbc_bank_$*.sdc OUT=$@ FIGURES=$(BANK_HANDOFF)/$*.figures \
 	  $(call pnr,flow/scripts/write_mode_sdc.tcl,$(BANK_HANDOFF)/sdc_$*.log)
 
 # Port budgets against the clock pin, for setup at SS and hold at FF
@@ -99,16 +99,16 @@ $(foreach corner,$(VIEW_CORNERS),$(TOP_OUT)/henna_cbc_$(corner).spef): $(TOP_OUT
 
 # Constraints by mode and port budgets, with the partitions by their own view of the session's corner
 $(foreach mode,$(VIEW_MODES),$(TOP_OUT)/henna_cbc_$(mode).sdc): $(TOP_OUT)/henna_cbc_%.sdc: $(TOP_RESULTS)/6_final.odb \
-  $(TOP_OUT)/henna_cbc.spef constraints/henna_cbc_%.sdc flow/scripts/write_mode_sdc.tcl flow/scripts/read_corner.tcl
+  $(TOP_OUT)/henna_cbc.spef $(SDC_DIR)/henna_cbc_%.sdc flow/scripts/write_mode_sdc.tcl flow/scripts/read_corner.tcl
 	mkdir -p $(TOP_HANDOFF)
-	CORNER=SS ODB=$< SPEF=$(TOP_OUT)/henna_cbc.spef SDC=constraints/henna_cbc_$*.sdc BANK_VIEWS=$(TOP_BANK_VIEWS) OUT=$@ \
+	CORNER=SS ODB=$< SPEF=$(TOP_OUT)/henna_cbc.spef SDC=$(SDC_DIR)/henna_cbc_$*.sdc BANK_VIEWS=$(TOP_BANK_VIEWS) OUT=$@ \
 	  FIGURES=$(TOP_HANDOFF)/$*.figures $(call pnr,flow/scripts/write_mode_sdc.tcl,$(TOP_HANDOFF)/sdc_$*.log)
 
 $(foreach corner,$(TIMING_CORNERS),$(TOP_OUT)/henna_cbc_budgets_$(corner).sdc): $(TOP_OUT)/henna_cbc_budgets_%.sdc: \
-  $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/henna_cbc.spef constraints/henna_cbc_func.sdc flow/scripts/write_budgets.tcl \
+  $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/henna_cbc.spef $(TOP_SDC_FILES) flow/scripts/write_budgets.tcl \
   flow/scripts/read_corner.tcl
 	mkdir -p $(TOP_HANDOFF)
-	CORNER=$* ODB=$< SPEF=$(TOP_OUT)/henna_cbc.spef SDC=constraints/henna_cbc_func.sdc BANK_VIEWS=$(TOP_BANK_VIEWS) OUT=$@ \
+	CORNER=$* ODB=$< SPEF=$(TOP_OUT)/henna_cbc.spef SDC=$(SDC_DIR)/henna_cbc_func.sdc BANK_VIEWS=$(TOP_BANK_VIEWS) OUT=$@ \
 	  $(call pnr,flow/scripts/write_budgets.tcl,$(TOP_HANDOFF)/budgets_$*.log)
 	@tail -1 $(TOP_HANDOFF)/budgets_$*.log
 
@@ -136,10 +136,10 @@ $(TOP_HANDOFF)/abstract.log: $(TOP_OUT)/henna_cbc.lef scripts/check_abstracts.py
 # Timing views against flat timing, as for the partition
 LIBERTY_PORTS_TOP := req_valid[0] req_slot[0] fill_valid fill_data[0] pf_ready rst_n \
   req_ready[0] ret_valid[0] ret_data[0] fill_ready pf_valid
-$(TOP_HANDOFF)/liberty_paths_%.txt: $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/henna_cbc.spef constraints/henna_cbc_func.sdc \
+$(TOP_HANDOFF)/liberty_paths_%.txt: $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/henna_cbc.spef $(TOP_SDC_FILES) \
   flow/scripts/liberty_paths.tcl flow/scripts/read_corner.tcl
 	mkdir -p $(@D)
-	FLOW_VIEWS=1 FLOW_SCAN_FREE=1 CORNER=$* ODB=$< SPEF=$(TOP_OUT)/henna_cbc.spef SDC=constraints/henna_cbc_func.sdc \
+	FLOW_VIEWS=1 FLOW_SCAN_FREE=1 CORNER=$* ODB=$< SPEF=$(TOP_OUT)/henna_cbc.spef SDC=$(SDC_DIR)/henna_cbc_func.sdc \
 	  BANK_VIEWS=$(TOP_BANK_VIEWS) PORTS='$(LIBERTY_PORTS_TOP)' TABLE=$@ CONSTRAINTS=$(TOP_HANDOFF)/liberty_constraints_$*.sdc \
 	  $(call pnr,flow/scripts/liberty_paths.tcl,$(TOP_HANDOFF)/liberty_paths_$*.log)
 
@@ -147,16 +147,16 @@ $(TOP_HANDOFF)/liberty_paths_%.txt: $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/henna_
 # with the partitions by their view against both levels flat, in the constraints as sign-off reads
 # them. The tolerance is the hold margin that the integration notes ask of the chip on these paths.
 CONTEXT_TOLERANCE := 2.0
-$(TOP_HANDOFF)/liberty_context_view_FF.txt: $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/henna_cbc.spef constraints/henna_cbc_func.sdc \
+$(TOP_HANDOFF)/liberty_context_view_FF.txt: $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/henna_cbc.spef $(TOP_SDC_FILES) \
   flow/scripts/liberty_paths.tcl flow/scripts/read_corner.tcl
 	mkdir -p $(@D)
-	CONTEXT=1 CORNER=FF ODB=$< SPEF=$(TOP_OUT)/henna_cbc.spef SDC=constraints/henna_cbc_func.sdc BANK_VIEWS=$(TOP_BANK_VIEWS) \
+	CONTEXT=1 CORNER=FF ODB=$< SPEF=$(TOP_OUT)/henna_cbc.spef SDC=$(SDC_DIR)/henna_cbc_func.sdc BANK_VIEWS=$(TOP_BANK_VIEWS) \
 	  TABLE=$@ $(call pnr,flow/scripts/liberty_paths.tcl,$(TOP_HANDOFF)/liberty_context_view_FF.log)
 $(TOP_HANDOFF)/liberty_context_flat_FF.txt: $(TOP_HANDOFF)/liberty_context_view_FF.txt $(BANK_VIEWS)/cbc_bank.v \
   $(BANK_VIEWS)/cbc_bank.spef $(TOP_OUT)/henna_cbc.v $(TOP_OUT)/henna_cbc.spef
 	CONTEXT=$< CORNER=FF TOP=henna_cbc NETLISTS='$(BANK_VIEWS)/cbc_bank.v $(TOP_OUT)/henna_cbc.v' \
 	  PARTITION_SPEF='$(foreach bank,0 1 2 3 4 5 6 7,u_bank$(bank) $(BANK_VIEWS)/cbc_bank.spef)' SPEF=$(TOP_OUT)/henna_cbc.spef \
-	  SDC=constraints/henna_cbc_func.sdc TABLE=$@ $(call pnr,flow/scripts/liberty_paths.tcl,$(TOP_HANDOFF)/liberty_context_flat_FF.log)
+	  SDC=$(SDC_DIR)/henna_cbc_func.sdc TABLE=$@ $(call pnr,flow/scripts/liberty_paths.tcl,$(TOP_HANDOFF)/liberty_context_flat_FF.log)
 
 # A report over the tolerance stays as .tmp, so that the next run compares again
 $(TOP_HANDOFF)/liberty_compare.rpt: $(foreach corner,$(TIMING_CORNERS),$(TOP_HANDOFF)/liberty_paths_$(corner).txt \

@@ -3,11 +3,11 @@
 include tools/checks.mk
 
 CHECKS_BUILD := build/checks
-BANK_FINAL_NETLIST ?= build/flow-bank/views/cbc_bank.v
-BANK_FINAL_SPEF ?= build/flow-bank/views/cbc_bank.spef
-TOP_FINAL_NETLIST ?= build/flow-top/views/henna_cbc.v
-TOP_FINAL_SPEF ?= build/flow-top/views/henna_cbc.spef
-TOP_FINAL_DEF ?= build/flow-top/henna_cbc_final.def
+BANK_FINAL_NETLIST ?= $(BANK_VIEWS)/cbc_bank.v
+BANK_FINAL_SPEF ?= $(BANK_VIEWS)/cbc_bank.spef
+TOP_FINAL_NETLIST ?= $(TOP_BUILD)/views/henna_cbc.v
+TOP_FINAL_SPEF ?= $(TOP_BUILD)/views/henna_cbc.spef
+TOP_FINAL_DEF ?= $(TOP_BUILD)/henna_cbc_final.def
 
 .PHONY: scan-shift-bank scan-shift-top xcheck check-targets flat-timing-bank flat-timing
 
@@ -78,12 +78,15 @@ xcheck:
 
 # Targets that sign-off does not measure; the top's routed DEF once it exists, else its placed one
 LATENCY_LOG ?= build/tb/verilator-logs/test=latency.log
-TARGET_TOP_DEF = $(if $(wildcard $(TOP_FINAL_DEF)),$(TOP_FINAL_DEF) --top-routed,build/flow-top/henna_cbc_place.def)
+TARGET_TOP_DEF = $(if $(wildcard $(TOP_FINAL_DEF)),$(TOP_FINAL_DEF) --top-routed,$(TOP_BUILD)/henna_cbc_place.def)
+
+# Flat timing reports whose port registers' clocks are held to 5% of the period
+SKEW_REPORTS ?= $(CHECKS_BUILD)/flat/henna_cbc_func_SS.rpt $(CHECKS_BUILD)/flat/henna_cbc_func_FF.rpt
 
 check-targets: $(BANK_FLOORPLAN)
-	python3 scripts/check_targets.py --bank-floorplan build/flow-bank/floorplan.def --bank-final build/flow-bank/final.def \
-	  --bank-lef build/flow-bank/views/cbc_bank.lef --top-def $(TARGET_TOP_DEF) --latency-log '$(LATENCY_LOG)' \
-	  --skew-report $(CHECKS_BUILD)/flat/henna_cbc_func_SS.rpt --skew-report $(CHECKS_BUILD)/flat/henna_cbc_func_FF.rpt
+	python3 scripts/check_targets.py --bank-floorplan $(BANK_FLOORPLAN) --bank-final $(BANK_FINAL) \
+	  --bank-lef $(BANK_VIEWS)/cbc_bank.lef --top-def $(TARGET_TOP_DEF) --latency-log '$(LATENCY_LOG)' \
+	  $(foreach report,$(SKEW_REPORTS),--skew-report $(report))
 
 # Flat timing: $(call flat_timing,TOP,NETLISTS,PARTITION_SPEF,SPEF), every mode at SS and FF, one corner a session
 define flat_timing
@@ -93,7 +96,8 @@ define flat_timing
 	  for corner in SS FF; do \
 	    log=$(CHECKS_BUILD)/flat/$(1)_$${mode}_$${corner}.log; \
 	    TOP=$(1) NETLISTS="$(2)" PARTITION_SPEF="$(3)" SPEF=$(4) MODE=$$mode CORNER=$$corner \
-	      SDC=constraints/$(1)_$$mode.sdc REPORT=$(CHECKS_BUILD)/flat/$(1)_$${mode}_$${corner}.rpt \
+	      SDC=$(SDC_DIR)/$(1)_$$mode.sdc REPORT=$(CHECKS_BUILD)/flat/$(1)_$${mode}_$${corner}.rpt \
+	      CLASSES=$(CHECKS_BUILD)/flat/$(1)_$${mode}_$${corner}.classes \
 	      $(call timed_pnr,scripts/flat_timing.tcl,$$log); \
 	    status=$$?; \
 	    result=$$(grep '^FLAT TIMING' $$log | tail -1); \

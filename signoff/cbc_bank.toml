@@ -1,5 +1,5 @@
 # Bank partition sign-off
-include = "signoff/cbc_bank.limits.toml"
+include = ["signoff/cbc_bank.limits.toml", "signoff/cbc_bank_common.toml"]
 design = "designs/cbc_bank.json"
 
 [files]
@@ -22,13 +22,3 @@ input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after a first placement"

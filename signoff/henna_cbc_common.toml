@@ -3,16 +3,15 @@
 # The top and its eight partitions take several times a block's run
 patience = 3
 
-[vars]
-bank_views = "build/flow-bank/views"
-
+# Each configuration sets bank_views (the partition's views) and sdc_dir (the folder of its
+# grade's constraints) under [vars].
 [[mode]]
 name = "func"
-sdc = ["constraints/henna_cbc_func.sdc"]
+sdc = ["$sdc_dir/henna_cbc_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/henna_cbc_shift.sdc"]
+sdc = ["$sdc_dir/henna_cbc_shift.sdc"]
 
 # The partition, by the views of its own flow
 [[macro]]
@@ -37,14 +36,8 @@ modes = ["func"]
 input_ns = [0.0, 0.4]
 driver = "BUFx2_ASAP7_75t_R"
 
-# Scan pins carry no data in func and get half a period each way.
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
+# Scan pins carry no data in func and get half a period each way: each configuration gives
+# them an entry of its own for its grade's period.
 
 # In shift every port runs at 100 MHz, and the tester side takes 4 ns of the 10 ns period.
 [[timing.port]]

@@ -4,6 +4,8 @@ name = "henna_cbc-eco1"
 design = "eco/design.json"
 
 [vars]
+bank_views = "build/flow-bank/views"
+sdc_dir = "constraints"
 # The equivalence run before layout reads the edited synthesized netlist here
 eco_def = "build/eco/henna_cbc_final.def"
 
@@ -11,6 +13,14 @@ eco_def = "build/eco/henna_cbc_final.def"
 synth = "build/eco/synth/henna_cbc.v"
 def = "$eco_def"
 gds = "build/eco/views/henna_cbc.gds"
+# Scan pins carry no data in func and get half a period each way.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
 
 # Release 1.0's routed top is the start. The partition is untouched, and ECO 1 adds no
 # register, so the clock tree stays as it was.

@@ -3,11 +3,16 @@
 
 TOP_BUILD ?= build/flow-top
 BANK_VIEWS ?= build/flow-bank/views
+# The flow's configuration, and the constraints that a grade's own file reads with it
+TOP_CONFIG ?= flow/henna_cbc/config.mk
+TOP_SDC_FILES = $(sort $(SDC_DIR)/henna_cbc_func.sdc constraints/henna_cbc_func.sdc)
+# Prefix of the sources: empty for release 1.0's, the patched copy's folder for a grade
+TOP_SRC ?=
 TOP_RESULTS = $(TOP_BUILD)/flow/results/asap7/henna_cbc/base
 TOP_NETLIST = $(TOP_BUILD)/synth/henna_cbc.v
 TOP_PLACED_DEF = $(TOP_BUILD)/henna_cbc_place.def
-TOP_SOURCES = $(shell grep -hv '^\#' rtl/bank.f rtl/top.f)
-TOP_FLOW = $(call flow,flow/henna_cbc/config.mk,$(CURDIR)/$(TOP_BUILD)/flow,$(CURDIR)/$(TOP_NETLIST),$(1))
+TOP_SOURCES = $(addprefix $(TOP_SRC),$(shell grep -hv '^\#' rtl/bank.f rtl/top.f))
+TOP_FLOW = $(call flow,$(TOP_CONFIG),$(CURDIR)/$(TOP_BUILD)/flow,$(CURDIR)/$(TOP_NETLIST),$(1))
 
 .PHONY: synth-top floorplan-top place-top check-top-place route-trial-top early-top top-picture
 ifneq ($(TOP_ECO),1)
@@ -28,7 +33,7 @@ $(TOP_BUILD)/flow/views/%: top-views-changed
 top-views-changed:
 
 # The partition's own chains come from its routed DEF, for the inversions of each whole chain.
-BANK_DEF ?= build/flow-bank/final.def
+BANK_DEF ?= $(BANK)/final.def
 
 # From the clock tree on, each stage starts from the database that the stage before saved
 # and writes a DEF beside it. A stage reruns when its database or its own scripts change.
@@ -46,14 +51,14 @@ synth-top: $(TOP_NETLIST)
 
 $(TOP_BUILD)/henna_cbc.f: rtl/bank.f rtl/top.f
 	mkdir -p $(TOP_BUILD)
-	cat rtl/bank.f rtl/top.f > $@
+	$(if $(TOP_SRC),grep -hv '^#' rtl/bank.f rtl/top.f | sed 's|^|$(TOP_SRC)|',cat rtl/bank.f rtl/top.f) > $@
 
-$(TOP_NETLIST): $(TOP_BUILD)/henna_cbc.f $(TOP_SOURCES) constraints/henna_cbc_func.sdc
-	$(call synthesize,henna_cbc,$(TOP_BUILD)/henna_cbc.f,constraints/henna_cbc_func.sdc,$(TOP_BUILD)/synth,cbc_bank)
+$(TOP_NETLIST): $(TOP_BUILD)/henna_cbc.f $(TOP_SOURCES) $(TOP_SDC_FILES)
+	$(call synthesize,henna_cbc,$(TOP_BUILD)/henna_cbc.f,$(SDC_DIR)/henna_cbc_func.sdc,$(TOP_BUILD)/synth,cbc_bank)
 
 # Every input of the layout by content, so that two runs can be shown to have read the same
-TOP_LAYOUT_FILES = tools/flow.mk flow/henna_cbc/config.mk $(wildcard flow/henna_cbc/*.tcl) flow/henna_cbc/pin_order.txt flow/henna_cbc/bumps.txt \
-  constraints/henna_cbc_func.sdc
+TOP_LAYOUT_FILES = tools/flow.mk $(sort flow/henna_cbc/config.mk $(TOP_CONFIG)) $(wildcard flow/henna_cbc/*.tcl) flow/henna_cbc/pin_order.txt flow/henna_cbc/bumps.txt \
+  $(TOP_SDC_FILES)
 
 # floorplan, partitions, pins, scan flops and power grid
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
@@ -70,11 +75,11 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
 $(TOP_PLACED_DEF): $(TOP_RESULTS)/3_place.odb
 	ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb DEF=$(TOP_PLACED_DEF) \
 	  $(call pnr,flow/scripts/write_def.tcl,$(TOP_BUILD)/write_def.log)
-	ODB=$(TOP_RESULTS)/3_place.odb VIEWS=$(TOP_BUILD)/flow/views SDC=constraints/henna_cbc_func.sdc \
+	ODB=$(TOP_RESULTS)/3_place.odb VIEWS=$(TOP_BUILD)/flow/views SDC=$(SDC_DIR)/henna_cbc_func.sdc \
 	  $(call pnr,flow/henna_cbc/report_place.tcl,$(TOP_BUILD)/timing_place.rpt)
-	ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb VIEWS=$(TOP_BUILD)/flow/views SDC=constraints/henna_cbc_func.sdc \
+	ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb VIEWS=$(TOP_BUILD)/flow/views SDC=$(SDC_DIR)/henna_cbc_func.sdc \
 	  $(call pnr,flow/henna_cbc/report_place.tcl,$(TOP_BUILD)/timing_repair.rpt)
-	ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb VIEWS=$(TOP_BUILD)/flow/views SDC=constraints/henna_cbc_shift.sdc \
+	ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb VIEWS=$(TOP_BUILD)/flow/views SDC=$(SDC_DIR)/henna_cbc_shift.sdc \
 	  $(call pnr,flow/henna_cbc/report_place.tcl,$(TOP_BUILD)/timing_repair_shift.rpt)
 
 
@@ -91,7 +96,7 @@ route-trial-top: place-top
 	  CONGESTION=$(TOP_BUILD)/congestion.rpt $(call pnr,flow/henna_cbc/trial_route.tcl,$(TOP_BUILD)/trial_route.log)
 
 early-top: place-top
-	signoff run signoff/henna_cbc.toml --early $(TOP_PLACED_DEF) --out $(TOP_BUILD)/signoff-early \
+	signoff run $(TOP_SIGNOFF_CONFIG) --early $(TOP_PLACED_DEF) --out $(TOP_BUILD)/signoff-early \
 	  -D bank_views=$(TOP_BUILD)/flow/views
 
 top-picture: place-top
@@ -126,9 +131,12 @@ $(TOP_BUILD)/henna_cbc_route.def: $(TOP_RESULTS)/5_3_fillcell.odb
 # repair on the extracted wires at SS and FF, with the partitions by their views, and a new
 # route of what it changed; where nothing fails the routed database goes on unchanged
 eco-top: $(TOP_BUILD)/henna_cbc_eco.def
+# Aims of the repair on extracted wires (ps): hold 5 and setup 0 for release 1.0; a grade sets its own
+TOP_ECO_HOLD_MARGIN ?= 5
+TOP_ECO_SETUP_MARGIN ?= 0
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
 	rm -rf $(TOP_RESULTS)/5_4_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
-	FLOW_SCAN_FREE=1 HOLD_MARGIN=5 ODB=$< OUTPUT=$(TOP_RESULTS)/5_4_eco.odb SDC=constraints/henna_cbc_func.sdc \
+	FLOW_SCAN_FREE=1 HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ODB=$< OUTPUT=$(TOP_RESULTS)/5_4_eco.odb SDC=$(SDC_DIR)/henna_cbc_func.sdc \
 	  BANK_VIEWS=$(TOP_BUILD)/flow/views LAYER_PARASITICS_FILE=flow/henna_cbc/wire_rc.tcl DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	  REPORT=$(TOP_BUILD)/eco.rpt $(call pnr,flow/scripts/eco.tcl,$(TOP_BUILD)/eco.log)
 	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/5_route.sdc
@@ -157,9 +165,9 @@ views-top: $(TOP_OUT)/henna_cbc.lef $(TOP_OUT)/henna_cbc.v $(TOP_OUT)/henna_cbc.
 $(TOP_OUT)/henna_cbc.lef $(TOP_OUT)/henna_cbc.v $(TOP_OUT)/henna_cbc.spef &: $(TOP_RESULTS)/6_final.odb \
   flow/henna_cbc/write_handoff.tcl
 	ODB=$< VIEWS=$(TOP_OUT) $(call pnr,flow/henna_cbc/write_handoff.tcl,$(TOP_BUILD)/handoff.log)
-$(TOP_OUT)/henna_cbc_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/henna_cbc.spef constraints/henna_cbc_func.sdc \
+$(TOP_OUT)/henna_cbc_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/henna_cbc.spef $(TOP_SDC_FILES) \
   flow/henna_cbc/write_views.tcl flow/scripts/read_corner.tcl
-	FLOW_VIEWS=1 FLOW_SCAN_FREE=1 CORNER=$* ODB=$< SDC=constraints/henna_cbc_func.sdc VIEWS=$(TOP_OUT) \
+	FLOW_VIEWS=1 FLOW_SCAN_FREE=1 CORNER=$* ODB=$< SDC=$(SDC_DIR)/henna_cbc_func.sdc VIEWS=$(TOP_OUT) \
 	  BANK_VIEWS=$(TOP_BUILD)/flow/views $(call pnr,flow/henna_cbc/write_views.tcl,$(TOP_BUILD)/views_$*.log)
 
 # routed timing with extracted wires, one corner a session, in both modes, and at TT in func
@@ -167,9 +175,9 @@ $(TOP_OUT)/henna_cbc_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/henna_cbc.spef
 timing-top-routed: $(TOP_BUILD)/timing/routed_func_SS.rpt $(TOP_BUILD)/timing/routed_func_FF.rpt \
   $(TOP_BUILD)/timing/routed_func_TT.rpt $(TOP_BUILD)/timing/routed_shift_SS.rpt $(TOP_BUILD)/timing/routed_shift_FF.rpt
 $(TOP_BUILD)/timing/routed_%.rpt: $(TOP_RESULTS)/6_final.odb $(TOP_OUT)/henna_cbc.spef flow/henna_cbc/report_routed.tcl \
-  flow/scripts/read_corner.tcl $(wildcard constraints/henna_cbc_*.sdc)
+  flow/scripts/read_corner.tcl $(wildcard constraints/henna_cbc_*.sdc $(SDC_DIR)/henna_cbc_*.sdc)
 	mkdir -p $(@D)
-	ODB=$< SPEF=$(TOP_OUT)/henna_cbc.spef SDC=constraints/henna_cbc_$(word 1,$(subst _, ,$*)).sdc \
+	ODB=$< SPEF=$(TOP_OUT)/henna_cbc.spef SDC=$(SDC_DIR)/henna_cbc_$(word 1,$(subst _, ,$*)).sdc \
 	  CORNER=$(word 2,$(subst _, ,$*)) BANK_VIEWS=$(TOP_BUILD)/flow/views REPORT=$@ \
 	  $(call pnr,flow/henna_cbc/report_routed.tcl,$(TOP_BUILD)/timing/routed_$*.log)
 	@grep -E "^(wns|tns|hold) " $@ | sed 's/^/$*: /'
