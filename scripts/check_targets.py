@@ -16,10 +16,10 @@ PARTITION_LAYERS = ["M%d" % n for n in range(1, 7)]
 TOP_SIGNAL_LAYERS = ["M%d" % n for n in range(1, 8)]
 TOP_POWER_ONLY = ["M8", "M9"]
 LATENCY_MAX_CYCLES = 8
-PERIOD_PS = 1000.0
-# Sign-off's own bound for registers on port paths in ASAP7, 5% of the period,
-# taken here across both levels
-PORT_SKEW_MAX_PS = 0.05 * PERIOD_PS
+# Sign-off's own bound for registers on port paths in ASAP7, 5% of the period, taken here
+# across both levels. The period is the clock's as the flat timing run read it from the
+# grade's constraints, and each report states it.
+PORT_SKEW_SHARE = 0.05
 PHYSICAL_CELLS = ("TAPCELL", "FILLER", "DECAP")
 
 
@@ -218,6 +218,10 @@ def port_skew(results, report_path):
         results.item(False, "port register clocks", f"not run: no flat timing report {report_path}")
         return
     text = read_text(report_path)
+    period = re.search(r"^period ([0-9.]+) ps$", text, re.M)
+    if not period:
+        raise CheckError(f"{report_path}: no period line")
+    limit = PORT_SKEW_SHARE * float(period.group(1))
     match = re.search(r"^port_registers\n(.*?)^end port_registers", text, re.S | re.M)
     if not match:
         raise CheckError(f"{report_path}: no port_registers section")
@@ -232,10 +236,10 @@ def port_skew(results, report_path):
     every = arrivals["inside"] + arrivals["outside"]
     mean = statistics.mean(every)
     spread = max(abs(value - mean) for value in every)
-    results.item(spread <= PORT_SKEW_MAX_PS, "port register clocks",
+    results.item(spread <= limit, "port register clocks",
                  f"insertion delay {statistics.mean(arrivals['outside']):.1f} ps at the top's port registers, "
                  f"{statistics.mean(arrivals['inside']):.1f} ps at the partitions'; every one within {spread:.1f} ps "
-                 f"of the mean {mean:.1f} ps (at most {PORT_SKEW_MAX_PS:.0f}) in {report_path}")
+                 f"of the mean {mean:.1f} ps (at most {limit:.1f}, 5% of the period {period.group(1)} ps) in {report_path}")
 
 
 def main():

@@ -15,7 +15,17 @@ foreach netlist $::env(NETLISTS) {
 }
 link_design -hier $::env(TOP)
 
-# Constraints of the level, as sign-off reads them
+# Parasitics: each partition's own, under its instance, then the level's
+proc read_parasitics {} {
+  foreach {instance spef} $::env(PARTITION_SPEF) {
+    read_spef -path $instance $spef
+  }
+  read_spef $::env(SPEF)
+}
+read_parasitics
+
+# Constraints of the level, as sign-off reads them: after the parasitics, so that the port
+# budgets count from the register at the mean arrival of the extracted clock tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -25,11 +35,13 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
-# Parasitics: each partition's own, under its instance, then the level's
-foreach {instance spef} $::env(PARTITION_SPEF) {
-  read_spef -path $instance $spef
-}
-read_spef $::env(SPEF)
+# A load set after the parasitics counts only once they are read again
+read_parasitics
+
+# The register that the port budgets count from, for the record
+set budget_reference [at_mean_arrival clk]
+set at [lsearch -exact $budget_reference -reference_pin]
+set reference_name [expr {$at < 0 ? "the clock's edge" : [get_full_name [lindex $budget_reference $at+1]]}]
 
 # Results
 set wns [worst_slack -max]
@@ -38,10 +50,12 @@ set hold [worst_slack -min]
 set hold_tns [total_negative_slack -min]
 set report [open $::env(REPORT) w]
 puts $report "level $::env(TOP) mode $::env(MODE) corner $::env(CORNER)"
+puts $report "period [format %.1f [get_property [get_clocks clk] period]] ps"
 puts $report "wns [format %.1f $wns] ps"
 puts $report "tns [format %.1f $tns] ps"
 puts $report "hold [format %.1f $hold] ps"
 puts $report "hold_tns [format %.1f $hold_tns] ps"
+puts $report "port budgets from $reference_name"
 
 # Clock arrival (late, rising) at the registers on each side of every partition port
 puts $report "port_registers"
@@ -86,6 +100,11 @@ report_checks -path_delay min -group_path_count 5 -format end >> $::env(REPORT)
 report_checks -path_delay max -group_path_count 1 >> $::env(REPORT)
 report_checks -path_delay min -group_path_count 1 >> $::env(REPORT)
 report_parasitic_annotation >> $::env(REPORT)
+
+# Failing endpoints by class, when asked for
+if {[info exists ::env(CLASSES)]} {
+  source flow/scripts/timing_classes.tcl
+}
 
 set result [expr {$wns >= 0 && $hold >= 0 ? "PASS" : "FAIL"}]
 puts "FLAT TIMING $result $::env(TOP) $::env(MODE) $::env(CORNER): wns [format %.1f $wns] tns [format %.1f $tns] hold [format %.1f $hold] ps"

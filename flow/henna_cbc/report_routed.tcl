@@ -4,6 +4,10 @@ read_db $::env(ODB)
 source flow/scripts/read_corner.tcl
 read_liberty $::env(BANK_VIEWS)/cbc_bank_$::env(CORNER).lib
 
+# Parasitics before the constraints, so that the port budgets count from the register at
+# the mean arrival of the extracted tree; a load that the constraints set counts once the
+# parasitics are read again
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -24,3 +28,8 @@ report_checks -path_delay min -through [get_pins u_bank*/scan_in*] >> $::env(REP
 report_clock_skew >> $::env(REPORT)
 report_clock_latency -include_internal_latency >> $::env(REPORT)
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(REPORT)
+
+# Failing endpoints by class, when asked for
+if {[info exists ::env(CLASSES)]} {
+  source flow/scripts/timing_classes.tcl
+}

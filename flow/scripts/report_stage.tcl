@@ -2,6 +2,10 @@
 read_db $::env(ODB)
 source flow/scripts/read_corner.tcl
 
+# Parasitics before the constraints, so that the port budgets count from the register at
+# the mean arrival of the extracted tree; a load that the constraints set counts once the
+# parasitics are read again
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -26,3 +30,7 @@ if {$::env(CORNER) eq "TT"} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(REPORT)
 
+# Failing endpoints by class, when asked for
+if {[info exists ::env(CLASSES)]} {
+  source flow/scripts/timing_classes.tcl
+}
