@@ -47,7 +47,7 @@ registers 0.1 to 0.2 ps later than release 1.0's.
      - +9.1 ps
    * - flat timing across both levels, setup at SS and hold at FF
      - +39.4 ps and +2.3 ps
-     - +38.3 ps and +2.4 ps
+     - +38.3 ps and +2.8 ps (+2.4 before the flat script read the parasitics first; run 2026-12-22-1100-start)
    * - static drop, VDD and VSS
      - 1.18% and 1.63%
      - 1.18% and 1.63%

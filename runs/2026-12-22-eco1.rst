@@ -179,7 +179,7 @@ passed. The frozen check, against release 1.0's final DEF::
      - +9.1 ps
    * - flat timing, setup at SS and hold at FF
      - +39.4 ps, +2.3 ps
-     - +38.3 ps, +2.4 ps
+     - +38.3 ps, +2.8 ps (+2.4 before the flat script read the parasitics first; run 2026-12-22-1100-start)
    * - static drop, VDD and VSS
      - 1.18%, 1.63%
      - 1.18%, 1.63%

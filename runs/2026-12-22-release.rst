@@ -118,3 +118,7 @@ Open
   made by hand there were caught outside the sign-off.
 * The chip-level halo and the spacing along the block's edges are not
   checked, and no ATPG has been run.
+
+Correction (run 2026-12-22-1100-start): the flat timing script of this run read the
+constraints before the parasitics. Read in the right order, release 1.1's flat hold at FF
+is +2.8 ps, not +2.4 ps; setup stays +38.3 ps and every item still passes.

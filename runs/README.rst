@@ -130,7 +130,7 @@ Before the clock tree they rest on ideal clocks.
      - ECO 1 on release 1.0's routed top: patch, incremental route, repair, GDS and whole sign-off on the development build (29 passed; levels failed on a stale partition run, then passed)
      - +49.1 (SS, sign-off); +38.3 flat
      - 0
-     - +9.1 (FF, sign-off); +2.4 flat
+     - +9.1 (FF, sign-off); +2.8 flat (+2.4 before the flat script read the parasitics first; run 2026-12-22-1100-start)
      - as in release 1.0
      - 0 router violations, 0 DRC violations
      - 367 cells added, none resized, moved or removed; 1,235 nets rerouted
@@ -148,7 +148,25 @@ Before the clock tree they rest on ideal clocks.
      - release 1.1: make signoff from a clean clone of 40973a8 with the release bars (SIGNOFF PASS at the partition and the shipped top, every script passed)
      - +68.4 partition, +49.1 top (SS, sign-off); +38.3 flat
      - 0
-     - +9.0 partition, +9.1 top (FF, sign-off); +2.4 flat
+     - +9.0 partition, +9.1 top (FF, sign-off); +2.8 flat (+2.4 before the flat script read the parasitics first; run 2026-12-22-1100-start)
      - as in release 1.0
      - 0 router violations, 0 DRC violations at both levels
      - 200,279 placed cells in both levels, with taps; ECO 367 cells added, none resized, moved or removed
+   * - `2026-12-22-1100-start <2026-12-22-1100-start.rst>`_
+     - both
+     - release 1.1's routed databases timed at 909 ps (no layout)
+     - partition -22.6 (sign-off), -34.1 (flow); top -41.9 (sign-off), -52.7 (flow); flat -52.7
+     - flat -7,820.4
+     - +9.0 partition, +9.1 top (FF, sign-off); +2.8 flat
+     - as in release 1.1
+     - as in release 1.1
+     - as in release 1.1
+   * - `2026-12-22-1100-trials <2026-12-22-1100-trials.rst>`_
+     - both, 1.1 GHz grade
+     - routed; no whole sign-off
+     - partition +48.5; top v1 -7.0, v3 -1.4, B +14.6 (flow); flat +12.3 (grade build)
+     - 0 in B
+     - partition +9.7, flat +10.6 (FF)
+     - not recorded
+     - 0 router violations
+     - partition 38,506 instances with fillers; hand-off view check of the top fails (11.0 ps at one pin)

@@ -10,6 +10,58 @@ every bank. It is built in ASAP7 at 1.0 GHz as one hardened bank partition,
 
 ![Top level of release 1.1 routed: eight partitions around the crossbar band](runs/2026-12-22-release-top.png)
 
+## Release 1.2 (1.1 GHz grade): in progress, not signed off
+
+Release 1.2 is a second speed grade of the same block at 909 ps (1.1 GHz), a
+drop-in for release 1.1: same function, pins, pin order, outline and bumps,
+sign-off levels `cbc_bank_1100` and `henna_cbc_1100` with their own
+configurations in signoff/ and limits copied unchanged from the
+specification. **The grade is not signed off**: no whole sign-off of either
+grade level has run yet, and `make signoff-1100` does not exist yet.
+
+What has landed (commits e7a8f82 to this one):
+
+- The grade's constraints (`constraints/1100`), flow configurations, design
+  files and sign-off configurations, each with a frozen table (pins, pin order,
+  outline) against release 1.1's final DEF of that level. Make builds both
+  levels in `build/g1100` by the same stage rules (`make bank-1100`,
+  `make top-1100`, `make flat-timing-1100`, see `flow/grade_1100.mk`).
+- The first timing record: release 1.1 timed at 909 ps, each level as its own
+  sign-off, its views and the flat run read it, with the failing endpoints by
+  class ([runs/2026-12-22-1100-start.rst](runs/2026-12-22-1100-start.rst)).
+- First builds and trials ([runs/2026-12-22-1100-trials.rst](runs/2026-12-22-1100-trials.rst)):
+  the partition built for 909 ps reads +48.5 ps setup at SS and +9.7 ps hold at
+  FF on the flow's extraction; the top, with a repair aim of 20 ps, +14.6 ps
+  routed and +12.3 ps setup / +10.6 ps hold flat. These are the flow's and the
+  flat run's figures, not sign-off's.
+- The flat timing script and the routed reports read the parasitics before the
+  constraints (the finding on release 1.1); release 1.1's flat hold reads
+  +2.8 ps (was quoted as +2.4 ps), setup unchanged at +38.3 ps.
+- The target script takes the clock-spread limit from the period that the flat
+  run reads from the constraints (45.5 ps at 909 ps); `make
+  check-targets-spread-probe-1100` must see it fail on a spread of 46 ps (not
+  yet run on a grade build in this state).
+- CI adds the grade configurations' lock and design checks and the early
+  sign-off of the grade partition's placed database and the grade top's
+  synthesized netlist.
+
+Open for release 1.2:
+
+- The top's hand-off view check fails on the grade's build: at
+  `u_bank5/ret_valid` the partition's FF view is 11.0 ps optimistic on a hold
+  path into a top register (tolerance 2.0 ps); cause not found.
+- No whole sign-off of `cbc_bank_1100` or `henna_cbc_1100`; no scan shift,
+  reset check, pin-order, floorplan, stack, chain or target run on the grade
+  build; no grade views in `make views`; no grade notes in doc/views.rst and
+  doc/integration.rst; no release run, no layout picture of the grade top.
+- Release 1.1 from main: the partition's, release 1.0's and the shipped top's
+  final DEFs, rebuilt from main with the refactored constraints (before the
+  scan pins' budget was written as half the period, which gives the same
+  500 ps), are byte for byte those of a build of 40973a8 made in this session
+  (sha256 f7a78383..., ce54b9f4..., 3d8ec54d...). The DEFs of run
+  2026-12-22-release were not kept, so the comparison is with that rebuild;
+  `make signoff` itself was not rerun.
+
 ## Release 1.1
 
 **Signed off.** Release 1.1 is commit 40973a8: release 1.0 with ECO 1, which
@@ -27,7 +79,7 @@ is recorded in [runs/2026-12-22-eco1.rst](runs/2026-12-22-eco1.rst).
 | target | specification | measured |
 |---|---|---|
 | setup at SS, 1.0 GHz, 30 ps uncertainty, 5% OCV | slack >= 0 | partition +68.4 ps, top +49.1 ps (sign-off); flat across both levels +38.3 ps |
-| hold at FF, 8 ps uncertainty | slack >= 0 | partition +9.0 ps, top +9.1 ps (sign-off); flat +2.4 ps |
+| hold at FF, 8 ps uncertainty | slack >= 0 | partition +9.0 ps, top +9.1 ps (sign-off); flat +2.8 ps (+2.4 before the flat script read the parasitics first; run 2026-12-22-1100-start) |
 | scan shift at 100 MHz, full scan | timed in mode `shift`; every chain shifts | both levels meet setup and hold in shift; both partition chains and all 16 top chains shift a random pattern |
 | south-edge budgets (request in 400, return out 400, fill in 450, prefetch out 500 ps) | slack >= 0 with these budgets | met within the top's setup and hold above |
 | read latency, equal for all banks | at most 8 cycles, spread 0 | 8 and 8 cycles (bench `+test=latency`) |
@@ -96,11 +148,9 @@ and the drop.
   (`make xcheck`) checks the release edge and fails on that mutant.
 - A stray beat for a page that has a prefetch truly outstanding stays
   undefined, as the interface states; the bench does not send one.
-- The flat timing script reads the constraints before the parasitics, so its
-  port budgets count from a register picked on unextracted clocks. At the top
-  that made flat timing 3.3 ps pessimistic on one hold path and 6.5 ps
-  optimistic on the worst input setup path at SS against the top's own
-  session; the script is not changed yet.
+- Closed after the release: the flat timing script read the constraints before
+  the parasitics. It now reads them after; release 1.1's flat figures from it
+  are +38.3 ps setup and +2.8 ps hold (run 2026-12-22-1100-start).
 - The 16 scan chains are 2,931 or 2,932 flops long, against about 2,000 in
   the plan. The plan records this.
 - No ATPG has been run, so there are no test patterns and no fault coverage.
