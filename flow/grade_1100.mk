@@ -103,3 +103,11 @@ check-targets-spread-probe-1100:
 .PHONY: early-bank-1100
 early-bank-1100:
 	$(GRADE_MAKE) early-bank
+
+# Release 1.2: release 1.1 as the frozen start, the grade at both levels, the whole sign-off
+# of each grade level (GRADE_SIGNOFF_FLAGS=--release for the release bars), then the
+# project's own checks on the grade; every step runs, and the run fails if one does
+SIGNOFF_1100_STEPS = signoff-bank-1100 signoff-top-1100 flat-timing-1100 scan-shift-1100 eco-xcheck \
+  check-final-1100 check-targets-1100 check-targets-spread-probe-1100
+signoff-1100:
+	scripts/run_steps.sh $(SIGNOFF_1100_STEPS)

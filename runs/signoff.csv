@@ -15,6 +15,22 @@ cbc_bank,setup_slack_ns,0.068389
 cbc_bank,synth_cells,11183
 cbc_bank,timed_endpoints,18388
 cbc_bank,wire_length_um,117683
+cbc_bank_1100,bench_fill_bytes_per_cycle,31.787
+cbc_bank_1100,bench_read_latency_max_cycles,8
+cbc_bank_1100,bench_read_latency_min_cycles,8
+cbc_bank_1100,bench_reads_per_cycle,8
+cbc_bank_1100,cell_area_um2,2657.61
+cbc_bank_1100,core_area_um2,9712.1
+cbc_bank_1100,die_area_um2,10142.5
+cbc_bank_1100,excepted_endpoints,0
+cbc_bank_1100,exceptions,2
+cbc_bank_1100,hold_slack_ns,0.009644
+cbc_bank_1100,period_ns,0.909
+cbc_bank_1100,power_mw,17.164
+cbc_bank_1100,setup_slack_ns,0.066762
+cbc_bank_1100,synth_cells,11239
+cbc_bank_1100,timed_endpoints,18388
+cbc_bank_1100,wire_length_um,117618
 henna_cbc,bench_fill_bytes_per_cycle,31.787
 henna_cbc,bench_read_latency_max_cycles,8
 henna_cbc,bench_read_latency_min_cycles,8
