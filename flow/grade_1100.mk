@@ -111,3 +111,14 @@ SIGNOFF_1100_STEPS = signoff-bank-1100 signoff-top-1100 flat-timing-1100 scan-sh
   check-final-1100 check-targets-1100 check-targets-spread-probe-1100
 signoff-1100:
 	scripts/run_steps.sh $(SIGNOFF_1100_STEPS)
+
+# Hand-off views of the grade, beside release 1.1's, with their own manifest
+.PHONY: views-1100
+views-1100: eco-sources bank-1100
+	$(GRADE_MAKE) VIEWS_MANIFEST=$(GRADE_BUILD)/views.sha256 HANDOFF_TOP=views-top HANDOFF_TOP_VIEWS=$(GRADE_TOP)/views \
+	  $(GRADE_BUILD)/views.sha256
+
+# Routed picture of the grade's top
+.PHONY: picture-1100
+picture-1100:
+	$(GRADE_MAKE) picture-top-routed

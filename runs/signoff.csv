@@ -65,3 +65,20 @@ henna_cbc-eco1,setup_slack_ns,0.049146
 henna_cbc-eco1,synth_cells,30519
 henna_cbc-eco1,timed_endpoints,55784
 henna_cbc-eco1,wire_length_um,1.10899e+06
+henna_cbc_1100,bench_fill_bytes_per_cycle,31.787
+henna_cbc_1100,bench_read_latency_max_cycles,8
+henna_cbc_1100,bench_read_latency_min_cycles,8
+henna_cbc_1100,bench_reads_per_cycle,8
+henna_cbc_1100,cell_area_um2,10011.5
+henna_cbc_1100,core_area_um2,38996.4
+henna_cbc_1100,die_area_um2,128334
+henna_cbc_1100,excepted_endpoints,0
+henna_cbc_1100,exceptions,2
+henna_cbc_1100,hold_slack_ns,0.011533
+henna_cbc_1100,period_ns,0.909
+henna_cbc_1100,power_mw,170.077
+henna_cbc_1100,read_latency_spread_cycles,0
+henna_cbc_1100,setup_slack_ns,0.03196
+henna_cbc_1100,synth_cells,31193
+henna_cbc_1100,timed_endpoints,55784
+henna_cbc_1100,wire_length_um,1.14175e+06

@@ -55,9 +55,8 @@ Open for release 1.2:
   build; no grade views in `make views`; no grade notes in doc/views.rst and
   doc/integration.rst; no release run, no layout picture of the grade top.
 - Release 1.1 from main: the partition's, release 1.0's and the shipped top's
-  final DEFs, rebuilt from main with the refactored constraints (before the
-  scan pins' budget was written as half the period, which gives the same
-  500 ps), are byte for byte those of a build of 40973a8 made in this session
+  final DEFs, rebuilt from main with the refactored constraints, are byte for
+  byte those of a build of 40973a8 made in this session
   (sha256 f7a78383..., ce54b9f4..., 3d8ec54d...). The DEFs of run
   2026-12-22-release were not kept, so the comparison is with that rebuild;
   `make signoff` itself was not rerun.
