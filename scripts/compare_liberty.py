@@ -199,16 +199,20 @@ def read_paths(path):
 
 
 def read_context(path):
-    """Arrivals at the top's registers through each partition output pin, by edge at the pin."""
+    """Arrivals at the top's registers through each partition output pin, by edge at the pin and
+    edge at the register's input."""
     rows = {}
     with open(path) as source:
         for line in source:
             if line.startswith("#") or not line.strip():
                 continue
             fields = line.split()
-            if len(fields) != 5 or fields[2] not in ("rise", "fall"):
+            if len(fields) != 6 or fields[2] not in ("rise", "fall") or fields[4] not in ("rise", "fall"):
                 raise ValueError(f"{path}: cannot read {line.strip()}")
-            rows[(fields[1], fields[2])] = (fields[0], fields[3], float(fields[4]))
+            key = (fields[1], f"{fields[2]}>{fields[4]}")
+            if key in rows:
+                raise ValueError(f"{path}: {fields[1]} ({fields[2]} to {fields[4]}) twice")
+            rows[key] = (fields[0], fields[3], float(fields[5]))
     if not rows:
         raise ValueError(f"{path}: no paths")
     return rows
@@ -312,13 +316,10 @@ def main():
             context_counts.append(f"{corner}: {pin_count} pins, {path_count} paths, "
                                   f"view less flat from {lowest:.2f} to {max(value[0] for value in worst.values()):.2f} ps")
             for port, (difference, pin, edges) in sorted(worst.items()):
-                cells = []
-                for edge in ("rise", "fall"):
-                    if edge in edges:
-                        cells.append(f"{edges[edge][0]:8.1f} {edges[edge][1]:8.1f}")
-                    else:
-                        cells.append(f"{'-':>8} {'-':>8}")
-                context_lines.append(f"{corner:<6} {pin:<22} {'hold':<6} {cells[0]}   {cells[1]}   {difference:6.2f}")
+                for edge in sorted(edges):
+                    view_arrival, flat_arrival = edges[edge]
+                    context_lines.append(f"{corner:<6} {pin:<22} {edge:<9} {view_arrival:8.1f} {flat_arrival:8.1f}"
+                                         f"   {view_arrival - flat_arrival:6.2f}")
                 context_largest[corner] = max(context_largest.get(corner, difference), difference)
     except (OSError, ValueError, KeyError, IndexError) as error:
         print(f"LIBERTY COMPARE FAIL: {error}", file=sys.stderr)
@@ -338,13 +339,12 @@ def main():
         if arguments.context:
             report.write("\nPartition outputs into the top's registers, hold: arrival at the register with the\n")
             report.write("partitions by their view and flat with their own netlist and SPEF, for each edge at the\n")
-            report.write("partition's pin. Difference is view less flat, positive where the view is optimistic.\n")
-            report.write("The worst pin of each port.\n\n")
+            report.write("partition's pin and at the register's input (pin>register). Difference is view less flat,\n")
+            report.write("positive where the view is optimistic. The worst pin of each port, all its edges.\n\n")
             for line in context_counts:
                 report.write(line + "\n")
             report.write("\n")
-            report.write(f"{'corner':<6} {'pin':<22} {'check':<6} {'view':>8} {'flat':>8}   {'view':>8} {'flat':>8}   difference\n")
-            report.write(f"{'':<36} {'rise':>17}   {'fall':>17}\n")
+            report.write(f"{'corner':<6} {'pin':<22} {'edges':<9} {'view':>8} {'flat':>8}   difference\n")
             for line in context_lines:
                 report.write(line + "\n")
             report.write(f"\nlargest view less flat, tolerance {arguments.context_tolerance:.2f} ps\n")

@@ -25,7 +25,7 @@ endif
 TOP_VIEW_FILES = cbc_bank.lef cbc_bank_SS.lib cbc_bank_TT.lib cbc_bank_FF.lib cbc_bank.gds
 TOP_VIEWS = $(addprefix $(TOP_BUILD)/flow/views/,$(TOP_VIEW_FILES))
 
-$(TOP_BUILD)/flow/views/%: top-views-changed
+$(TOP_VIEWS): $(TOP_BUILD)/flow/views/%: $(BANK_VIEWS)/% top-views-changed
 	@mkdir -p $(@D)
 	@cmp -s $(BANK_VIEWS)/$* $@ || { cp $(BANK_VIEWS)/$* $@ && echo "$*: copied from $(BANK_VIEWS)"; }
 

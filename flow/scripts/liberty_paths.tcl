@@ -35,14 +35,21 @@ if {[info exists ::env(NETLISTS)]} {
 read_spef $::env(SPEF)
 
 # Partition outputs into the top's registers: the earliest arrival at the register, for each edge
-# at the pin. The flat session takes the pins and registers of the view session's table.
+# at the pin and each edge at the register's input, so that both sessions time the same path
+# (the worst hold path of a pair can end on either edge, as the register's hold times differ).
+# The flat session takes the pins and registers of the view session's table.
 if {[info exists ::env(CONTEXT)]} {
   set pairs {}
   if {[info exists ::env(NETLISTS)]} {
     set source [open $::env(CONTEXT)]
+    set seen {}
     foreach line [split [read $source] \n] {
-      if {[llength $line] == 5 && [lindex $line 0] ne "#"} {
-        lappend pairs [lindex $line 1] [lindex $line 2] [lindex $line 3]
+      if {[llength $line] == 6 && [lindex $line 0] ne "#"} {
+        set pair [lrange $line 1 3]
+        if {![dict exists $seen $pair]} {
+          dict set seen $pair 1
+          lappend pairs {*}$pair
+        }
       }
     }
     close $source
@@ -64,13 +71,20 @@ if {[info exists ::env(CONTEXT)]} {
     }
   }
   set table [open $::env(TABLE) w]
-  puts $table "# corner pin edge register ps"
+  puts $table "# corner pin edge register register_edge ps"
   foreach {pin edge endpoint} $pairs {
-    set path [lindex [find_timing_paths -${edge}_through [get_pins $pin] -to [get_pins $endpoint] -path_delay min] 0]
-    if {$path eq ""} {
+    set found 0
+    foreach end_edge {rise fall} {
+      set path [lindex [find_timing_paths -${edge}_through [get_pins $pin] -${end_edge}_to [get_pins $endpoint] \
+        -path_delay min] 0]
+      if {$path ne ""} {
+        incr found
+        puts $table "$::env(CORNER) $pin $edge $endpoint $end_edge [format %.2f [get_property $path arrival]]"
+      }
+    }
+    if {!$found} {
       error "no hold path through $pin ($edge) to $endpoint"
     }
-    puts $table "$::env(CORNER) $pin $edge $endpoint [format %.2f [get_property $path arrival]]"
   }
   close $table
   exit
