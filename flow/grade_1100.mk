@@ -31,7 +31,7 @@ top-1100: eco-sources bank-1100
 # Whole sign-off of each level; GRADE_SIGNOFF_FLAGS=--release for the release bars. The
 # frozen table of each reads release 1.1's final DEF of that level.
 GRADE_SIGNOFF_FLAGS ?=
-signoff-bank-1100: final-bank bank-1100
+signoff-bank-1100: final-bank eco-sources bank-1100
 	$(GRADE_MAKE) BANK_SIGNOFF_FLAGS='$(GRADE_SIGNOFF_FLAGS)' signoff-bank
 signoff-top-1100: final-bank eco-top top-1100
 	$(GRADE_MAKE) TOP_SIGNOFF_FLAGS='$(GRADE_SIGNOFF_FLAGS)' signoff-top
@@ -101,7 +101,7 @@ check-targets-spread-probe-1100:
 # Early sign-off of both grade levels, as continuous integration runs it: the partition's
 # placed database and the top's synthesized netlist with the grade partition's views
 .PHONY: early-bank-1100
-early-bank-1100:
+early-bank-1100: eco-sources
 	$(GRADE_MAKE) early-bank
 
 # Release 1.2: release 1.1 as the frozen start, the grade at both levels, the whole sign-off
