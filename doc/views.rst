@@ -23,6 +23,20 @@ page with no prefetch outstanding is dropped (`Henna-CBC interface
 <interface.rst>`__, section Stray fill beats). The figures of both releases
 are compared in `Henna-CBC integration notes <integration.rst>`__.
 
+The 1.1 GHz grade (release 1.2) has views of its own, written by the same
+rules from its own routed databases in ``build/g1100/flow-bank/views`` and
+``build/g1100/flow-top/views`` (``make views-1100``, checksums in
+``build/g1100/views.sha256``); ``make views`` builds both grades. Its pins,
+pin order, outline and supply pins are those of release 1.1, so the pin side
+of each abstract is the same; the sign-off of each grade level compares its
+final DEF with release 1.1's and finds no change in pins, pin order or
+outline. Everything that holds a delay differs: the views are timed at
+909 ps with the grade's constraints (``constraints/1100``), and the budget
+files count from the grade's clock tree (see *Henna-CBC integration notes*,
+section Release 1.2: the 1.1 GHz grade). The partition's views of the grade
+are those of a new layout of the partition, not of release 1.1's, and only
+the grade's top reads them.
+
 How the chip team places, clocks and powers the block is in `Henna-CBC
 integration notes <integration.rst>`__, and the budgets are derived in
 `Henna-CBC plan <plan.rst>`__, section Timing budgets.
@@ -219,6 +233,20 @@ is derived from the two optimistic parts: 0.38 ps and 1.52 ps add up to
 1.9 ps without the interpolation's credit, which vanishes at an axis point,
 so the margin and the tolerance of the check are 2.0 ps. The least flat hold
 slack on these paths is 23.7 ps.
+
+Each pin is timed once for every edge at the pin and at the register's input,
+in both sessions. Before commit 9509a51 each session took only the worst hold
+path of the pin and edge, and since the worst is chosen by slack and a
+register's hold time differs by the edge at its input, the two sessions could
+time different paths: on the grade's first top build the check compared a
+rising ``u_bank5/ret_valid`` reaching a falling ``D`` in the view with one
+reaching a rising ``D`` flat, and read 11.0 ps where like with like reads
+0.27 ps (run 2026-12-22-1100-signoff). With the paths paired by edge, release
+1.1's shipped top, rebuilt from main with final DEFs identical to run
+2026-12-22-release's, reads from 1.18 ps earlier to 1.63 ps later than flat
+(``u_bank5/ret_data[65]`` rising, as above), and the grade's top from 0.79 ps
+earlier to 1.90 ps later (``u_bank1/ret_tag[24]`` rising into a register of
+the skid buffer), both within the 2.0 ps margin.
 
 Run 2026-12-21-top-eco put the partition's FF view 3.3 ps on the optimistic
 side on the hold path into ``u_request.tag_q[30]``. That path starts at the

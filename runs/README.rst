@@ -169,4 +169,13 @@ Before the clock tree they rest on ideal clocks.
      - partition +9.7, flat +10.6 (FF)
      - not recorded
      - 0 router violations
-     - partition 38,506 instances with fillers; hand-off view check of the top fails (11.0 ps at one pin)
+     - partition 38,506 instances with fillers; hand-off view check of the top fails (11.0 ps at one pin; two different paths compared, run 2026-12-22-1100-signoff)
+   * - `2026-12-22-1100-signoff <2026-12-22-1100-signoff.rst>`_
+     - both, 1.1 GHz grade
+     - development build: whole sign-off without the release bars (SIGNOFF PASS at ``cbc_bank_1100``, 29 checks, and ``henna_cbc_1100``, 30 checks); every project script passed; view check fixed
+     - +66.8 partition, +32.0 top (SS, sign-off); +12.3 flat
+     - 0
+     - +9.6 partition, +11.5 top (FF, sign-off); +10.6 flat
+     - as in release 1.1 (frozen)
+     - 0 DRC violations at both levels
+     - synthesized 11,239 per partition and 31,193 at the top
