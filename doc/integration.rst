@@ -13,7 +13,9 @@ plan*.
 
 The layout described here is that of run 2026-12-21-release (release 1.0),
 which built both levels from a clean checkout. Release 1.1 is that layout with
-ECO 1, and the next section says what it changes.
+ECO 1, and the next section says what it changes. Release 1.2 is the same
+block laid out anew as a 1.1 GHz grade, and the section after that says what
+differs for the chip.
 
 
 Release 1.1
@@ -56,6 +58,90 @@ registers 0.1 to 0.2 ps later than release 1.0's.
      - 155.7 mW
 
 The remaining sections hold for both releases where they give no release.
+
+
+Release 1.2: the 1.1 GHz grade
+==============================
+
+Release 1.2 is a second speed grade of release 1.1 for a 1.1 GHz part: ``clk``
+at 909 ps in operation. It has release 1.1's function, stray-beat rule
+included, and is a drop-in for it: the pins, their shapes and order, the
+outline, the supply pins and the bump map are those of release 1.1 at both
+levels (each grade level's sign-off compares its final DEF with release
+1.1's and finds no change), and the block is placed, fed and clocked as the
+sections below say. Both levels were laid out anew for the shorter period in
+``build/g1100``; nothing of release 1.1's layout is reused, so every timing
+view, netlist, parasitics file and GDS differs, and the chip must take the
+grade's views (``make views-1100``, listed in *Hand-off views*) for a 1.1 GHz
+part.
+
+The south-edge budgets are unchanged in picoseconds (400, 450 and 500 ps
+outside, as tabled under Timing), so the strip keeps its timing; only the
+scan pins' budget in ``func``, which carries no data, follows the period at
+half of it (454.5 ps). Shift runs at 100 MHz as before. The budgets count
+from the mean clock arrival at the port registers, which is earlier in the
+grade, so the strip's facing registers should be clocked that much earlier
+(table below), or the difference comes out of the budget.
+
+.. list-table:: Figures that differ between the grades (runs 2026-12-22-release and 2026-12-22-1100-release; budget files of each grade's views)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.1 (1.0 GHz)
+     - Release 1.2 (1.1 GHz)
+   * - period of ``clk`` in ``func``
+     - 1,000 ps
+     - 909 ps
+   * - setup at SS / hold at FF, top's sign-off
+     - +49.1 / +9.1 ps
+     - +32.0 / +11.5 ps
+   * - setup at SS / hold at FF, partition's sign-off
+     - +68.4 / +9.0 ps
+     - +66.8 / +9.6 ps
+   * - flat timing across both levels, setup at SS / hold at FF
+     - +38.3 / +2.8 ps
+     - +12.3 / +10.6 ps
+   * - mean clock arrival at the port registers, SS / FF (budget files)
+     - 436.0 / 250.3 ps
+     - 412.7 / 237.6 ps
+   * - spread of that arrival at the port registers, SS / FF
+     - 34.9 / 19.7 ps
+     - 32.3 / 26.9 ps
+   * - power at TT in the workload, whole block
+     - 155.7 mW
+     - 170.1 mW
+   * - power of one partition
+     - 15.92 mW, 12.70 mW of it in the two SRAMs
+     - 17.16 mW, 13.94 mW of it in the two SRAMs
+   * - current a rail at 0.70 V, whole block
+     - about 222 mA
+     - about 243 mA
+   * - current a rail, one partition
+     - 22.7 mA
+     - 24.5 mA
+   * - current of one bump, on average (77 a rail)
+     - about 2.9 mA
+     - about 3.2 mA
+   * - static drop, VDD / VSS (limit 2.5% in the top)
+     - 1.18% / 1.63%
+     - 1.28% / 1.76%
+   * - static drop in a partition, VDD / VSS (limit 0.5%)
+     - 0.19% / 0.18%
+     - 0.20% / 0.20%
+   * - SRAM power in the limits
+     - 3.5 mW per active macro
+     - 3.85 mW per active macro
+
+The power grows with the clock, as the design's switching does; the bumps,
+straps and drop limits are unchanged, and the drop stays inside the top's
+2.5%. The partition's views of the grade are timed at 909 ps from the grade's
+partition; only the grade's top reads them. The hold margin that the chip
+carries on paths from a partition output into a register of the top, where it
+reads the partitions by their views, stays 2.0 ps (see Timing): on the
+grade's top the partition's FF view is at most 1.90 ps optimistic on those
+paths, against 1.63 ps on release 1.1's, and the least hold slack of the
+whole block in flat timing is +10.6 ps (run 2026-12-22-1100-release).
 
 
 Outline and placement

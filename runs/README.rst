@@ -179,3 +179,12 @@ Before the clock tree they rest on ideal clocks.
      - as in release 1.1 (frozen)
      - 0 DRC violations at both levels
      - synthesized 11,239 per partition and 31,193 at the top
+   * - `2026-12-22-1100-release <2026-12-22-1100-release.rst>`_
+     - both, 1.1 GHz grade
+     - release 1.2: make signoff-1100 from a clean clone of 092b61e with the release bars (SIGNOFF PASS at ``cbc_bank_1100``, 30 checks, and ``henna_cbc_1100``, 31 checks; every project script passed); a first attempt from 9509a51 failed the partition's sign-off on missing patched sources
+     - +66.8 partition, +32.0 top (SS, sign-off); +12.3 flat
+     - 0
+     - +9.6 partition, +11.5 top (FF, sign-off); +10.6 flat
+     - as in release 1.1 (frozen: 0 changes in pins, pin order, outline)
+     - 0 router violations, 0 DRC violations at both levels
+     - placed 13,928 per partition and 60,674 at the top (sign-off's count); synthesized 11,239 and 31,193

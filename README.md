@@ -6,60 +6,100 @@ fills them from L1 at 32 bytes per cycle, and answers eight operand-collector
 ports with one 128-bit slot each per cycle, 8 cycles after the request for
 every bank. It is built in ASAP7 at 1.0 GHz as one hardened bank partition,
 `cbc_bank` (two 256 x 128 SRAMs), placed eight times around a crossbar top,
-`henna_cbc`, whose 1,573 pins all leave the south edge.
+`henna_cbc`, whose 1,573 pins all leave the south edge. Release 1.2 is the
+same block as a 1.1 GHz speed grade.
 
 ![Top level of release 1.1 routed: eight partitions around the crossbar band](runs/2026-12-22-release-top.png)
 
-## Release 1.2 (1.1 GHz grade): in progress, not signed off
+## Release 1.2 (1.1 GHz grade)
 
-Release 1.2 is a second speed grade of the same block at 909 ps (1.1 GHz), a
-drop-in for release 1.1: same function, pins, pin order, outline and bumps,
-sign-off levels `cbc_bank_1100` and `henna_cbc_1100` with their own
-configurations in signoff/ and limits copied unchanged from the
-specification. **The grade is not signed off**: no whole sign-off of either
-grade level has run yet, and `make signoff-1100` does not exist yet.
+**Signed off.** Release 1.2 is commit 092b61e: a second speed grade of
+release 1.1 at 909 ps (1.1 GHz), a drop-in for it with the same function,
+pins, pin order, outline and bumps, laid out anew at both levels. One `make
+signoff-1100 GRADE_SIGNOFF_FLAGS=--release` from a clean clone of that commit,
+with `build/` linked to an empty folder, built release 1.1 as the frozen start
+(final DEFs byte for byte those of a build of release 1.1's commit), built the grade at
+both levels and ran the whole sign-off of each with the release bars, and
+ended in **SIGNOFF PASS at `cbc_bank_1100` (30 checks) and `henna_cbc_1100`
+(31 checks)**, with every project script passing, in 82 minutes. The
+run is recorded in
+[runs/2026-12-22-1100-release.rst](runs/2026-12-22-1100-release.rst), and
+every figure of the grade below comes from it (run 2026-12-22-1100-release,
+commit 092b61e); release 1.1's come from run 2026-12-22-release.
 
-What has landed (commits e7a8f82 to this one):
+![Top level of the 1.1 GHz grade routed](runs/2026-12-22-1100-top.png)
 
-- The grade's constraints (`constraints/1100`), flow configurations, design
-  files and sign-off configurations, each with a frozen table (pins, pin order,
-  outline) against release 1.1's final DEF of that level. Make builds both
-  levels in `build/g1100` by the same stage rules (`make bank-1100`,
-  `make top-1100`, `make flat-timing-1100`, see `flow/grade_1100.mk`).
-- The first timing record: release 1.1 timed at 909 ps, each level as its own
-  sign-off, its views and the flat run read it, with the failing endpoints by
-  class ([runs/2026-12-22-1100-start.rst](runs/2026-12-22-1100-start.rst)).
-- First builds and trials ([runs/2026-12-22-1100-trials.rst](runs/2026-12-22-1100-trials.rst)):
-  the partition built for 909 ps reads +48.5 ps setup at SS and +9.7 ps hold at
-  FF on the flow's extraction; the top, with a repair aim of 20 ps, +14.6 ps
-  routed and +12.3 ps setup / +10.6 ps hold flat. These are the flow's and the
-  flat run's figures, not sign-off's.
-- The flat timing script and the routed reports read the parasitics before the
-  constraints (the finding on release 1.1); release 1.1's flat hold reads
-  +2.8 ps (was quoted as +2.4 ps), setup unchanged at +38.3 ps.
-- The target script takes the clock-spread limit from the period that the flat
-  run reads from the constraints (45.5 ps at 909 ps); `make
-  check-targets-spread-probe-1100` must see it fail on a spread of 46 ps (not
-  yet run on a grade build in this state).
+| target | specification | release 1.1, 1.0 GHz | release 1.2, 1.1 GHz |
+|---|---|---|---|
+| setup at SS, 30 ps uncertainty, 5% OCV | slack >= 0 at the grade's period | partition +68.4 ps, top +49.1 ps (sign-off); flat +38.3 ps | partition +66.8 ps, top +32.0 ps (sign-off); flat +12.3 ps |
+| hold at FF, 8 ps uncertainty | slack >= 0 | partition +9.0 ps, top +9.1 ps (sign-off); flat +2.8 ps | partition +9.6 ps, top +11.5 ps (sign-off); flat +10.6 ps |
+| scan shift at 100 MHz, full scan with clock gating | timed in mode `shift`; every chain shifts | met at both levels; 2 + 16 chains shift | met at both levels (top +4,699.6 ps setup in sign-off); 2 + 16 chains shift |
+| south-edge budgets (400, 400, 450, 500 ps) | slack >= 0 with these budgets | met within the top's slack | met within the top's slack |
+| read latency, equal for all banks | at most 8 cycles, spread 0 | 8 and 8 cycles | 8 and 8 cycles |
+| throughput, sustained workload | 8 reads and 32 bytes of fill per cycle | 8.000 reads, 31.787 bytes | 8.000 reads, 31.787 bytes |
+| stray fill beats | dropped when no prefetch is outstanding | 548 of 548 dropped | same RTL; the twelve bench runs, stray cases included, pass in the grade's sign-off |
+| static IR drop | 0.5% partition, 2.5% top, per rail | partition 0.19% / 0.18%; top 1.18% / 1.63% | partition 0.20% / 0.20%; top 1.28% / 1.76% |
+| power, TT, sustained workload | reported (SRAM 3.5 mW, grade 3.85 mW per active macro) | top 155.7 mW, partition 15.9 mW | top 170.1 mW, partition 17.16 mW (13.94 mW in its SRAMs) |
+| die areas | at most 10,143 and 128,334 um2 | 10,143 and 128,334 um2 | 10,143 and 128,334 um2 (outlines frozen) |
+| pins, pin order, outline against release 1.1 | unchanged (frozen) | - | 0 changes at both levels |
+| channels between partitions | at most 12 um | 11.61 um | 11.61 um |
+| routing layers | partition M1 to M6, top M1 to M7, power M8 and M9 | as specified | as specified |
+| SLVT share | at most 28% of each level's cells | partition 1 of 15,428, top 8.8% | partition 456 of 13,928 (3.3%), top 8,425 of 60,674 (13.9%) |
+| clock at port registers across levels | within 5% of the period of the mean (50 ps, grade 45.5 ps) | within 28.4 ps at SS, 19.8 ps at FF | within 26.7 ps at SS, 17.4 ps at FF (limit 45.5 ps); the target script fails on a 46 ps spread, as it must |
+| DRC, LVS, router | no class of error beyond a stock block's | none | none at either level; LVS passes at both; 0 router violations |
+| cells | ceilings 22,400 and 62,000 synthesized | 11,180 and 30,519 | 11,239 and 31,193 |
+
+Figures through the SRAMs rest on the macro's typical-only model and are
+estimates, and so do the power and the drop. What differs for the chip team
+(clock tree arrival, power, currents per rail and per bump, drop, views) is in
+[doc/integration.rst](doc/integration.rst), section Release 1.2, and the
+grade's views (`make views-1100`, also built by `make views`) in
+[doc/views.rst](doc/views.rst).
+
+### What changed for release 1.2
+
+- The grade's own constraints (`constraints/1100`: the period at 909 ps,
+  port budgets of the partition and scan pins at half the period, south-edge
+  budgets unchanged), flow configurations, design files (the twelve bench runs
+  of release 1.1 with the clock at 909 ps) and sign-off configurations, each
+  with a frozen table (pins, pin order, outline) against release 1.1's final
+  DEF of that level. `make bank-1100`, `make top-1100`, `make signoff-1100`
+  and `make views-1100` (see `flow/grade_1100.mk`); the RTL is release 1.1's
+  (no grade patch).
+- The first step timed release 1.1 at 909 ps by class
+  ([runs/2026-12-22-1100-start.rst](runs/2026-12-22-1100-start.rst)); the
+  partition closed on a new layout at 909 ps, and the top with a repair aim
+  of 20 ps ([runs/2026-12-22-1100-trials.rst](runs/2026-12-22-1100-trials.rst));
+  both levels passed their whole sign-off on the development build
+  ([runs/2026-12-22-1100-signoff.rst](runs/2026-12-22-1100-signoff.rst)).
+- Finding on release 1.1: the flat timing script read the constraints before
+  the parasitics. It now reads them after; release 1.1's flat hold is +2.8 ps
+  (quoted as +2.4 ps before), setup +38.3 ps unchanged.
+- The target script takes the clock-spread limit from the period that the
+  flat run reads (45.5 ps at 909 ps), and `make
+  check-targets-spread-probe-1100` sees it fail on a spread of 46 ps.
+- The top's view check pairs each partition pin's hold path by its edge at
+  the register's input; it had compared two different paths at one pin and
+  read 11.0 ps where like with like reads 0.27 ps. On release 1.1's shipped
+  top it reads at most 1.63 ps, on the grade's 1.90 ps, within the 2.0 ps
+  the chip carries.
 - CI adds the grade configurations' lock and design checks and the early
-  sign-off of the grade partition's placed database and the grade top's
-  synthesized netlist.
+  sign-off of both grade levels.
 
-Open for release 1.2:
+### Open in release 1.2
 
-- The top's hand-off view check fails on the grade's build: at
-  `u_bank5/ret_valid` the partition's FF view is 11.0 ps optimistic on a hold
-  path into a top register (tolerance 2.0 ps); cause not found.
-- No whole sign-off of `cbc_bank_1100` or `henna_cbc_1100`; no scan shift,
-  reset check, pin-order, floorplan, stack, chain or target run on the grade
-  build; no grade views in `make views`; no grade notes in doc/views.rst and
-  doc/integration.rst; no release run, no layout picture of the grade top.
-- Release 1.1 from main: the partition's, release 1.0's and the shipped top's
-  final DEFs, rebuilt from main with the refactored constraints, are byte for
-  byte those of a build of 40973a8 made in this session
-  (sha256 f7a78383..., ce54b9f4..., 3d8ec54d...). The DEFs of run
-  2026-12-22-release were not kept, so the comparison is with that rebuild;
-  `make signoff` itself was not rerun.
+- Carried from release 1.1, unchanged by the grade (same RTL and bench): the
+  surviving mutant of the sign-off's review draw `--seed 2`, the undefined
+  stray beat for a page with a prefetch truly outstanding, scan chains of
+  2,931 or 2,932 flops, no ATPG, and the chip-level halo and spacing not
+  checked (see Release 1.1, Open).
+- Sign-off notes that stand as weaker checks, at both grades' tops: the
+  equivalence of the grade top is not a full proof (160 of 40,125 compare
+  points, bits of `u_pages.read_count_q`, rest on 20,000 random cycles), and
+  the DRC deck runs on a sample of windows (264 of 1,320 at the top, 36 of 121
+  at the partition) that `--seed` draws; see the release record.
+- The grade's top reads the grade's partition views only; a mix of one
+  grade's partition with the other's top was not built and is not supported.
 
 ## Release 1.1
 
