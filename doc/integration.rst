@@ -802,6 +802,17 @@ What was run and what was not
        the same sign-off, read 8 cycles of latency for every bank, 8.000
        reads and 31.787 fill bytes per cycle.
 
+   * - 2026-12-22-1100-release
+     - Release 1.2, the 1.1 GHz grade: ``make signoff-1100`` from a clean
+       checkout built release 1.1 as the frozen start and both grade levels,
+       and the whole sign-off of ``cbc_bank_1100`` and ``henna_cbc_1100``
+       with the release bars ended in SIGNOFF PASS (30 and 31 checks): +66.8
+       and +32.0 ps of setup at SS, +9.6 and +11.5 ps of hold at FF. Flat
+       timing across both levels gave +12.3 ps of setup at SS and +10.6 ps of
+       hold at FF in ``func``. Scan shift of every chain, the reset check, pin
+       order, floorplan, stacks, chains and the target script passed in the
+       same run.
+
 Open item: the kit has no layout for the SRAM, as the GDS merge of run
 2026-12-21-top-route notes.
 

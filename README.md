@@ -215,12 +215,18 @@ placement with its own checks, the equivalence of the placed partition with
 the RTL, the early sign-off of both levels and the partition's scan shift.
 It also runs the lock, design, bench, coverage and mutant checks of the
 shipped top's configuration (`signoff/henna_cbc_eco.toml`) on the patched
-sources. `make signoff` rebuilds both levels of release 1.0 and the ECO to
+sources, and the grade's lock and design checks and the early sign-off of
+both grade levels (the partition's placed database, the top's synthesized
+netlist). `make signoff` rebuilds both levels of release 1.0 and the ECO to
 GDS, runs the whole sign-off of the partition and of the shipped top and then
 the project's own checks (about an hour on 15 cores); with
 `BANK_SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release` it is the release
-run. `make views` builds every hand-off view, and `make model` runs the
-protocol models.
+run. `make signoff-1100 GRADE_SIGNOFF_FLAGS=--release` is release 1.2's
+release run: it builds release 1.1 as the frozen start and the 1.1 GHz grade
+at both levels, runs the whole sign-off of `cbc_bank_1100` and
+`henna_cbc_1100` and the project's own checks on the grade (about 80 minutes
+on 15 cores). `make views` builds every hand-off view of both grades, and
+`make model` runs the protocol models.
 
 The project needs the installed synthesis, layout, simulation and equivalence
 tools, OpenROAD-flow-scripts with the ASAP7 platform, Verilator, KLayout and
