@@ -89,12 +89,13 @@ grade's views (`make views-1100`, also built by `make views`) in
 ### Open in release 1.2
 
 - Carried from release 1.1, unchanged by the grade (same RTL and bench): the
-  surviving mutant of the sign-off's review draw `--seed 2`, the undefined
+  surviving mutant of the sign-off's review draw `--seed 2` (that draw was
+  not rerun on the grade's configurations), the undefined
   stray beat for a page with a prefetch truly outstanding, scan chains of
   2,931 or 2,932 flops, no ATPG, and the chip-level halo and spacing not
   checked (see Release 1.1, Open).
-- Sign-off notes that stand as weaker checks, at both grades' tops: the
-  equivalence of the grade top is not a full proof (160 of 40,125 compare
+- Sign-off notes of run 2026-12-22-1100-release that stand as weaker
+  checks: the equivalence of the grade top is not a full proof (160 of 40,125 compare
   points, bits of `u_pages.read_count_q`, rest on 20,000 random cycles), and
   the DRC deck runs on a sample of windows (264 of 1,320 at the top, 36 of 121
   at the partition) that `--seed` draws; see the release record.
