@@ -113,3 +113,18 @@ Not part of this run
   on the development build, whose final DEFs are the same, not in this clone.
 - Release 1.1's own sign-off (``make signoff``) is not part of ``make signoff-1100``; it was
   run separately on main (see the README).
+
+Review draw
+-----------
+
+After the run, ``signoff run signoff/henna_cbc_1100.toml -j 4 --only mutants --seed 2`` on
+the development build (same final DEFs; the mutants check reads the sources and bench) gave
+``PASS mutants 2 of 2`` with one survivor, as on release 1.1::
+
+  survivor 109 (control): .../eco/src/rtl/cbc_reset_control.sv:35:
+    'release_count_q == COUNT_W'(PARTITION_RELEASE - 1)' inverted in
+    'partition_rst_n_q <= 1'b1;', in the logic of u_reset.partition_rst_n_q
+
+The sign-off's bench may look only at the ports, and no port shows the partitions' reset
+released early; the project's reset bench (``make eco-xcheck``) checks the release edge.
+The bench is locked for this release, so the survivor stays listed.

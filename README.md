@@ -89,8 +89,10 @@ grade's views (`make views-1100`, also built by `make views`) in
 ### Open in release 1.2
 
 - Carried from release 1.1, unchanged by the grade (same RTL and bench): the
-  surviving mutant of the sign-off's review draw `--seed 2` (that draw was
-  not rerun on the grade's configurations), the undefined
+  surviving mutant of the sign-off's review draw `--seed 2` (the same
+  mutant, the partitions' reset released early, survives that draw of
+  `henna_cbc_1100` on the development build, where the mutants check still
+  passes its bar; the project's reset bench catches it), the undefined
   stray beat for a page with a prefetch truly outstanding, scan chains of
   2,931 or 2,932 flops, no ATPG, and the chip-level halo and spacing not
   checked (see Release 1.1, Open).
