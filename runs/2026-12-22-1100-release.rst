@@ -111,8 +111,30 @@ Not part of this run
 
 - The grade's hand-off views beyond the top's stage rules (``make views-1100``) were built
   on the development build, whose final DEFs are the same, not in this clone.
-- Release 1.1's own sign-off (``make signoff``) is not part of ``make signoff-1100``; it was
-  run separately on main (see the README).
+- Release 1.1's own sign-off (``make signoff``) is not part of ``make signoff-1100``. It was
+  run separately, below.
+
+Release 1.1 from main
+---------------------
+
+``make signoff BANK_SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release`` on the
+development tree, whose make rules, scripts and sources were those of 092b61e (only
+documents differed), from 20:37:14 to 21:39:58, with the release 1.1 layouts already built
+there (final DEFs f7a78383cb33, ce54b9f497f1, 3d8ec54d8a74, as above)::
+
+  PASS signoff-bank (483 s)
+  SIGNOFF PASS cbc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS eco-signoff-top
+  SIGNOFF PASS henna_cbc-eco1: 31 passed; not applicable: antenna, rebuilt, faults
+  PASS eco-flat-timing (37 s)
+      FLAT TIMING PASS henna_cbc func SS: wns 38.3 tns 0.0 hold 14.9 ps
+      FLAT TIMING PASS henna_cbc func FF: wns 239.3 tns 0.0 hold 2.8 ps
+  PASS eco-scan-shift (797 s), eco-check-final, eco-check-targets, eco-sim, eco-xcheck,
+       scan-shift-bank, timing-bank-routed
+  10 passed, 0 failed
+
+Release 1.1's top sign-off prints the same two notes as the grade's (equivalence not a full
+proof on 160 of 40,125 compare points; DRC on 264 of 1,320 windows).
 
 Review draw
 -----------

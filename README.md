@@ -96,11 +96,18 @@ grade's views (`make views-1100`, also built by `make views`) in
   stray beat for a page with a prefetch truly outstanding, scan chains of
   2,931 or 2,932 flops, no ATPG, and the chip-level halo and spacing not
   checked (see Release 1.1, Open).
-- Sign-off notes of run 2026-12-22-1100-release that stand as weaker
-  checks: the equivalence of the grade top is not a full proof (160 of 40,125 compare
+- Sign-off notes that stand as weaker checks, at both grades' tops (run
+  2026-12-22-1100-release and release 1.1's `make signoff` rerun there): the
+  equivalence of the top is not a full proof (160 of 40,125 compare
   points, bits of `u_pages.read_count_q`, rest on 20,000 random cycles), and
   the DRC deck runs on a sample of windows (264 of 1,320 at the top, 36 of 121
   at the partition) that `--seed` draws; see the release record.
+- Release 1.1 stays buildable and signed off from main: `make signoff` with
+  the release bars, rerun on the development tree with 092b61e's rules and
+  sources, ended in SIGNOFF PASS at `cbc_bank` and `henna_cbc-eco1` with
+  every step passing, and the clean release run of release 1.2 rebuilt
+  release 1.1's final DEFs byte for byte as a build of 40973a8 gives them.
+  Neither was a clean `make signoff` of release 1.1 itself.
 - The grade's top reads the grade's partition views only; a mix of one
   grade's partition with the other's top was not built and is not supported.
 
