@@ -45,7 +45,18 @@ set_design_rules -same_polarity
 # Constraints
 link_design
 set_dont_touch [get_cells -hierarchical *u_icg]
-read_sdc -read_dir /opt/signoff $sdc_file
+
+# Nets that a later metal-only patch taps keep their names
+if {[info exists ::env(SYNTH_KEEP_NETS)] && $::env(SYNTH_KEEP_NETS) ne ""} {
+  set_dont_touch [get_nets -hierarchical $::env(SYNTH_KEEP_NETS)]
+}
+# A grade's constraints source the common file in the folder above; the read
+# folders hold for what a file reads later too
+if {[info exists ::env(SYNTH_SDC_DIR)] && $::env(SYNTH_SDC_DIR) ne ""} {
+  read_sdc -read_dir $::env(SYNTH_SDC_DIR) -read_dir /opt/signoff $sdc_file
+} else {
+  read_sdc -read_dir /opt/signoff $sdc_file
+}
 
 synthesize -stages $out_dir/stages
 report_results
