@@ -16,8 +16,12 @@ SDC_DIR := constraints
 BANK_FILES ?= rtl/bank.f
 BANK_SOURCES = $(shell grep -v '^\#' $(BANK_FILES) 2>/dev/null)
 BANK_CONFIG := flow/cbc_bank/config.mk
-# A grade's configuration reads this one, which then counts among a stage's inputs too
-BANK_CONFIGS = $(sort $(BANK_CONFIG) flow/cbc_bank/config.mk)
+# A grade's configuration reads this one, which then counts among a stage's inputs too,
+# as do the files that a derived configuration reads (BANK_CONFIG_INCLUDES)
+BANK_CONFIG_INCLUDES ?=
+BANK_CONFIGS = $(sort $(BANK_CONFIG) flow/cbc_bank/config.mk $(BANK_CONFIG_INCLUDES))
+# Scripts of the placement step beyond the stitching, for a derived configuration
+BANK_PLACE_FILES ?=
 BANK_SDC := $(SDC_DIR)/cbc_bank_func.sdc
 # The constraints that a grade's file reads count among a stage's inputs too
 BANK_SDC_FILES := $(sort $(BANK_SDC) constraints/cbc_bank_func.sdc)
@@ -42,7 +46,7 @@ $(eval $(call key,synth,$(BANK_FILES) $(BANK_SOURCES) tools/synth.tcl tools/flow
 $(eval $(call key,floorplan,$(BANK_CONFIGS) $(BANK_SDC_FILES) flow/cbc_bank/pins.tcl flow/cbc_bank/pin_order.txt \
   flow/cbc_bank/macro_place.tcl flow/cbc_bank/pdn.tcl flow/cbc_bank/wire_rc.tcl flow/scripts/scan_swap.tcl \
   flow/scripts/check_supplies.tcl))
-$(eval $(call key,place,$(BANK_CONFIGS) flow/scripts/scan_stitch.tcl))
+$(eval $(call key,place,$(BANK_CONFIGS) flow/scripts/scan_stitch.tcl $(BANK_PLACE_FILES)))
 $(eval $(call key,cts,$(BANK_CONFIGS) $(BANK_SDC_FILES) flow/scripts/sram_clock_detach.tcl flow/scripts/post_cts.tcl))
 $(eval $(call key,eco,$(BANK_SDC_FILES) flow/scripts/eco.tcl))
 
@@ -256,3 +260,7 @@ include eco/eco.mk
 
 # The 1.1 GHz grade
 include flow/grade_1100.mk
+
+# Release 1.3: the base with spare cells
+include flow/base.mk
+include flow/spares.mk

@@ -18,9 +18,14 @@ CHAIN_BALANCE = 0.05
 CLOCK_CENTRE_UM = 1.0
 
 
-def read_config(path):
-    settings = {}
+def read_config(path, settings=None):
+    """Settings of a flow configuration, with the files that it includes read in place"""
+    settings = {} if settings is None else settings
     for line in open(path):
+        include = re.match(r"\s*-?include\s+(\S+)\s*$", line)
+        if include:
+            read_config(include.group(1), settings)
+            continue
         match = re.match(r"\s*export\s+(\w+)\s*\+?=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)

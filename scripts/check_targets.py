@@ -12,6 +12,8 @@ UTILIZATION = (53.0, 55.0)
 CHANNEL_MAX_UM = 12.0
 OUTLINE_RATIO = (1.45, 1.55)
 SLVT_MAX_PCT = 28.0
+# Spare cells serve no function and are counted apart from the design's
+SPARE_PREFIX = "spare_"
 PARTITION_LAYERS = ["M%d" % n for n in range(1, 7)]
 TOP_SIGNAL_LAYERS = ["M%d" % n for n in range(1, 8)]
 TOP_POWER_ONLY = ["M8", "M9"]
@@ -140,14 +142,17 @@ def utilization(results, floorplan_path, lefs):
 
 
 def slvt_share(results, name, layout):
-    cells = [master for _, master, _ in layout.components
-             if "_ASAP7_75t_" in master and not master.startswith(PHYSICAL_CELLS)]
+    standard = [(instance, master) for instance, master, _ in layout.components
+                if "_ASAP7_75t_" in master and not master.startswith(PHYSICAL_CELLS)]
+    cells = [master for instance, master in standard if not instance.startswith(SPARE_PREFIX)]
+    spares = len(standard) - len(cells)
     if not cells:
         raise CheckError(f"{layout.path}: no standard cells")
     slvt = sum(1 for master in cells if master.endswith("_ASAP7_75t_SL"))
     percent = 100.0 * slvt / len(cells)
+    apart = f", {spares} spare cells counted apart" if spares else ""
     results.item(percent <= SLVT_MAX_PCT, f"{name} SLVT share",
-                 f"{slvt} of {len(cells)} cells, {percent:.1f}% (at most {SLVT_MAX_PCT:.0f}%) in {layout.path}")
+                 f"{slvt} of {len(cells)} cells, {percent:.1f}% (at most {SLVT_MAX_PCT:.0f}%) in {layout.path}{apart}")
 
 
 def partition_layers(results, layout):

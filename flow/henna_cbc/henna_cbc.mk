@@ -5,6 +5,9 @@ TOP_BUILD ?= build/flow-top
 BANK_VIEWS ?= build/flow-bank/views
 # The flow's configuration, and the constraints that a grade's own file reads with it
 TOP_CONFIG ?= flow/henna_cbc/config.mk
+# Files that a derived configuration reads, and scripts of its placement step
+TOP_CONFIG_INCLUDES ?=
+TOP_PLACE_FILES ?=
 TOP_SDC_FILES = $(sort $(SDC_DIR)/henna_cbc_func.sdc constraints/henna_cbc_func.sdc)
 # Prefix of the sources: empty for release 1.0's, the patched copy's folder for a grade
 TOP_SRC ?=
@@ -58,7 +61,7 @@ $(TOP_NETLIST): $(TOP_BUILD)/henna_cbc.f $(TOP_SOURCES) $(TOP_SDC_FILES)
 
 # Every input of the layout by content, so that two runs can be shown to have read the same
 TOP_LAYOUT_FILES = tools/flow.mk $(sort flow/henna_cbc/config.mk $(TOP_CONFIG)) $(wildcard flow/henna_cbc/*.tcl) flow/henna_cbc/pin_order.txt flow/henna_cbc/bumps.txt \
-  $(TOP_SDC_FILES)
+  $(TOP_SDC_FILES) $(TOP_CONFIG_INCLUDES) $(TOP_PLACE_FILES)
 
 # floorplan, partitions, pins, scan flops and power grid
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
