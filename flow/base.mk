@@ -50,7 +50,7 @@ signoff-top-base: final-bank eco-top top-base
 	$(BASE_TOP_MAKE) TOP_SIGNOFF_FLAGS='$(BASE_SIGNOFF_FLAGS)' signoff-top
 
 # Early sign-off of the placed partition and of the top's synthesized netlist
-early-bank-base: eco-sources
+early-bank-base:
 	$(BASE_MAKE) early-bank
 early-top-synth-base: eco-sources
 	$(BASE_TOP_MAKE) early-top-synth

@@ -15,6 +15,22 @@ cbc_bank,setup_slack_ns,0.068389
 cbc_bank,synth_cells,11183
 cbc_bank,timed_endpoints,18388
 cbc_bank,wire_length_um,117683
+cbc_bank-base,bench_fill_bytes_per_cycle,31.787
+cbc_bank-base,bench_read_latency_max_cycles,8
+cbc_bank-base,bench_read_latency_min_cycles,8
+cbc_bank-base,bench_reads_per_cycle,8
+cbc_bank-base,cell_area_um2,2864.66
+cbc_bank-base,core_area_um2,9712.1
+cbc_bank-base,die_area_um2,10142.5
+cbc_bank-base,excepted_endpoints,0
+cbc_bank-base,exceptions,2
+cbc_bank-base,hold_slack_ns,0.009658
+cbc_bank-base,period_ns,1
+cbc_bank-base,power_mw,16.1272
+cbc_bank-base,setup_slack_ns,0.160895
+cbc_bank-base,synth_cells,11202
+cbc_bank-base,timed_endpoints,18440
+cbc_bank-base,wire_length_um,118732
 cbc_bank_1100,bench_fill_bytes_per_cycle,31.787
 cbc_bank_1100,bench_read_latency_max_cycles,8
 cbc_bank_1100,bench_read_latency_min_cycles,8
@@ -31,6 +47,22 @@ cbc_bank_1100,setup_slack_ns,0.066762
 cbc_bank_1100,synth_cells,11239
 cbc_bank_1100,timed_endpoints,18388
 cbc_bank_1100,wire_length_um,117618
+cbc_bank_1100-base,bench_fill_bytes_per_cycle,31.787
+cbc_bank_1100-base,bench_read_latency_max_cycles,8
+cbc_bank_1100-base,bench_read_latency_min_cycles,8
+cbc_bank_1100-base,bench_reads_per_cycle,8
+cbc_bank_1100-base,cell_area_um2,2864.66
+cbc_bank_1100-base,core_area_um2,9712.1
+cbc_bank_1100-base,die_area_um2,10142.5
+cbc_bank_1100-base,excepted_endpoints,0
+cbc_bank_1100-base,exceptions,2
+cbc_bank_1100-base,hold_slack_ns,0.009658
+cbc_bank_1100-base,period_ns,0.909
+cbc_bank_1100-base,power_mw,17.7027
+cbc_bank_1100-base,setup_slack_ns,0.069895
+cbc_bank_1100-base,synth_cells,11202
+cbc_bank_1100-base,timed_endpoints,18440
+cbc_bank_1100-base,wire_length_um,118732
 henna_cbc,bench_fill_bytes_per_cycle,31.787
 henna_cbc,bench_read_latency_max_cycles,8
 henna_cbc,bench_read_latency_min_cycles,8

@@ -393,7 +393,7 @@ set centres {}
 foreach tile_row $layout {
   foreach placement [lindex $tile_row 5] {
     set prefix [format "spare_g%02d" $group]
-    set tie_net [odb::dbNet_create $block ${prefix}_tie]
+    set tie_net [odb::dbNet_create $block ${prefix}_low]
     foreach {row_y places} $placement cells $group_rows {
       foreach {name master_name} $cells x $places {
         set inst [odb::dbInst_create $block [$db findMaster $master_name] ${prefix}_$name]
