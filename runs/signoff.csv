@@ -114,3 +114,20 @@ henna_cbc_1100,setup_slack_ns,0.03196
 henna_cbc_1100,synth_cells,31193
 henna_cbc_1100,timed_endpoints,55784
 henna_cbc_1100,wire_length_um,1.14175e+06
+henna_cbc_1100-base,bench_fill_bytes_per_cycle,31.787
+henna_cbc_1100-base,bench_read_latency_max_cycles,8
+henna_cbc_1100-base,bench_read_latency_min_cycles,8
+henna_cbc_1100-base,bench_reads_per_cycle,8
+henna_cbc_1100-base,cell_area_um2,10367.8
+henna_cbc_1100-base,core_area_um2,38996.4
+henna_cbc_1100-base,die_area_um2,128334
+henna_cbc_1100-base,excepted_endpoints,0
+henna_cbc_1100-base,exceptions,2
+henna_cbc_1100-base,hold_slack_ns,0.009546
+henna_cbc_1100-base,period_ns,0.909
+henna_cbc_1100-base,power_mw,175.273
+henna_cbc_1100-base,read_latency_spread_cycles,0
+henna_cbc_1100-base,setup_slack_ns,0.029575
+henna_cbc_1100-base,synth_cells,30584
+henna_cbc_1100-base,timed_endpoints,55968
+henna_cbc_1100-base,wire_length_um,1.13921e+06
