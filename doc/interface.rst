@@ -292,7 +292,8 @@ which they arrived. At the head of the FIFO:
   waits there for free pages holds up only the command queue, never the FIFO.
 * a draw-end takes one cycle at the head and marks as ending the pages of
   the draw that its tag last started, using that draw's mask and rename
-  entries.
+  entries. From ECO 2 it also clears that mask, and a draw-end whose tag's
+  draw is still active marks nothing (Duplicate draw-ends below).
 
 When the beats of a draw spread over the banks and the read traffic leaves
 the sub-banks idle cycles, the fill interface takes one transfer per cycle,
@@ -389,8 +390,9 @@ A read that breaks rule 1 because its draw has not had its done pulse yet is
 still answered exactly once with its tag, at the usual latency. Its data is
 undefined. It may be the page's old contents, part of the new fill, or, in
 simulation, unknown where the SRAM word was never written. A fill beat that
-breaks rule 4 is handled as the next section describes. If any other rule is
-broken, the block's behaviour is undefined until the next reset.
+breaks rule 4 is handled as the next section describes, and a draw-end that
+breaks rule 2 as Duplicate draw-ends describes. If any other rule is broken,
+the block's behaviour is undefined until the next reset.
 
 
 Stray fill beats (change of release 1.1)
@@ -446,6 +448,66 @@ The drop changes no pin, latency, throughput, reset or scan behaviour. The
 fill registers beside each partition take the head's index and data whenever
 its credits are held, and only their valid bit carries the drop, so a partition
 sees a dropped beat as no beat.
+
+
+Duplicate draw-ends (change of ECO 2)
+=====================================
+
+The draw table holds a range mask for each tag, written when the tag's draw
+starts. A draw-end marks as ending the pages that the mask and the tag's
+rename entries name. Releases 1.0 to 1.2 keep the mask after the draw ends,
+so a second draw-end of the same draw from L1 (a duplicate, which breaks rule
+2) marks those pages again. A page that has since gone to another draw is then
+freed as soon as its counts drain, while that draw still uses it, and the next
+draw-begin can take it and overwrite it. For example, draw A of tag 0 ends and
+frees page 3, and draw B of tag 1 takes page 3 and starts its fill. A duplicate
+of A's draw-end marks page 3 ending, and page 3 is freed and given to draw C
+while B is still being read. A duplicate that arrives after the next draw of
+tag 0 has started does the same harm. That draw writes its rename entries one
+range at a time, so the entries of its later ranges still name A's pages for
+about 130 cycles per range.
+
+From ECO 2 the draw table decides at the FIFO head, from its own state alone.
+A draw is active from the edge at which it starts until its done pulse.
+
+* A draw-end whose tag's draw is active is dropped. It marks no page and
+  leaves the mask as it is.
+* Any other draw-end marks its pages as before and clears its tag's mask, so
+  a later duplicate of it marks nothing.
+* A draw of the same tag that starts in the same cycle writes its mask over
+  the clear.
+* Every draw-end still takes exactly one cycle at the head.
+
+Legal traffic never presents a draw-end while its draw is active (rule 2), so
+it sees no change. Pins, latency, throughput, reset and scan are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - a duplicate after the draw's own draw-end, also once its pages have
+       gone to another draw
+     - Marks no page, since the first draw-end cleared the mask. The other
+       draw keeps its pages and its data.
+   * - a duplicate while the tag's next draw is active, including the cycles
+       before that draw's later ranges have rename entries
+     - Dropped. The next draw fills, pulses done and is freed by its own
+       draw-end as usual.
+   * - a duplicate while the tag's next draw-begin waits in the command queue
+     - Marks no page. If that draw starts in the same cycle, its mask stands.
+   * - several duplicates back to back at the head
+     - Each takes one cycle and marks no page.
+   * - a draw-end of a tag with no draw since reset, including one taken in
+       the first cycle after a reset
+     - Marks no page, since reset clears every mask.
+   * - a duplicate after the done pulse of the tag's next draw and before that
+       draw's own draw-end
+     - Undefined. The table cannot tell it from the real draw-end, so it ends
+       that draw early. The draw's pages are marked ending while the scheduler
+       may still read them, and its own draw-end then marks nothing. Only that
+       draw's pages can be affected.
 
 
 Where requests meet

@@ -200,6 +200,44 @@ leaves out what Page lifetime leaves out, including reset. Its start state
 stands for the state after reset, so a stray there is a beat in the first
 cycles after reset.
 
+Duplicate draw-ends (release 1.3)
+---------------------------------
+
+ECO 2 gives a duplicate draw-end from L1 a defined outcome (*Henna-CBC
+interface*, section Duplicate draw-ends). The scheduler may now send a
+duplicate of any draw-end at any time, except in the one case that stays
+undefined: after the done pulse of the tag's next draw and before that draw's
+own draw-end, where a duplicate cannot be told from the real one. Like a stray
+beat, a duplicate is sent only into an empty fill FIFO and is taken at the
+head at once. With duplicates allowed to queue, the passing variant took
+502 s, over the five-minute limit.
+
+.. list-table:: Variants for release 1.3
+   :header-rows: 1
+   :widths: 10 36 24 30
+
+   * - Variant
+     - Change
+     - States
+     - Result
+   * - 8
+     - duplicates, with ECO 2's rule (must pass)
+     - 4,080,591 (181 s)
+     - no error
+   * - 9
+     - duplicates, with the draw table of releases 1.0 to 1.2
+     - 19
+     - draw-end marked a page of a draw still in use
+   * - 10
+     - as 9, with duplicates only after the draw has ended
+     - 4,412
+     - draw-end marked a page of a draw still in use
+
+Variant 8 reaches exactly the states of variant 0, because under the new rule
+a duplicate changes no state. The two counterexamples, step by step, and the
+bench run that each became are in ``tests/cases/model_duplicate_draw_end.txt``
+(``+test=duplicate_next_draw`` and ``+test=duplicate_reused``).
+
 Counterexamples of release 1.1
 ------------------------------
 
@@ -541,7 +579,8 @@ each of them, and the RTL must follow them.
    outstanding-read and outstanding-prefetch counts are zero. A read counts
    from its dispatch at C2 until its return is delivered.
 #. A draw-end whose tag has no started draw cannot occur under the scheduler
-   rules, and its outcome is undefined. A second outstanding prefetch with
+   rules. Its outcome was undefined until release 1.3, and from ECO 2 it marks
+   no page, since that tag's mask is clear. A second outstanding prefetch with
    one ``fill_id`` cannot occur either. From release 1.1 a beat for a page
    with no outstanding prefetch, which includes every free page, is dropped
    at the FIFO head.

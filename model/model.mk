@@ -6,11 +6,12 @@ MODEL_CC := cc -O2 -mcx16
 MODEL_TIME_LIMIT := 300
 
 # Variant 0 is the design as specified and must pass. Every variant in
-# MODEL_FAIL puts back a fault, from a review or from release 1.0, and must
-# stop with the error named below.
-MODEL_PASS := page_lifetime-v0 page_lifetime-v4 pending_write-v0 pending_write-slots4
+# MODEL_FAIL puts back a fault, from a review or from an earlier release, and
+# must stop with the error named below.
+MODEL_PASS := page_lifetime-v0 page_lifetime-v4 page_lifetime-v8 pending_write-v0 pending_write-slots4
 MODEL_FAIL := page_lifetime-v1 page_lifetime-v2 page_lifetime-v3 \
               page_lifetime-v5 page_lifetime-v6 page_lifetime-v7 \
+              page_lifetime-v9 page_lifetime-v10 \
               pending_write-v1 pending_write-v2 pending_write-v3
 
 # One thread gives the shortest counterexample, and the same one every run.
@@ -22,6 +23,8 @@ expect_page_lifetime-v3 := draw-begin started while the tag's previous draw is m
 expect_page_lifetime-v5 := beat for a free page
 expect_page_lifetime-v6 := prefetch count wraps below zero
 expect_page_lifetime-v7 := answered beat dropped
+expect_page_lifetime-v9 := draw-end marked a page of a draw still in use
+expect_page_lifetime-v10 := draw-end marked a page of a draw still in use
 expect_pending_write-v1 := read returned data that is not the newest
 expect_pending_write-v2 := read returned data that is not the newest
 expect_pending_write-v3 := credits cover every fill the partition holds

@@ -17,13 +17,21 @@ const
   -- 4 free without waiting for prefetches, draw-end only after done,
   -- 5 stray beats dispatched, as in release 1.0,
   -- 6 stray test on the registered count alone (design review E1),
-  -- 7 strays also for pages with a prefetch outstanding (design review E4)
+  -- 7 strays also for pages with a prefetch outstanding (design review E4),
+  -- 8 duplicate draw-ends at any time, dropped while the tag's draw is
+  -- active and otherwise clearing the tag's mask (ECO 2),
+  -- 9 duplicate draw-ends on the draw table of releases 1.0 to 1.2, which
+  -- marks the mask's pages at every draw-end and keeps the mask,
+  -- 10 as 9, with duplicates only while their tag has no started draw
   VARIANT: 0;
   EARLY_END: (VARIANT = 2 | VARIANT = 3);
   FREE_IGNORES_PREFETCHES: (VARIANT = 2 | VARIANT = 4);
   DISPATCH_STRAYS: (VARIANT = 5);
   REGISTERED_COUNT_ONLY: (VARIANT = 6);
   STRAYS_ANYWHERE: (VARIANT = 7);
+  DUPLICATE_ENDS: (VARIANT = 8 | VARIANT = 9 | VARIANT = 10);
+  END_KEEPS_MASK: (VARIANT = 9 | VARIANT = 10);
+  DUPLICATES_WHILE_ENDED: (VARIANT = 10);
 
 type
   tag_t: scalarset(TAGS);
@@ -117,6 +125,8 @@ var
   command: array [0..COMMANDS-1] of command_t;
   command_count: 0..COMMANDS;
   started: array [tag_t] of started_t;
+  -- the draw table's range masks, kept only in the variants with duplicates
+  table_mask: array [tag_t] of mask_t;
   streamer: streamer_t;
   rename: array [tag_t] of array [range_t] of page_t;
   page: array [page_t] of page_state_t;
@@ -328,6 +338,46 @@ begin
   end;
 end;
 
+-- A draw-end may mark a page that is free or already ending, which changes
+-- nothing, or a page of its tag's draw once that draw has given its done pulse
+procedure mark_ending(t: tag_t; p: page_t);
+begin
+  if page[p].allocated then
+    if !page[p].ending then
+      if !started[t].active then
+        error "draw-end marked a page of a draw still in use";
+      end;
+      if !started[t].pulsed | page[p].owner != draw_of(t, started[t].generation) then
+        error "draw-end marked a page of a draw still in use";
+      end;
+    end;
+    page[p].ending := true;
+  end;
+end;
+
+-- The draw table at a draw-end in the variants with duplicates. A draw is
+-- active from its start to its done pulse.
+procedure table_draw_end(t: tag_t);
+var active: boolean;
+begin
+  active := false;
+  if started[t].active then
+    active := !started[t].pulsed;
+  end;
+  if END_KEEPS_MASK | !active then
+    for r: range_t do
+      if table_mask[t][r] then
+        mark_ending(t, rename[t][r]);
+      end;
+    end;
+    if !END_KEEPS_MASK then
+      for r: range_t do
+        table_mask[t][r] := false;
+      end;
+    end;
+  end;
+end;
+
 procedure launch(t: tag_t);
 begin
   assert started[t].generation = generation[t] "launched on the done of another draw";
@@ -362,6 +412,12 @@ begin
     started[t].active := false;
     for r: range_t do
       undefine rename[t][r];
+    end;
+    undefine table_mask[t];
+    if DUPLICATE_ENDS then
+      for r: range_t do
+        table_mask[t][r] := false;
+      end;
     end;
   end;
   for i: read_t do
@@ -513,7 +569,11 @@ begin
   case DRAW_END:
     count_updates();
     t := fifo[0].tag;
-    if started[t].active then
+    if DUPLICATE_ENDS then
+      table_draw_end(t);
+      undefine started[t];
+      started[t].active := false;
+    elsif started[t].active then
       for r: range_t do
         if started[t].mask[r] then
           page[rename[t][r]].ending := true;
@@ -580,6 +640,24 @@ ruleset p: page_t; b: beat_t do
   end;
 end;
 
+-- A duplicate draw-end repeats one that L1 has already sent. Like a stray
+-- beat, it is sent only into an empty FIFO and taken at the head at once,
+-- since only the draw table at the head decides its fate. One that reaches
+-- the head after the done pulse of its tag's draw and before that draw's own
+-- draw-end ends the draw early, which the specification leaves undefined, so
+-- the model sends none there.
+ruleset t: tag_t do
+  rule "duplicate draw-end at the head"
+    DUPLICATE_ENDS & fifo_count = 0
+    & !(started[t].active & started[t].pulsed)
+    & !(DUPLICATES_WHILE_ENDED & started[t].active)
+  ==>
+  begin
+    count_updates();
+    table_draw_end(t);
+  end;
+end;
+
 -- command queue head starts a draw; pages are taken in any order
 
 ruleset first: page_t; second: page_t do
@@ -622,6 +700,9 @@ ruleset first: page_t; second: page_t do
     end;
     started[t].active := true;
     started[t].mask := command[0].mask;
+    if DUPLICATE_ENDS then
+      table_mask[t] := command[0].mask;
+    end;
     started[t].generation := command[0].generation;
     started[t].pulsed := false;
     for i: 0..COMMANDS-2 do
@@ -749,3 +830,20 @@ cover "draw-end and the next draw-begin of a tag in the fill FIFO"
 cover "beat at the head while a prefetch of its page waits to be counted"
   fifo_count > 0 & fifo[0].kind = BEAT
   & prefetch_q.valid & prefetch_q.page = fifo[0].page;
+
+-- states where the head takes a duplicate draw-end, in the variants that
+-- send them
+cover "duplicate draw-end due while its tag's draw is active"
+  !DUPLICATE_ENDS
+  | fifo_count = 0 & exists t: tag_t do started[t].active & !started[t].pulsed end;
+
+cover "duplicate draw-end due after a page of its tag went to another tag"
+  !DUPLICATE_ENDS
+  | fifo_count = 0
+    & exists t: tag_t do
+        !started[t].active
+        & exists r: range_t do
+            !isundefined(rename[t][r])
+            & page[rename[t][r]].allocated & page[rename[t][r]].owner.tag != t
+          end
+      end;
