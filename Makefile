@@ -211,9 +211,16 @@ early-top-synth: synth-top views-bank
 TOP_CI_STEPS = early-top-synth
 
 # Continuous integration: every step runs, and the run fails if one does
-CI_STEPS = ci-signoff-bank ci-signoff-top ci-signoff-eco ci-signoff-1100 early-bank-1100 early-top-synth-1100 check-bump-map xcheck check-bank-placed check-bank-place timing-bank equivalence-bank early-bank $(TOP_CI_STEPS) scan-shift-bank
+# in two lanes side by side: sign-off of the sources and benches at 8 threads, and the flow
+# through placement at 4. The patched sources that both lanes read are made first.
+CI_SOURCES = eco-sources eco2-sources
+CI_SIGNOFF_STEPS = ci-signoff-bank ci-signoff-top ci-signoff-eco ci-signoff-1100 ci-signoff-base ci-signoff-eco2
+CI_FLOW_STEPS = early-bank-1100 early-top-synth-1100 check-bump-map xcheck check-bank-placed check-bank-place timing-bank \
+  equivalence-bank early-bank $(TOP_CI_STEPS) scan-shift-bank early-bank-base
+CI_STEPS = $(CI_SIGNOFF_STEPS) $(CI_FLOW_STEPS)
 ci:
-	scripts/run_steps.sh $(CI_STEPS)
+	$(MAKE) --no-print-directory $(CI_SOURCES)
+	$(call two_lanes,$(CI_SIGNOFF_STEPS),$(CI_FLOW_STEPS),sign-off)
 include scripts/checks.mk
 
 # The partition scan shift reads its routed netlist
@@ -264,3 +271,8 @@ include flow/grade_1100.mk
 # Release 1.3: the base with spare cells
 include flow/base.mk
 include flow/spares.mk
+
+# Release 1.3: ECO 2 on the base, and the release run
+include eco/eco2.mk
+include eco/eco2_layout.mk
+include flow/release_13.mk

@@ -364,3 +364,69 @@ with the interface and the RTL of release 1.0. The findings and their fixes:
        outstanding, and the interface states the outcome of that undefined
        case.
      - The page-lifetime model (variant 7 shows the case).
+
+Review of release 1.3
+---------------------
+
+The plan's section on release 1.3 (one base with spare cells for both speed
+grades, and ECO 2 as a metal-only change) was reviewed in the same way, with
+the RTL and the record of ECO 1. The findings and their fixes:
+
+.. list-table:: Findings on release 1.3
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - B1
+     - A duplicate of draw A's draw-end (tag 0) arrives after draw D of tag 0
+       has started but before D's range-1 rename entry is written, about 130
+       cycles after the start. It marks D's range-0 page and A's old range-1
+       page, now draw B's, as ending, so B's page is freed while B is read.
+       Clearing the mask there also makes D's done pulse early, and D's real
+       draw-end then marks nothing, so D's pages leak until reset.
+     - medium
+     - A draw-end whose tag's draw is active is dropped at the head: no page
+       is marked and the mask is left. Legal draw-ends never meet an active
+       draw. A mask written by a start wins over a clear in the same cycle.
+       Only a duplicate after the new draw's done pulse stays undefined
+       (*Henna-CBC interface*, section Duplicate draw-ends).
+     - The page-lifetime model with duplicate draw-ends (variant 8 passes,
+       variants 9 and 10 fail on the old table); bench run
+       ``+test=duplicate_next_draw``, which fails on release 1.1's RTL by
+       data and by page release (``make eco2-sim-release11``) and passes on
+       ECO 2's.
+   * - B2
+     - As first written, only pins, pin order and outline were held, and no
+       figure covered fill, the clock tree or the upper masks. The flow's ECO
+       stage re-places every filler and decap and reroutes with the stock
+       router, which moves neighbours and clock trunks, so a run that
+       rerouted 40 nets on M6 and changed fill would meet every goal and need
+       new masks.
+     - medium
+     - The ECO's frozen table keeps pins, pin order, outline, placement, clock
+       tree and base layers, and holds V5 to M9. The patch is routed with
+       every other net held as special wiring, with no repair, no new fill and
+       no other flow stage.
+     - ECO 2's sign-off at both grades with that frozen table
+       (``henna_cbc-eco2``, ``henna_cbc_1100-eco2``); the release run's record
+       lists the masks that changed.
+   * - B3
+     - Taking the changed registers' whole fan-in cones from a new synthesis
+       brings in the start decision and the FIFO head's selects, about 200
+       gates against about 30 spare gates near the draw table, and no
+       draw-end net was known to survive in the base's netlist. ECO 1 met the
+       same wall (386 cells added).
+     - medium
+     - The base's synthesis keeps the draw table's input nets by name. The
+       patch gates each mask bit's existing next-state logic with its tag's
+       clear, and the marking's draw-end with the tag's active bit. It is
+       computed and proved on the base's synthesized netlist before layout,
+       and its gate count sets the spare-gate goal.
+     - ``make eco2-equiv-netlist`` (the patch proved against the resynthesized
+       ECO 2 RTL) and ``make eco2-equiv-probe`` (a patch with one term left
+       out fails); spare gates used against the patch's count in the release
+       run's record.

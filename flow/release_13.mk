@@ -1,0 +1,73 @@
+# Release 1.3: release 1.1 as the frozen start, the base at both levels, ECO 2 on the base
+# top, the whole sign-off of the base partition and of the shipped top with both grades'
+# limits, then the project's own checks at both periods; every step runs, and the run fails
+# if one does. R13_SIGNOFF_FLAGS=--release for the release bars.
+
+R13_SIGNOFF_FLAGS ?=
+R13_SHIPPED = BANK=$(BASE_BANK) BANK_VIEWS=$(BASE_BANK)/views BANK_DEF=$(BASE_BANK)/final.def TOP_BUILD=$(ECO2_LAYOUT) \
+  TOP_FINAL_NETLIST=$(ECO2_LAYOUT)/views/henna_cbc.v TOP_FINAL_SPEF=$(ECO2_LAYOUT)/views/henna_cbc.spef \
+  TOP_FINAL_DEF=$(ECO2_LAYOUT)/henna_cbc_final.def BANK_FLOORPLAN=$(BASE_BANK)/floorplan.def BANK_FINAL=$(BASE_BANK)/final.def
+R13_MAKE = $(MAKE) --no-print-directory $(R13_SHIPPED)
+
+.PHONY: signoff-r13 signoff-top-eco2 frozen-top-base flat-timing-r13 scan-shift-r13 check-final-r13 check-spares-r13 \
+  check-targets-r13 views-r13
+
+# Whole sign-off of the shipped top with both grades' limits, each with its own constraints
+signoff-top-eco2: final-bank eco-top eco2-layout
+	$(MAKE) --no-print-directory eco2-signoff-top CONFIG=signoff/henna_cbc_eco2.toml ECO2_SIGNOFF_FLAGS='$(R13_SIGNOFF_FLAGS)'
+	$(MAKE) --no-print-directory eco2-signoff-top CONFIG=signoff/henna_cbc_1100_eco2.toml ECO2_SIGNOFF_FLAGS='$(R13_SIGNOFF_FLAGS)'
+
+# The base top as a drop-in for release 1.1's: its frozen table alone
+frozen-top-base: eco-top top-base
+	signoff run signoff/henna_cbc_1100_base.toml -j 4 --only frozen --out $(BASE_BUILD)/signoff-frozen-top
+
+# Flat timing across both levels of the shipped top at 1,000 and 909 ps
+flat-timing-r13:
+	$(R13_MAKE) SDC_DIR=constraints CHECKS_BUILD=$(BASE_BUILD)/checks-1000 flat-timing
+	$(R13_MAKE) SDC_DIR=constraints/1100 CHECKS_BUILD=$(BASE_BUILD)/checks flat-timing
+
+# Scan shift through every chain of both levels, spare flops included
+scan-shift-r13:
+	$(R13_MAKE) CHECKS_BUILD=$(BASE_BUILD)/checks scan-shift-bank scan-shift-top
+
+# Stacked supply vias, pin order, floorplan and chains of the shipped top
+check-final-r13:
+	$(MAKE) --no-print-directory eco2-check-final
+
+# The spare grid of both levels' routed base, and the probe on which its check fails
+check-spares-r13:
+	$(MAKE) --no-print-directory check-spares SPARE_BANK_DEF=$(BASE_BANK)/final.def SPARE_TOP_DEF=$(BASE_TOP)/henna_cbc_final.def
+	$(MAKE) --no-print-directory check-spares-probe SPARE_BANK_DEF=$(BASE_BANK)/final.def
+
+# Targets at both periods, with the clock spread of each period's flat run
+check-targets-r13: eco2-sim
+	$(R13_MAKE) CHECKS_BUILD=$(BASE_BUILD)/checks-1000 LATENCY_LOG='$(ECO2_BUILD)/tb/verilator-logs/test=latency.log' check-targets
+	$(R13_MAKE) CHECKS_BUILD=$(BASE_BUILD)/checks LATENCY_LOG='$(ECO2_BUILD)/tb/verilator-logs/test=latency.log' check-targets
+
+# Builds in two lanes, release 1.1 beside the base and ECO 2, then the sign-offs in one lane
+# and the project's own checks in the other. The sources that both read are made first.
+R13_BUILD_R11 = eco-top
+R13_BUILD_BASE = top-base eco2-layout eco2-sim
+R13_SIGNOFF_STEPS = signoff-bank-base signoff-top-eco2
+R13_CHECK_STEPS = eco2-equiv-netlist eco2-equiv-probe frozen-top-base flat-timing-r13 scan-shift-r13 eco2-xcheck \
+  eco2-sim-release11 check-final-r13 check-spares-r13 check-targets-r13 eco2-mutants
+SIGNOFF_R13_STEPS = $(R13_BUILD_R11) $(R13_BUILD_BASE) $(R13_SIGNOFF_STEPS) $(R13_CHECK_STEPS)
+define two_lanes
+	mkdir -p build/steps
+	scripts/run_steps.sh $(1) > build/steps/lane-$(3).log 2>&1 & lane=$$!; \
+	  scripts/run_steps.sh $(2); status=$$?; \
+	  wait $$lane || status=1; \
+	  echo "lane $(3):"; cat build/steps/lane-$(3).log; \
+	  exit $$status
+endef
+signoff-r13:
+	$(MAKE) --no-print-directory eco-sources eco2-sources
+	$(call two_lanes,$(R13_BUILD_R11),$(R13_BUILD_BASE),release-1.1-build)
+	$(call two_lanes,$(R13_CHECK_STEPS),$(R13_SIGNOFF_STEPS),checks)
+
+# Sign-off of ECO 2's sources and bench, as continuous integration runs it: every locked
+# bench run and ECO 2's cases on its RTL
+.PHONY: ci-signoff-eco2
+ci-signoff-eco2: eco2-sources
+	signoff run signoff/henna_cbc_eco2.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench --out $(BASE_BUILD)/signoff-ci/henna_cbc_eco2
+	signoff run signoff/henna_cbc_1100_eco2.toml -j $(CI_SIGNOFF_CORES) --only lock,design --out $(BASE_BUILD)/signoff-ci/henna_cbc_1100_eco2
