@@ -425,7 +425,12 @@ the RTL and the record of ECO 1. The findings and their fixes:
        patch gates each mask bit's existing next-state logic with its tag's
        clear, and the marking's draw-end with the tag's active bit. It is
        computed and proved on the base's synthesized netlist before layout,
-       and its gate count sets the spare-gate goal.
+       and its gate count sets the spare-gate goal. Gating each of the 16 D
+       pins took 51 gates and missed setup at 909 ps by 672 ps, because every
+       spare gate but the buffer inverts and the groups lie 24 to 56 um from
+       the draw table. The four bits of a tag share one hold select in the
+       synthesized logic, so the patch gates that select instead: 17 gates,
+       and the paths it touches meet 909 ps with +48.5 ps.
      - ``make eco2-equiv-netlist`` (the patch proved against the resynthesized
        ECO 2 RTL) and ``make eco2-equiv-probe`` (a patch with one term left
        out fails); spare gates used against the patch's count in the release

@@ -50,7 +50,7 @@ R13_BUILD_R11 = eco-top
 R13_BUILD_BASE = top-base eco2-layout eco2-sim
 R13_SIGNOFF_STEPS = signoff-bank-base signoff-top-eco2
 R13_CHECK_STEPS = eco2-equiv-netlist eco2-equiv-probe frozen-top-base flat-timing-r13 scan-shift-r13 eco2-xcheck \
-  eco2-sim-release11 check-final-r13 check-spares-r13 check-targets-r13 eco2-mutants
+  eco2-sim-release11 check-final-r13 check-spares-r13 check-targets-r13 views-r13 eco2-mutants
 SIGNOFF_R13_STEPS = $(R13_BUILD_R11) $(R13_BUILD_BASE) $(R13_SIGNOFF_STEPS) $(R13_CHECK_STEPS)
 define two_lanes
 	mkdir -p build/steps
@@ -71,3 +71,47 @@ signoff-r13:
 ci-signoff-eco2: eco2-sources
 	signoff run signoff/henna_cbc_eco2.toml -j $(CI_SIGNOFF_CORES) --only lock,design,bench --out $(BASE_BUILD)/signoff-ci/henna_cbc_eco2
 	signoff run signoff/henna_cbc_1100_eco2.toml -j $(CI_SIGNOFF_CORES) --only lock,design --out $(BASE_BUILD)/signoff-ci/henna_cbc_1100_eco2
+
+# Hand-off views of release 1.3: the base partition's and the shipped top's views with the
+# 1.1 GHz constraints from the stage rules, and the constraints by mode and the port budgets
+# of both levels again with the 1.0 GHz constraints, with one manifest
+R13_VIEWS_1000 := $(BASE_BUILD)/views-1000
+R13_BANK_RESULTS := $(BASE_BANK)/flow/results/asap7/cbc_bank/base
+R13_TOP_RESULTS := $(ECO2_LAYOUT)/flow/results/asap7/henna_cbc/base
+R13_SDC_1000 = $(foreach mode,$(VIEW_MODES),$(R13_VIEWS_1000)/cbc_bank_$(mode).sdc $(R13_VIEWS_1000)/henna_cbc_$(mode).sdc) \
+  $(foreach corner,$(TIMING_CORNERS),$(R13_VIEWS_1000)/cbc_bank_budgets_$(corner).sdc $(R13_VIEWS_1000)/henna_cbc_budgets_$(corner).sdc)
+views-r13: bank-base eco2-layout
+	$(BASE_MAKE) views-bank
+	mkdir -p $(R13_VIEWS_1000)
+	for mode in $(VIEW_MODES); do \
+	  CORNER=SS ODB=$(R13_BANK_RESULTS)/6_final.odb SPEF=$(BASE_BANK)/views/cbc_bank.spef SDC=constraints/cbc_bank_$$mode.sdc \
+	    OUT=$(R13_VIEWS_1000)/cbc_bank_$$mode.sdc FIGURES=$(R13_VIEWS_1000)/cbc_bank_$$mode.figures \
+	    $(call pnr,flow/scripts/write_mode_sdc.tcl,$(R13_VIEWS_1000)/cbc_bank_sdc_$$mode.log) || exit 1; \
+	  CORNER=SS ODB=$(R13_TOP_RESULTS)/6_final.odb SPEF=$(ECO2_LAYOUT)/views/henna_cbc.spef SDC=constraints/henna_cbc_$$mode.sdc \
+	    BANK_VIEWS=$(ECO2_LAYOUT)/flow/views OUT=$(R13_VIEWS_1000)/henna_cbc_$$mode.sdc FIGURES=$(R13_VIEWS_1000)/henna_cbc_$$mode.figures \
+	    $(call pnr,flow/scripts/write_mode_sdc.tcl,$(R13_VIEWS_1000)/henna_cbc_sdc_$$mode.log) || exit 1; \
+	done
+	for corner in $(TIMING_CORNERS); do \
+	  CORNER=$$corner ODB=$(R13_BANK_RESULTS)/6_final.odb SPEF=$(BASE_BANK)/views/cbc_bank.spef SDC=constraints/cbc_bank_func.sdc \
+	    OUT=$(R13_VIEWS_1000)/cbc_bank_budgets_$$corner.sdc \
+	    $(call pnr,flow/scripts/write_budgets.tcl,$(R13_VIEWS_1000)/cbc_bank_budgets_$$corner.log) || exit 1; \
+	  CORNER=$$corner ODB=$(R13_TOP_RESULTS)/6_final.odb SPEF=$(ECO2_LAYOUT)/views/henna_cbc.spef SDC=constraints/henna_cbc_func.sdc \
+	    BANK_VIEWS=$(ECO2_LAYOUT)/flow/views OUT=$(R13_VIEWS_1000)/henna_cbc_budgets_$$corner.sdc \
+	    $(call pnr,flow/scripts/write_budgets.tcl,$(R13_VIEWS_1000)/henna_cbc_budgets_$$corner.log) || exit 1; \
+	done
+	sha256sum $(call level_views,cbc_bank,$(BASE_BANK)/views) $(call level_views,henna_cbc,$(ECO2_LAYOUT)/views) \
+	  $(R13_SDC_1000) > $(BASE_BUILD)/views.sha256
+	@wc -l < $(BASE_BUILD)/views.sha256 | sed 's/$$/ files in the manifest/'
+
+# Pictures of the band with the spare cells, and of the three groups that ECO 2 took gates
+# from, the taken gates in their own colour
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_LAYOUT)/eco2_spares.png $(ECO2_LAYOUT)/eco2_spares_taken.png
+eco2_picture = DEF=$(ECO2_LAYOUT)/henna_cbc_final.def VIEWS=$(ECO2_LAYOUT)/flow/views SPARE_MAP=$(ECO2_LAYOUT)/layout/spare_map.txt \
+  AREA="$(1)" RESOLUTION=$(2) PNG=$(3) QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -gui -no_init eco/eco2_picture.tcl > $(3).log 2>&1
+$(ECO2_LAYOUT)/eco2_spares.png: $(ECO2_LAYOUT)/henna_cbc_final.def eco/eco2_picture.tcl
+	$(call eco2_picture,0 96 437.67 197,0.08,$@)
+	convert $@ -resize 1000x -colors 32 $@
+$(ECO2_LAYOUT)/eco2_spares_taken.png: $(ECO2_LAYOUT)/henna_cbc_final.def eco/eco2_picture.tcl
+	$(call eco2_picture,128 112 188 156,0.02,$@)
+	convert $@ -resize 900x -colors 32 $@
