@@ -254,7 +254,7 @@ signoff:
 
 # Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode
 .PHONY: views
-views: views-bank eco-views views-1100
+views: views-bank eco-views views-1100 views-r13
 
 # Hand-off views beyond the layout's own: netlists, parasitics and constraints by corner and mode.
 # The top handed off is release 1.1's, the ECO's build.

@@ -37,6 +37,18 @@ section Release 1.2: the 1.1 GHz grade). The partition's views of the grade
 are those of a new layout of the partition, not of release 1.1's, and only
 the grade's top reads them.
 
+Release 1.3 is one layout for both speed grades. Its views are written by the
+same rules from the base partition (``build/r13/flow-bank/views``) and from the
+shipped top, the base top with ECO 2 (``build/r13/eco2/views``), and ``make
+views-r13`` lists them with one manifest (``build/r13/views.sha256``). The
+GDS, abstracts, netlists, parasitics and Liberty views serve both grades. The
+constraints by mode and the port budget files are written twice: with the
+1.1 GHz constraints beside the other views, and with the 1.0 GHz constraints
+in ``build/r13/views-1000``. A 1.0 GHz part takes the second set. The pins,
+pin order, outline and supply pins are those of release 1.1 at both levels,
+and the spare cells are listed in *Henna-CBC integration notes*, section
+Release 1.3.
+
 How the chip team places, clocks and powers the block is in `Henna-CBC
 integration notes <integration.rst>`__, and the budgets are derived in
 `Henna-CBC plan <plan.rst>`__, section Timing budgets.

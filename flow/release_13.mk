@@ -115,3 +115,21 @@ $(ECO2_LAYOUT)/eco2_spares.png: $(ECO2_LAYOUT)/henna_cbc_final.def eco/eco2_pict
 $(ECO2_LAYOUT)/eco2_spares_taken.png: $(ECO2_LAYOUT)/henna_cbc_final.def eco/eco2_picture.tcl
 	$(call eco2_picture,128 112 188 156,0.02,$@)
 	convert $@ -resize 900x -colors 32 $@
+
+# The sign-off's DRC on further draws of windows for the shipped layouts of both levels,
+# and the windows drawn at least once over those runs and the whole sign-offs
+DRC_SEEDS_BANK ?= 2 3 4 5
+DRC_SEEDS_TOP ?= 2 3
+DRC_SEED_CORES ?= 4
+.PHONY: drc-seeds-r13 drc-windows-r13
+drc-seeds-r13:
+	mkdir -p $(BASE_BUILD)/drc-seeds
+	for seed in $(DRC_SEEDS_BANK); do \
+	  signoff run signoff/cbc_bank_1100_base.toml -j $(DRC_SEED_CORES) --only drc --seed $$seed --out $(BASE_BUILD)/drc-seeds/bank-s$$seed \
+	    > $(BASE_BUILD)/drc-seeds/bank-s$$seed.log 2>&1 || exit 1; done
+	for seed in $(DRC_SEEDS_TOP); do \
+	  signoff run signoff/henna_cbc_1100_eco2.toml -j $(DRC_SEED_CORES) --only drc --seed $$seed --out $(BASE_BUILD)/drc-seeds/top-s$$seed \
+	    > $(BASE_BUILD)/drc-seeds/top-s$$seed.log 2>&1 || exit 1; done
+drc-windows-r13:
+	$(PYTHON_EXE) scripts/drc_windows.py build/signoff/cbc_bank_1100-base $(wildcard $(BASE_BUILD)/drc-seeds/bank-s*[0-9])
+	$(PYTHON_EXE) scripts/drc_windows.py build/signoff/henna_cbc_1100-eco2 $(wildcard $(BASE_BUILD)/drc-seeds/top-s*[0-9])
