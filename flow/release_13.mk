@@ -4,10 +4,12 @@
 # if one does. R13_SIGNOFF_FLAGS=--release for the release bars.
 
 R13_SIGNOFF_FLAGS ?=
-R13_SHIPPED = BANK=$(BASE_BANK) BANK_VIEWS=$(BASE_BANK)/views BANK_DEF=$(BASE_BANK)/final.def TOP_BUILD=$(ECO2_LAYOUT) \
+# The base's own variables first, so that any stage rule that a check reaches sees the
+# base's configurations, then the shipped top's files
+R13_SHIPPED = BANK_VIEWS=$(BASE_BANK)/views BANK_DEF=$(BASE_BANK)/final.def TOP_BUILD=$(ECO2_LAYOUT) \
   TOP_FINAL_NETLIST=$(ECO2_LAYOUT)/views/henna_cbc.v TOP_FINAL_SPEF=$(ECO2_LAYOUT)/views/henna_cbc.spef \
-  TOP_FINAL_DEF=$(ECO2_LAYOUT)/henna_cbc_final.def BANK_FLOORPLAN=$(BASE_BANK)/floorplan.def BANK_FINAL=$(BASE_BANK)/final.def
-R13_MAKE = $(MAKE) --no-print-directory $(R13_SHIPPED)
+  TOP_FINAL_DEF=$(ECO2_LAYOUT)/henna_cbc_final.def
+R13_MAKE = $(BASE_MAKE) $(R13_SHIPPED)
 
 .PHONY: signoff-r13 signoff-top-eco2 frozen-top-base flat-timing-r13 scan-shift-r13 check-final-r13 check-spares-r13 \
   check-targets-r13 views-r13

@@ -9,4 +9,4 @@ export SPARE_STITCH_TCL = flow/scripts/scan_stitch.tcl
 # Spare grid: the SRAMs' halo, and the distance from any row to a group that the grid aims at
 export SPARE_HALO = 2 2
 export SPARE_DISTANCE = 18
-export SPARE_MIN_GROUPS = 12
+export SPARE_MIN_GROUPS = 13

@@ -14,4 +14,4 @@ export SPARE_STITCH_TCL = flow/henna_cbc/scan_stitch.tcl
 export SPARE_HALO = 6 1
 export SPARE_DISTANCE = 22.5
 export SPARE_KEEPOUTS = 213.03 100.98 224.64 192.24
-export SPARE_MIN_GROUPS = 48
+export SPARE_MIN_GROUPS = 46
