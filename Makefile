@@ -34,12 +34,13 @@ BANK_PLACED := $(BANK)/placed.def
 BANK_FINAL := $(BANK)/final.def
 BANK_VIEWS := $(BANK)/views
 
-# Content key of a stage: $(call key,STAGE,FILES); the file changes only when the hash does
+# Content key of a stage: $(call key,STAGE,FILES); the file changes only when the hash does.
+# Each make writes its own scratch file, since the release run's lanes may check one key at once.
 define key
 $(BANK)/keys/$(1).sha: FORCE
 	@mkdir -p $$(@D)
-	@cat $(2) /dev/null | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@new=$$@.new.$$$$$$$$; cat $(2) /dev/null | sha256sum > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "$(1): inputs changed"; fi
 endef
 
 $(eval $(call key,synth,$(BANK_FILES) $(BANK_SOURCES) tools/synth.tcl tools/flow.mk $(BANK_SDC_FILES)))
