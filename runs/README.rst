@@ -188,3 +188,21 @@ Before the clock tree they rest on ideal clocks.
      - as in release 1.1 (frozen: 0 changes in pins, pin order, outline)
      - 0 router violations, 0 DRC violations at both levels
      - placed 13,928 per partition and 60,674 at the top (sign-off's count); synthesized 11,239 and 31,193
+   * - `2026-12-22-r13-equiv <2026-12-22-r13-equiv.rst>`_
+     - ``henna_cbc``, synthesized
+     - the top's RTL comparison on seven synthesized netlists: 160 read-count points undecided in every form of release 1.1's RTL, 0 with two kept port sums
+     - read-count path before layout: -241.9 (release 1.2's synthesis) and +80.0 (constraints read)
+     - not timed
+     - not timed
+     - not placed
+     - not routed
+     - synthesized 30,519 to 31,201 cells
+   * - `2026-12-22-r13-base <2026-12-22-r13-base.rst>`_
+     - both, release 1.3 base and ECO 2
+     - spare grids tried, the base's whole sign-offs on the development build (``cbc_bank-base``, ``cbc_bank_1100-base``, ``henna_cbc_1100-base``: SIGNOFF PASS), ECO 2's two forms
+     - partition +160.9 / +69.9 (1.0 / 1.1 GHz limits), base top +29.6 (SS, sign-off); base flat +18.6 at 909 ps; ECO 2 D-pin form -671.6, shared-select form +48.5 on its paths
+     - 0 in the kept forms
+     - +9.7 partition, +9.5 top (FF, sign-off)
+     - as in release 1.1 (frozen)
+     - 0 router violations; ECO 2 rerouted 37 nets
+     - placed 16,032 per partition and 66,025 at the top, spare cells included (169 and 598)

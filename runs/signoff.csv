@@ -97,6 +97,23 @@ henna_cbc-eco1,setup_slack_ns,0.049146
 henna_cbc-eco1,synth_cells,30519
 henna_cbc-eco1,timed_endpoints,55784
 henna_cbc-eco1,wire_length_um,1.10899e+06
+henna_cbc-eco2,bench_fill_bytes_per_cycle,31.787
+henna_cbc-eco2,bench_read_latency_max_cycles,8
+henna_cbc-eco2,bench_read_latency_min_cycles,8
+henna_cbc-eco2,bench_reads_per_cycle,8
+henna_cbc-eco2,cell_area_um2,10367.8
+henna_cbc-eco2,core_area_um2,38996.4
+henna_cbc-eco2,die_area_um2,128334
+henna_cbc-eco2,excepted_endpoints,0
+henna_cbc-eco2,exceptions,2
+henna_cbc-eco2,hold_slack_ns,0.009548
+henna_cbc-eco2,period_ns,1
+henna_cbc-eco2,power_mw,172.277
+henna_cbc-eco2,read_latency_spread_cycles,0
+henna_cbc-eco2,setup_slack_ns,0.118593
+henna_cbc-eco2,synth_cells,30994
+henna_cbc-eco2,timed_endpoints,55968
+henna_cbc-eco2,wire_length_um,1.13973e+06
 henna_cbc_1100,bench_fill_bytes_per_cycle,31.787
 henna_cbc_1100,bench_read_latency_max_cycles,8
 henna_cbc_1100,bench_read_latency_min_cycles,8
@@ -131,3 +148,20 @@ henna_cbc_1100-base,setup_slack_ns,0.029575
 henna_cbc_1100-base,synth_cells,30584
 henna_cbc_1100-base,timed_endpoints,55968
 henna_cbc_1100-base,wire_length_um,1.13921e+06
+henna_cbc_1100-eco2,bench_fill_bytes_per_cycle,31.787
+henna_cbc_1100-eco2,bench_read_latency_max_cycles,8
+henna_cbc_1100-eco2,bench_read_latency_min_cycles,8
+henna_cbc_1100-eco2,bench_reads_per_cycle,8
+henna_cbc_1100-eco2,cell_area_um2,10367.8
+henna_cbc_1100-eco2,core_area_um2,38996.4
+henna_cbc_1100-eco2,die_area_um2,128334
+henna_cbc_1100-eco2,excepted_endpoints,0
+henna_cbc_1100-eco2,exceptions,2
+henna_cbc_1100-eco2,hold_slack_ns,0.009548
+henna_cbc_1100-eco2,period_ns,0.909
+henna_cbc_1100-eco2,power_mw,175.284
+henna_cbc_1100-eco2,read_latency_spread_cycles,0
+henna_cbc_1100-eco2,setup_slack_ns,0.028354
+henna_cbc_1100-eco2,synth_cells,30994
+henna_cbc_1100-eco2,timed_endpoints,55968
+henna_cbc_1100-eco2,wire_length_um,1.13973e+06
