@@ -15,7 +15,8 @@ The layout described here is that of run 2026-12-21-release (release 1.0),
 which built both levels from a clean checkout. Release 1.1 is that layout with
 ECO 1, and the next section says what it changes. Release 1.2 is the same
 block laid out anew as a 1.1 GHz grade, and the section after that says what
-differs for the chip.
+differs for the chip. Release 1.3 is one new layout for both grades, with
+spare cells and ECO 2, in the section after that.
 
 
 Release 1.1
@@ -142,6 +143,156 @@ reads the partitions by their views, stays 2.0 ps (see Timing): on the
 grade's top the partition's FF view is at most 1.90 ps optimistic on those
 paths, against 1.63 ps on release 1.1's, and the least hold slack of the
 whole block in flat timing is +10.6 ps (run 2026-12-22-1100-release).
+
+
+Release 1.3: one layout for both grades
+=======================================
+
+Release 1.3 is one new layout of both levels that serves both speed grades:
+it is built at 909 ps and signed off with the 1.0 GHz limits and with the
+1.1 GHz limits, each sign-off reading its own grade's constraints. It has
+release 1.1's function with ECO 2 (duplicate draw-ends, below), and it is a
+drop-in for release 1.1 and release 1.2: the pins, their shapes and order,
+the outline, the supply pins and the bump map are unchanged at both levels
+(the partition's sign-off and ``make frozen-top-base`` compare each level's
+final DEF with release 1.1's and find no change). The chip takes one set of
+GDS, abstracts, netlists, parasitics and Liberty views for both grades, and
+the constraints by mode and port budget files of its grade (*Hand-off views*).
+The budgets count from the mean clock arrival at the port registers, which
+differs from release 1.1's and 1.2's (table below).
+
+.. list-table:: Figures of release 1.3 at each grade's limits (run 2026-12-23-r13-release)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 1.0 GHz limits
+     - 1.1 GHz limits
+   * - period of ``clk`` in ``func``
+     - 1,000 ps
+     - 909 ps
+   * - setup at SS / hold at FF, shipped top's sign-off
+     - +118.6 / +9.5 ps
+     - +28.4 / +9.5 ps
+   * - setup at SS / hold at FF, partition's sign-off
+     - +160.9 / +9.7 ps
+     - +69.9 / +9.7 ps
+   * - flat timing across both levels, setup at SS / hold at FF
+     - +58.7 / +9.5 ps
+     - +13.2 / +9.5 ps
+   * - mean clock arrival at the port registers, SS / FF (budget files)
+     - 445.9 / 259.0 ps
+     - 445.9 / 259.0 ps
+   * - spread of that arrival at the port registers, SS / FF
+     - 23.6 / 15.9 ps
+     - 23.6 / 15.9 ps
+   * - power at TT in the workload, whole block
+     - 172.3 mW (each partition counted at 17.70 mW; about 159.7 mW at 16.13 mW)
+     - 175.3 mW
+   * - power of one partition
+     - 16.13 mW, 12.70 mW of it in the two SRAMs
+     - 17.70 mW, 13.94 mW of it in the two SRAMs
+   * - current a rail at 0.70 V, whole block
+     - about 228 mA (from 159.7 mW)
+     - about 250 mA
+   * - current a rail, one partition
+     - 23.0 mA
+     - 25.3 mA
+   * - static drop, VDD / VSS (limit 2.5% in the top)
+     - 1.32% / 1.81%
+     - 1.32% / 1.81%
+   * - static drop in a partition, VDD / VSS (limit 0.5%)
+     - 0.19% / 0.19%
+     - 0.21% / 0.21%
+
+The mean clock arrival at the port registers is that of one layout and so
+the same at both grades; it is 33 ps later at SS than release 1.2's, so the
+strip's facing registers of a 1.1 GHz part move by that much against release
+1.2. The top's power at the 1.0 GHz limits counts each partition at its
+figure at 909 ps (17.70 mW), since the sign-off takes a partition's power from
+the partition run that judged its GDS, and that was the 1.1 GHz run; the
+currents of the 1.0 GHz column are taken from the partition's own 1.0 GHz
+figure (16.13 mW), about 159.7 mW for the block. The bumps, straps and drop
+limits are those of release 1.1, and the drop stays inside the top's 2.5% at
+both grades.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for metal-only fixes. Each group
+holds 13 cells in two rows, all placed FIRM and kept out of the macro halos,
+the port and skid fences and, at the top, the band's central column over the
+channel where the clock enters.
+
+.. list-table:: Content of a spare group (instance ``spare_gNN_NAME``)
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Names
+     - Cell
+     - Connections in the base
+   * - ``flop_1``, ``flop_2``
+     - ``SDFHx1_ASAP7_75t_L``
+     - D on the group's tie, SE on ``scan_en``, CLK on the ungated clock's
+       tree, SI and QN in a scan chain by place
+   * - ``inv_1``, ``inv_2``
+     - ``INVx2_ASAP7_75t_L``
+     - inputs on the tie, output open
+   * - ``nand2_1``, ``nand2_2``
+     - ``NAND2x1_ASAP7_75t_L``
+     - as above
+   * - ``nor2_1``, ``aoi21_1``, ``oai21_1``, ``aoi22_1``
+     - ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1`` (LVT)
+     - as above
+   * - ``xor2_1``, ``buf_1``
+     - ``XOR2x2_ASAP7_75t_L``, ``BUFx4_ASAP7_75t_L``
+     - as above
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_L``
+     - drives the group's net ``spare_gNN_low``
+
+.. list-table:: Spare grid
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Level
+     - ``cbc_bank``
+     - ``henna_cbc``
+   * - groups and cells
+     - 13 groups, 169 cells (1.05% of the placed cells)
+     - 46 groups, 598 cells (0.91%), of which 17 gates used by ECO 2
+   * - grid
+     - 4 groups along the south rows, 3 rows of 3 in the central column
+       between the SRAMs
+     - 3 rows across the band: 18 groups at 24.3 um, 14 and 14 at 31.3 um
+   * - largest distance from a cell to a group's centre
+     - 17.3 um
+     - 21.4 um (the south rows lie at least 18.8 um below a group)
+
+A metal fix takes a gate by moving its inputs off the group's tie net onto the
+nets that it needs and connecting its output, with every cell left in place;
+the other gates of the group stay tied. A taken flop keeps its chain
+connections (SI from the chain, QN feeding the next SI) and its clock; its D
+moves from the tie to the new logic, and since QN is its only output, the
+logic reads it inverted. Gates and tie cells are marked dont_touch in the
+database so that no repair moves or resizes them. Spare cells are counted
+apart from the design's cells in every figure of these notes and the README.
+
+ECO 2: duplicate draw-ends
+--------------------------
+
+ECO 2 gives a duplicate draw-end from L1 a defined outcome (*Henna-CBC
+interface*, section Duplicate draw-ends); legal traffic, pins, latency,
+throughput, reset and scan are unchanged. It was made on the base top's
+routed database as a metal-only change on 17 spare gates in three groups of
+the band: no cell was added, removed, moved or resized, 37 nets were routed
+again, and the masks M1 to M5 and V1 to V4 changed while V5 to M9 and every
+base layer stayed as they were. The partition is unchanged.
+
+The scan chains of release 1.3 hold the spare flops. Each partition chain has
+2,175 flops, and each top chain 775 or 776 top flops, a lockup latch and one
+partition chain, 2,950 or 2,951 flops in all; a chain of odd length returns
+the inverse of the bit shifted in.
 
 
 Outline and placement
@@ -801,6 +952,18 @@ What was run and what was not
        ``func``, and +4,669.9 ps and +2.3 ps in ``shift``. The testbench, in
        the same sign-off, read 8 cycles of latency for every bank, 8.000
        reads and 31.787 fill bytes per cycle.
+
+   * - 2026-12-23-r13-release
+     - Release 1.3, one layout for both grades: ``make signoff-r13`` from a
+       clean checkout built release 1.1 as the frozen start, the base at both
+       levels and ECO 2, and the whole sign-off with the release bars passed
+       at ``cbc_bank-base`` and ``cbc_bank_1100-base`` (+160.9 and +69.9 ps of
+       setup, +9.7 ps of hold) and at the shipped top ``henna_cbc-eco2`` and
+       ``henna_cbc_1100-eco2`` (+118.6 and +28.4 ps, +9.5 ps). Flat timing
+       gave +58.7 ps at 1,000 ps and +13.2 ps at 909 ps of setup at SS and
+       +9.5 ps of hold at FF. Scan shift of every chain, the reset check,
+       ECO 2's proof and probe, the spare grid, pin order, floorplan, stacks,
+       chains, targets at both periods and the views passed in the same run.
 
    * - 2026-12-22-1100-release
      - Release 1.2, the 1.1 GHz grade: ``make signoff-1100`` from a clean

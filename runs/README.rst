@@ -206,3 +206,12 @@ Before the clock tree they rest on ideal clocks.
      - as in release 1.1 (frozen)
      - 0 router violations; ECO 2 rerouted 37 nets
      - placed 16,032 per partition and 66,025 at the top, spare cells included (169 and 598)
+   * - `2026-12-23-r13-release <2026-12-23-r13-release.rst>`_
+     - both, release 1.3 at both grades
+     - release 1.3: make signoff-r13 from a clean clone of af4b85b with the release bars (SIGNOFF PASS at ``cbc_bank-base`` and ``cbc_bank_1100-base``, 30 checks each, and ``henna_cbc-eco2`` and ``henna_cbc_1100-eco2``, 31 checks each; all 12 project checks passed)
+     - partition +160.9 / +69.9, top +118.6 / +28.4 (1.0 / 1.1 GHz limits, SS, sign-off); flat +58.7 / +13.2
+     - 0
+     - +9.7 partition, +9.5 top (FF, sign-off); +9.5 flat
+     - as in release 1.1 (frozen: 0 changes in pins, pin order, outline)
+     - 0 router violations, 0 DRC violations at both levels; ECO 2 rerouted 37 nets on M1 to M5
+     - placed 16,032 per partition and 66,025 at the top, spare cells included (169 and 598); synthesized 11,202 and 30,994

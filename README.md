@@ -7,9 +7,140 @@ ports with one 128-bit slot each per cycle, 8 cycles after the request for
 every bank. It is built in ASAP7 at 1.0 GHz as one hardened bank partition,
 `cbc_bank` (two 256 x 128 SRAMs), placed eight times around a crossbar top,
 `henna_cbc`, whose 1,573 pins all leave the south edge. Release 1.2 is the
-same block as a 1.1 GHz speed grade.
+same block as a 1.1 GHz speed grade, and release 1.3 is one layout for both
+grades with spare cells and a first metal-only ECO.
 
-![Top level of release 1.1 routed: eight partitions around the crossbar band](runs/2026-12-22-release-top.png)
+![Top level of release 1.3 routed, the base top of run 2026-12-23-r13-release: eight partitions around the crossbar band (ECO 2 reroutes 37 of its nets)](runs/2026-12-23-r13-top.png)
+
+## Release 1.3 (one layout for both grades, spare cells, ECO 2)
+
+**Signed off at both grades.** Release 1.3 is commit af4b85b: one new
+layout of both levels with release 1.1's function, built at 909 ps with spare
+cells, and ECO 2 on its top as a metal-only change. One `make signoff-r13
+R13_SIGNOFF_FLAGS=--release` from a clean clone of that commit, with `build/`
+linked to an empty folder, built release 1.1 as the frozen start beside the
+base and ECO 2, ran the whole sign-off with the release bars and ended in
+**SIGNOFF PASS at `cbc_bank-base` and `cbc_bank_1100-base` (30 checks each)
+and at the shipped top `henna_cbc-eco2` and `henna_cbc_1100-eco2` (31 checks
+each)**, each with its own grade's limits and constraints, with all 12 of the
+project's checks passing at both periods, in 2 hours 12 minutes. The run is
+recorded in [runs/2026-12-23-r13-release.rst](runs/2026-12-23-r13-release.rst),
+and every figure of release 1.3 below comes from it (run
+2026-12-23-r13-release, commit af4b85b). The development of the base and of
+ECO 2 is recorded in [runs/2026-12-22-r13-base.rst](runs/2026-12-22-r13-base.rst).
+
+![Crossbar band of release 1.3's shipped top with its 46 spare groups in green](runs/2026-12-23-r13-band.png)
+
+![Three spare groups beside the draw table, 60 x 44 um: in red the 17 spare gates that ECO 2 took, in green the other spare cells](runs/2026-12-23-r13-spares.png)
+
+| target | specification | release 1.1, 1.0 GHz | release 1.2, 1.1 GHz | release 1.3, 1.0 GHz / 1.1 GHz limits |
+|---|---|---|---|---|
+| setup at SS, 30 ps uncertainty, 5% OCV | slack >= 0 at the grade's period | partition +68.4 ps, top +49.1 ps (sign-off); flat +38.3 ps | partition +66.8 ps, top +32.0 ps (sign-off); flat +12.3 ps | partition +160.9 / +69.9 ps, top +118.6 / +28.4 ps (sign-off); flat +58.7 / +13.2 ps |
+| hold at FF, 8 ps uncertainty | slack >= 0 | partition +9.0 ps, top +9.1 ps (sign-off); flat +2.8 ps | partition +9.6 ps, top +11.5 ps (sign-off); flat +10.6 ps | partition +9.7 ps, top +9.5 ps (sign-off, both grades); flat +9.5 (both periods) ps |
+| scan shift at 100 MHz, full scan with clock gating | timed in mode `shift`; every chain shifts | met at both levels; 2 + 16 chains shift | met at both levels (top +4,699.6 ps setup in sign-off); 2 + 16 chains shift | met at both levels (top +4,664.8 ps setup in sign-off); 2 + 16 chains shift, spare flops included |
+| south-edge budgets (400, 400, 450, 500 ps) | slack >= 0 with these budgets | met within the top's slack | met within the top's slack | met within the top's slack at both grades |
+| read latency, equal for all banks | at most 8 cycles, spread 0 | 8 and 8 cycles | 8 and 8 cycles | 8 and 8 cycles |
+| throughput, sustained workload | 8 reads and 32 bytes of fill per cycle | 8.000 reads, 31.787 bytes | 8.000 reads, 31.787 bytes | 8.000 reads, 31.787 bytes, also with duplicate draw-ends in the traffic |
+| stray fill beats | dropped when no prefetch is outstanding | 548 of 548 dropped | same RTL | same rule; the locked bench passes on ECO 2's RTL |
+| duplicate draw-ends (ECO 2) | a duplicate marks no page; one of an active draw is dropped | - | - | six bench cases pass; the first two fail on release 1.1's RTL |
+| static IR drop | 0.5% partition, 2.5% top, per rail | partition 0.19% / 0.18%; top 1.18% / 1.63% | partition 0.20% / 0.20%; top 1.28% / 1.76% | partition 0.19% / 0.19% (1.0 GHz) and 0.21% / 0.21% (1.1 GHz); top 1.32% / 1.81% (1.0 GHz) and 1.32% / 1.81% (1.1 GHz) |
+| power, TT, sustained workload | reported (SRAM 3.5 mW, grade 3.85 mW per active macro) | top 155.7 mW, partition 15.9 mW | top 170.1 mW, partition 17.16 mW | top 172.3 / 175.3 mW, partition 16.13 / 17.70 mW |
+| die areas | at most 10,143 and 128,334 um2 | 10,143 and 128,334 um2 | 10,143 and 128,334 um2 (outlines frozen) | 10,143 and 128,334 um2 (outlines frozen) |
+| pins, pin order, outline against release 1.1 | unchanged (frozen) | - | 0 changes at both levels | 0 changes at both levels |
+| channels between partitions | at most 12 um | 11.61 um | 11.61 um | 11.61 um |
+| routing layers | partition M1 to M6, top M1 to M7, power M8 and M9 | as specified | as specified | as specified |
+| SLVT share, spare cells apart | at most 28% of each level's cells | partition 1 of 15,428, top 8.8% | partition 456 of 13,928 (3.3%), top 8,425 of 60,674 (13.9%) | partition 15 of 15,863 (0.1%), top 9,217 of 65,427 (14.1%) |
+| clock at port registers across levels | within 5% of the period of the mean | within 28.4 ps at SS, 19.8 ps at FF | within 26.7 ps at SS, 17.4 ps at FF (limit 45.5 ps) | within 36.0 ps at SS, 22.0 ps at FF (limits 50 and 45.5 ps) |
+| DRC, LVS, router | no class of error beyond a stock block's | none | none at either level; LVS passes at both | none at either level at both grades; LVS passes; 0 router violations |
+| cells, synthesized | ceilings 22,400 and 62,000 | 11,180 and 30,519 | 11,239 and 31,193 | 11,202 and 30,994 (ECO 2's synthesis; the base's 30,584) |
+| spare cells | groups of about 12 on a grid, every cell within about 20 um of a group | - | - | partition 13 groups of 13 (169 cells, 17.3 um at most); top 46 groups (598 cells, 21.4 um at most) |
+| ECO 2 (goals set before the first run) | 0 cells added, removed, moved or resized; spare gates as the proved patch; at most 100 nets rerouted; V5 to M9 unchanged | - | - | 0, 0, 0, 0; 17 spare gates for a 17-gate patch; 37 nets rerouted; masks changed M1 to M5 and V1 to V4 only |
+
+Figures through the SRAMs rest on the macro's typical-only model and are
+estimates, and so do the power and the drop. Release 1.1's figures come from
+run 2026-12-22-release (commit 40973a8), release 1.2's from run
+2026-12-22-1100-release (commit 092b61e) and release 1.3's from run
+2026-12-23-r13-release (commit af4b85b). What differs for the chip team, the spare
+cells and ECO 2 are in [doc/integration.rst](doc/integration.rst), section
+Release 1.3, and the views (`make views-r13`) in [doc/views.rst](doc/views.rst).
+
+### What changed for release 1.3
+
+- One new layout of both levels, built at 909 ps with release 1.1's function,
+  signed off with both grades' limits, each sign-off reading its own grade's
+  constraints (`cbc_bank-base`, `cbc_bank_1100-base`, `henna_cbc-eco2`,
+  `henna_cbc_1100-eco2`). Each level is a drop-in for release 1.1: the
+  partition's frozen table and the base top's (`make frozen-top-base`) find no
+  change in pins, pin order or outline against release 1.1's final DEF.
+- Spare groups at both levels (`flow/scripts/spare_place.tcl`), counted
+  apart in every figure, with a check of the grid and its probe (`make
+  check-spares`, `make check-spares-probe`). At the top the groups keep out of
+  the port and skid fences and the band's central column, so the grid aims at
+  22.5 um there and gives 21.4 um at most
+  ([runs/2026-12-22-r13-base.rst](runs/2026-12-22-r13-base.rst)).
+- The base's synthesis reads the grade's constraints, which release 1.2's did
+  not (it was built with no clock; see [tools/](tools/README.rst)), and keeps
+  the draw table's input nets by name.
+- ECO 2: a draw-end of an active draw is dropped and any other clears its
+  tag's mask, so a duplicate draw-end from L1 marks no page
+  ([doc/interface.rst](doc/interface.rst), section Duplicate draw-ends; review
+  rows B1 to B3). The page-lifetime model has duplicate draw-ends (variant 8
+  passes, 9 and 10 fail on the old table), the bench gains six cases in a
+  patch of its own, and nine hand-made mutants of the ECO's lines are all
+  caught (`make eco2-mutants`).
+- ECO 2 is a metal-only change on the base top's routed database: a 17-gate
+  patch, proved on the base's synthesized netlist before layout (`make
+  eco2-equiv-netlist`; `make eco2-equiv-probe` sees a patch without the
+  active term fail), on 17 spare gates, routed with every other net held.
+  The first form gated each mask D pin, took 51 gates and missed 909 ps by
+  672 ps; the kept form gates each tag's shared hold select.
+- The top's equivalence finding of release 1.2 is answered with its cause
+  ([runs/2026-12-22-r13-equiv.rst](runs/2026-12-22-r13-equiv.rst)): the RTL
+  writes each read count as 16 conditional steps and synthesis builds one
+  adder tree, so the check's bounded proof leaves bits 1 to 10 of every
+  page's count. No synthesis setting closes it; an RTL form with two kept
+  port sums does (0 points), but the base keeps release 1.1's RTL.
+- CI runs in two lanes and adds the new configurations' lock and design
+  checks, ECO 2's bench cases and the base partition's early sign-off
+  (@@CI@@).
+
+### Open in release 1.3
+
+- The top's RTL comparison is still not a full proof at either grade: 160 of
+  40,183 compare points, bits 1 to 10 of every page's
+  `u_pages.read_count_q`, rest on 20,000 random cycles (the rtl check's note
+  in run 2026-12-23-r13-release). The cause is the RTL's form, and the form
+  that closes it changes the page tracker's sources, which the base keeps as
+  release 1.1's ([runs/2026-12-22-r13-equiv.rst](runs/2026-12-22-r13-equiv.rst)).
+  The equiv check of the final netlist against synthesis has no open point.
+- The sign-off's DRC runs on a sample of windows. Over the release run's whole
+  sign-off and further draws of the same layouts (`--seed`, identical final
+  DEFs on the development build), 489 of the top's 1,320 windows and
+  64 of the partition's 121 were drawn at least once, and every run
+  passed.
+- At the top every cell is within 21.4 um of a spare group, not 20 um: the
+  groups keep out of the port and skid fences, and a grid dense enough for
+  20 um (72 groups) cost 14 ps of routed setup. The spare-grid check holds
+  the top to 22.5 um. Our check cannot see dont_touch in a DEF, so that the
+  spare gates are held from repair rests on the insertion script and on the
+  flow's own reports.
+- ECO 2 gates each tag's shared hold select of the mask bits, not each
+  mask bit's D pin as the plan first put it; the D-pin form missed 909 ps by
+  672 ps (review row B3).
+- The power of the shipped top with the 1.0 GHz limits (172.3 mW) counts each
+  partition at its 909 ps figure (17.70 mW), since the sign-off takes the
+  power of a partition from the run that judged its GDS; with the partition's
+  1.0 GHz figure (16.13 mW) the block reads about 159.7 mW.
+- Carried from earlier releases: the review draw's surviving mutant
+  (`--seed 2`, the partitions' reset released early, caught by `make xcheck`;
+  the draw was not rerun on release 1.3), the undefined stray beat for a page
+  with a prefetch truly outstanding, and the one undefined duplicate
+  draw-end (after the done pulse of the tag's next draw), no ATPG, and the
+  chip-level halo and spacing not checked. The scan chains are 2,950 or 2,951
+  flops long, spare flops included.
+- Release 1.2's synthesis read no clock (its constraints source a file that
+  synthesis refused). Release 1.2 stays as built and signed off; the base
+  reads the constraints.
 
 ## Release 1.2 (1.1 GHz grade)
 
@@ -29,25 +160,8 @@ commit 092b61e); release 1.1's come from run 2026-12-22-release.
 
 ![Top level of the 1.1 GHz grade routed](runs/2026-12-22-1100-top.png)
 
-| target | specification | release 1.1, 1.0 GHz | release 1.2, 1.1 GHz |
-|---|---|---|---|
-| setup at SS, 30 ps uncertainty, 5% OCV | slack >= 0 at the grade's period | partition +68.4 ps, top +49.1 ps (sign-off); flat +38.3 ps | partition +66.8 ps, top +32.0 ps (sign-off); flat +12.3 ps |
-| hold at FF, 8 ps uncertainty | slack >= 0 | partition +9.0 ps, top +9.1 ps (sign-off); flat +2.8 ps | partition +9.6 ps, top +11.5 ps (sign-off); flat +10.6 ps |
-| scan shift at 100 MHz, full scan with clock gating | timed in mode `shift`; every chain shifts | met at both levels; 2 + 16 chains shift | met at both levels (top +4,699.6 ps setup in sign-off); 2 + 16 chains shift |
-| south-edge budgets (400, 400, 450, 500 ps) | slack >= 0 with these budgets | met within the top's slack | met within the top's slack |
-| read latency, equal for all banks | at most 8 cycles, spread 0 | 8 and 8 cycles | 8 and 8 cycles |
-| throughput, sustained workload | 8 reads and 32 bytes of fill per cycle | 8.000 reads, 31.787 bytes | 8.000 reads, 31.787 bytes |
-| stray fill beats | dropped when no prefetch is outstanding | 548 of 548 dropped | same RTL; the twelve bench runs, stray cases included, pass in the grade's sign-off |
-| static IR drop | 0.5% partition, 2.5% top, per rail | partition 0.19% / 0.18%; top 1.18% / 1.63% | partition 0.20% / 0.20%; top 1.28% / 1.76% |
-| power, TT, sustained workload | reported (SRAM 3.5 mW, grade 3.85 mW per active macro) | top 155.7 mW, partition 15.9 mW | top 170.1 mW, partition 17.16 mW (13.94 mW in its SRAMs) |
-| die areas | at most 10,143 and 128,334 um2 | 10,143 and 128,334 um2 | 10,143 and 128,334 um2 (outlines frozen) |
-| pins, pin order, outline against release 1.1 | unchanged (frozen) | - | 0 changes at both levels |
-| channels between partitions | at most 12 um | 11.61 um | 11.61 um |
-| routing layers | partition M1 to M6, top M1 to M7, power M8 and M9 | as specified | as specified |
-| SLVT share | at most 28% of each level's cells | partition 1 of 15,428, top 8.8% | partition 456 of 13,928 (3.3%), top 8,425 of 60,674 (13.9%) |
-| clock at port registers across levels | within 5% of the period of the mean (50 ps, grade 45.5 ps) | within 28.4 ps at SS, 19.8 ps at FF | within 26.7 ps at SS, 17.4 ps at FF (limit 45.5 ps); the target script fails on a 46 ps spread, as it must |
-| DRC, LVS, router | no class of error beyond a stock block's | none | none at either level; LVS passes at both; 0 router violations |
-| cells | ceilings 22,400 and 62,000 synthesized | 11,180 and 30,519 | 11,239 and 31,193 |
+Its figures stand beside release 1.1's and 1.3's in the targets table of
+Release 1.3 above.
 
 Figures through the SRAMs rest on the macro's typical-only model and are
 estimates, and so do the power and the drop. What differs for the chip team
@@ -227,7 +341,11 @@ It also runs the lock, design, bench, coverage and mutant checks of the
 shipped top's configuration (`signoff/henna_cbc_eco.toml`) on the patched
 sources, and the grade's lock and design checks and the early sign-off of
 both grade levels (the partition's placed database, the top's synthesized
-netlist). `make signoff` rebuilds both levels of release 1.0 and the ECO to
+netlist), and for release 1.3 the lock and design checks of the base's and
+the shipped top's configurations, the bench of the shipped top (the locked
+runs and ECO 2's cases on ECO 2's RTL) and the early sign-off of the base
+partition. The steps run in two lanes side by side, the sign-off checks in
+one and the flow in the other. `make signoff` rebuilds both levels of release 1.0 and the ECO to
 GDS, runs the whole sign-off of the partition and of the shipped top and then
 the project's own checks (about an hour on 15 cores); with
 `BANK_SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release` it is the release
@@ -235,8 +353,14 @@ run. `make signoff-1100 GRADE_SIGNOFF_FLAGS=--release` is release 1.2's
 release run: it builds release 1.1 as the frozen start and the 1.1 GHz grade
 at both levels, runs the whole sign-off of `cbc_bank_1100` and
 `henna_cbc_1100` and the project's own checks on the grade (about 80 minutes
-on 15 cores). `make views` builds every hand-off view of both grades, and
-`make model` runs the protocol models.
+on 15 cores). `make signoff-r13 R13_SIGNOFF_FLAGS=--release` is release 1.3's
+release run: it builds release 1.1 as the frozen start beside the base and
+ECO 2, runs the whole sign-off of the base partition and the shipped top with
+both grades' limits, and the project's own checks at both periods, in two
+lanes (2 hours 12 minutes on 15 cores). `make views` builds every hand-off view of
+all releases, `make drc-seeds-r13` and `make drc-windows-r13` run the
+sign-off's DRC on further draws of windows and count them, and `make model`
+runs the protocol models.
 
 The project needs the installed synthesis, layout, simulation and equivalence
 tools, OpenROAD-flow-scripts with the ASAP7 platform, Verilator, KLayout and
