@@ -169,6 +169,14 @@ so the draws favour some windows. A top seed took about 50 minutes on three
 to four cores; more were not run in the time. The rest of the windows were
 never checked by the deck.
 
+Continuous integration
+----------------------
+
+``.ci/run`` in a clean clone of af4b85b, with ``env -i`` and an empty HOME,
+passed all 18 steps in 694 s (11 min 34 s), six sign-off steps in one lane and
+twelve flow steps in the other. Its first minutes ran beside the last
+sign-off of this run.
+
 Sign-off notes
 --------------
 
