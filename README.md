@@ -138,6 +138,11 @@ Release 1.3, and the views (`make views-r13`) in [doc/views.rst](doc/views.rst).
   draw-end (after the done pulse of the tag's next draw), no ATPG, and the
   chip-level halo and spacing not checked. The scan chains are 2,950 or 2,951
   flops long, spare flops included.
+- Releases 1.1 and 1.2 stay buildable from main. The release run rebuilt
+  release 1.1's final DEFs byte for byte as before (f7a78383cb33,
+  ce54b9f497f1, 3d8ec54d8a74); `make signoff-1100` was not rerun, and its
+  rules and synthesis settings are unchanged (the two new synthesis settings
+  are off unless a make sets them).
 - Release 1.2's synthesis read no clock (its constraints source a file that
   synthesis refused). Release 1.2 stays as built and signed off; the base
   reads the constraints.
