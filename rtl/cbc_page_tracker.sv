@@ -33,7 +33,14 @@ module cbc_page_tracker
   output logic [PAGE_W-1:0]                 allocate_choice,
   output logic [PAGE_W:0]                   free_count,
 
-  output logic [NUM_PAGES-1:0]              page_complete
+  output logic [NUM_PAGES-1:0]              page_complete,
+
+  // Prefetch counts and the updates not yet counted, for the fill head's stray test
+  output logic [NUM_PAGES-1:0][$clog2(BEATS_PER_RANGE + 1)-1:0] prefetch_count,
+  output logic                              counting_prefetch_valid,
+  output logic [PAGE_W-1:0]                 counting_prefetch_page,
+  output logic                              counting_dispatch_valid,
+  output logic [PAGE_W-1:0]                 counting_dispatch_page
 );
 
   localparam int READ_COUNT_W = 11;
@@ -162,6 +169,12 @@ module cbc_page_tracker
       page_complete[g] = beat_count_q[g] == BEAT_COUNT_W'(BEATS_PER_RANGE);
     end
   end
+
+  assign prefetch_count = prefetch_count_q;
+  assign counting_prefetch_valid = prefetch_valid_q;
+  assign counting_prefetch_page = prefetch_page_q;
+  assign counting_dispatch_valid = dispatch_valid_q;
+  assign counting_dispatch_page = dispatch_page_q;
 
   // Allocation prefers the parity that the previous draw did not use
   always_comb begin

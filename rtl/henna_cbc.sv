@@ -78,6 +78,11 @@ module henna_cbc
   logic                                               fifo_head_config;
   logic [FILL_ID_W-1:0]                               fifo_head_id;
   logic [BEAT_BITS-1:0]                               fifo_head_data;
+  logic [NUM_PAGES-1:0][$clog2(BEATS_PER_RANGE + 1)-1:0] prefetch_count;
+  logic                                               counting_prefetch_valid;
+  logic [PAGE_W-1:0]                                  counting_prefetch_page;
+  logic                                               counting_dispatch_valid;
+  logic [PAGE_W-1:0]                                  counting_dispatch_page;
   logic                                               fifo_pop;
   logic                                               command_full;
   logic                                               command_push;
@@ -199,6 +204,11 @@ module henna_cbc
     .head_id          (fifo_head_id),
     .head_data        (fifo_head_data),
     .pop              (fifo_pop),
+    .prefetch_count          (prefetch_count),
+    .counting_prefetch_valid (counting_prefetch_valid),
+    .counting_prefetch_page  (counting_prefetch_page),
+    .counting_dispatch_valid (counting_dispatch_valid),
+    .counting_dispatch_page  (counting_dispatch_page),
     .command_full     (command_full),
     .command_push     (command_push),
     .command_draw     (command_push_draw),
@@ -277,7 +287,12 @@ module henna_cbc
     .allocate_prefer_odd (allocate_prefer_odd),
     .allocate_choice     (allocate_choice),
     .free_count          (free_count),
-    .page_complete       (page_complete)
+    .page_complete       (page_complete),
+    .prefetch_count          (prefetch_count),
+    .counting_prefetch_valid (counting_prefetch_valid),
+    .counting_prefetch_page  (counting_prefetch_page),
+    .counting_dispatch_valid (counting_dispatch_valid),
+    .counting_dispatch_page  (counting_dispatch_page)
   );
 
   cbc_top_draw_table u_draws (
