@@ -1,5 +1,8 @@
 # Henna-CBC build: every result is made in build/ from the committed files.
 # Stages rerun when the content of their inputs changes (keys/*.sha), not on dates alone.
+# Main holds release 1.4: one layout of both speed grades, built at 909 ps with spare cells,
+# signed off with the 1.0 GHz and the 1.1 GHz limits. Earlier releases build from their own
+# commits (flow/releases.mk).
 
 include tools/flow.mk
 include model/model.mk
@@ -10,22 +13,24 @@ all: bank top
 bank: check-bank-place timing-bank equivalence-bank early-bank views-bank timing-bank-routed picture-bank
 
 BANK := build/flow-bank
-# Folder of the constraints: a speed grade's own folder holds files that set its period and
-# read these
-SDC_DIR := constraints
+# Folder of the constraints that the layout reads: the 1.1 GHz grade's, whose files set the
+# period and source the common ones in constraints/. Synthesis finds those there.
+SDC_DIR := constraints/1100
+export SYNTH_SDC_DIR := constraints
 BANK_FILES ?= rtl/bank.f
 BANK_SOURCES = $(shell grep -v '^\#' $(BANK_FILES) 2>/dev/null)
 BANK_CONFIG := flow/cbc_bank/config.mk
-# A grade's configuration reads this one, which then counts among a stage's inputs too,
-# as do the files that a derived configuration reads (BANK_CONFIG_INCLUDES)
+# Files that a derived configuration reads count among a stage's inputs too (BANK_CONFIG_INCLUDES)
 BANK_CONFIG_INCLUDES ?=
 BANK_CONFIGS = $(sort $(BANK_CONFIG) flow/cbc_bank/config.mk $(BANK_CONFIG_INCLUDES))
-# Scripts of the placement step beyond the stitching, for a derived configuration
-BANK_PLACE_FILES ?=
+# Scripts of the placement step beyond the stitching: the spare groups
+BANK_PLACE_FILES ?= flow/scripts/spare_place.tcl
 BANK_SDC := $(SDC_DIR)/cbc_bank_func.sdc
 # The constraints that a grade's file reads count among a stage's inputs too
 BANK_SDC_FILES := $(sort $(BANK_SDC) constraints/cbc_bank_func.sdc)
-BANK_SIGNOFF_CONFIG := signoff/cbc_bank.toml
+# Early sign-off and CI read the grade's configuration; the whole sign-off runs both
+BANK_SIGNOFF_CONFIG := signoff/cbc_bank_1100.toml
+BANK_SIGNOFF_CONFIGS := signoff/cbc_bank.toml signoff/cbc_bank_1100.toml
 BANK_WORK := $(abspath $(BANK))/flow
 BANK_RESULTS := $(BANK_WORK)/results/asap7/cbc_bank/base
 BANK_NETLIST := $(BANK)/synth/cbc_bank.v
@@ -181,22 +186,42 @@ $(BANK)/routed.png: $(BANK_FINAL) flow/scripts/picture.tcl
 	$(call picture,$(BANK_FINAL),$@,$(BANK)/picture_routed.log)
 	convert $@ -colors 16 $@
 
-# Whole sign-off of the partition, from the sources to GDS and views;
-# BANK_SIGNOFF_FLAGS=--record renews the partition's row of runs/signoff.csv
+# Whole sign-off of the partition with both grades' limits, each with its own constraints,
+# from the sources to GDS and views; BANK_SIGNOFF_FLAGS=--release for the release bars
 BANK_SIGNOFF_FLAGS ?=
 BANK_SIGNOFF_CORES ?= 8
 signoff-bank: final-bank views-bank
-	signoff run $(BANK_SIGNOFF_CONFIG) -j $(BANK_SIGNOFF_CORES) $(BANK_SIGNOFF_FLAGS) > $(BANK)/signoff.log 2>&1; \
-	  status=$$?; tail -60 $(BANK)/signoff.log; exit $$status
+	@status=0; for config in $(BANK_SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  signoff run $$config -j $(BANK_SIGNOFF_CORES) $(BANK_SIGNOFF_FLAGS) > $(BANK)/signoff-$$name.log 2>&1 || status=1; \
+	  echo "== $$name"; tail -40 $(BANK)/signoff-$$name.log; \
+	done; exit $$status
 
-# Sign-off of the sources and the bench, as continuous integration runs it
+# The held bench: the locked bench with both ECO bench patches, in build/bench/tb
+BENCH_SRC := build/bench
+BENCH_PATCHES := eco/tb.patch eco/eco2_tb.patch
+.PHONY: bench-sources
+bench-sources: $(BENCH_SRC)/patched
+$(BENCH_SRC)/patched: $(BENCH_PATCHES) $(wildcard tb/* tb/models/*)
+	rm -rf $(BENCH_SRC)
+	mkdir -p $(BENCH_SRC)
+	cp -r tb $(BENCH_SRC)/
+	for patch in $(BENCH_PATCHES); do patch -s -p1 -d $(BENCH_SRC) < $$patch || exit 1; done
+	touch $@
+BENCH_FILES = $(addprefix $(BENCH_SRC)/,$(shell cat tb/bench.f))
+
+# Sign-off of the sources and the bench, as continuous integration runs it: the bench,
+# coverage and mutants with the 1.0 GHz configuration of each level, lock and design with
+# the grade's
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 CI_SIGNOFF_CORES := 8
-ci-signoff-bank:
-	signoff run signoff/cbc_bank.toml -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) --out $(BANK)/signoff-ci
+ci-signoff-bank: bench-sources
+	signoff run signoff/cbc_bank.toml -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) --out build/signoff-ci/cbc_bank
+	signoff run signoff/cbc_bank_1100.toml -j $(CI_SIGNOFF_CORES) --only lock,design --out build/signoff-ci/cbc_bank_1100
 
-ci-signoff-top:
+ci-signoff-top: bench-sources
 	signoff run signoff/henna_cbc.toml -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) --out build/signoff-ci/henna_cbc
+	signoff run signoff/henna_cbc_1100.toml -j $(CI_SIGNOFF_CORES) --only lock,design --out build/signoff-ci/henna_cbc_1100
 
 # Top level, from its own include, which names its targets in TOP_TARGETS and TOP_CI_STEPS
 TOP_TARGETS ?=
@@ -211,30 +236,19 @@ early-top-synth: synth-top views-bank
 
 TOP_CI_STEPS = early-top-synth
 
-# Continuous integration: every step runs, and the run fails if one does
-# in two lanes side by side: sign-off of the sources and benches at 8 threads, and the flow
-# through placement at 4. The patched sources that both lanes read are made first.
-CI_SOURCES = eco-sources eco2-sources
-CI_SIGNOFF_STEPS = ci-signoff-bank ci-signoff-top ci-signoff-eco ci-signoff-1100 ci-signoff-base ci-signoff-eco2
-CI_FLOW_STEPS = early-bank-1100 early-top-synth-1100 check-bump-map xcheck check-bank-placed check-bank-place timing-bank \
-  equivalence-bank early-bank $(TOP_CI_STEPS) scan-shift-bank early-bank-base
-CI_STEPS = $(CI_SIGNOFF_STEPS) $(CI_FLOW_STEPS)
-ci:
-	$(MAKE) --no-print-directory $(CI_SOURCES)
-	$(call two_lanes,$(CI_SIGNOFF_STEPS),$(CI_FLOW_STEPS),sign-off)
 include scripts/checks.mk
 
 # The partition scan shift reads its routed netlist
 scan-shift-bank: views-bank
 
-# Bench runs in both simulators, outside sign-off
+# Bench runs in both simulators, outside sign-off: the held bench's runs of the design
+# files, and ECO 2's bench cases alone
+SIM_RUNS = $(shell python3 -c "import json; print(' '.join(a.replace(' +', ',').lstrip('+') for a in json.load(open('designs/henna_cbc.json'))['bench']['plusargs']))") \
+  test=duplicate_reused test=duplicate_next_draw test=duplicate_back_to_back test=duplicate_unstarted \
+  test=duplicate_reset test=duplicate_traffic
+sim sim-poppy: bench-sources
 include tools/sim.mk
-
-# Release 1.1: whole sign-off of the partition and of the shipped top (release 1.0's top
-# with ECO 1) from the sources, then the project's own checks; every step runs, and the run
-# fails if one does. Release 1.0's top keeps its own sign-off as signoff-top.
-SIGNOFF_STEPS = signoff-bank eco-signoff-top timing-bank-routed eco-sim eco-xcheck scan-shift-bank eco-scan-shift \
-  eco-flat-timing eco-check-final eco-check-targets
+SIM_BENCH_FILES = $(BENCH_FILES)
 
 # The bump list and the drop check's feed points, against their generator
 .PHONY: check-bump-map
@@ -249,31 +263,35 @@ check-top-final: check-bump-map
 	python3 scripts/check_pin_order.py $(TOP_FINAL) flow/henna_cbc/pin_order.txt $(TOP_BUILD)/flow/views/cbc_bank.lef
 	python3 scripts/check_top_floorplan.py $(TOP_FINAL) flow/henna_cbc/config.mk $(TOP_BUILD)/flow/views/cbc_bank.lef
 	python3 scripts/check_scan_chains.py $(TOP_FINAL) --partition $(BANK_DEF) --write $(TOP_BUILD)/scan_chains_final.txt
-.PHONY: signoff
-signoff:
-	scripts/run_steps.sh $(SIGNOFF_STEPS)
 
 # Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode
-.PHONY: views
-views: views-bank eco-views views-1100 views-r13
-
-# Hand-off views beyond the layout's own: netlists, parasitics and constraints by corner and mode.
-# The top handed off is release 1.1's, the ECO's build.
-HANDOFF_TOP := eco-views
-HANDOFF_TOP_VIEWS := build/eco/views
+# (the grade's constraints) beside constraints by mode and port budgets with the 1.0 GHz
+# constraints, with one manifest
 include flow/views.mk
 
-# ECO 1 on release 1.0
-include eco/eco.mk
-
-# The 1.1 GHz grade
-include flow/grade_1100.mk
-
-# Release 1.3: the base with spare cells
-include flow/base.mk
+# Spare cells, earlier releases, the release run
 include flow/spares.mk
+include flow/releases.mk
+include flow/release.mk
 
-# Release 1.3: ECO 2 on the base, and the release run
-include eco/eco2.mk
-include eco/eco2_layout.mk
-include flow/release_13.mk
+# Two lists of make steps side by side, each step after the other in its lane; every step
+# runs, and the call fails if one does: $(call two_lanes,STEPS,OTHER_STEPS,NAME)
+define two_lanes
+	mkdir -p build/steps
+	scripts/run_steps.sh $(1) > build/steps/lane-$(3).log 2>&1 & lane=$$!; \
+	  scripts/run_steps.sh $(2); status=$$?; \
+	  wait $$lane || status=1; \
+	  echo "lane $(3):"; cat build/steps/lane-$(3).log; \
+	  exit $$status
+endef
+
+# Continuous integration: every step runs, and the run fails if one does, in two lanes side
+# by side: sign-off of the sources and benches at 8 threads, and the flow through placement
+# and the partition's layout at 4. The held bench that both lanes read is made first.
+CI_SIGNOFF_STEPS = ci-signoff-bank ci-signoff-top
+CI_FLOW_STEPS = check-bump-map xcheck gated-clock-sim gated-clock-probe-open gated-clock-probe-miss check-bank-placed \
+  check-bank-place timing-bank equivalence-bank early-bank $(TOP_CI_STEPS) scan-shift-bank
+CI_STEPS = $(CI_SIGNOFF_STEPS) $(CI_FLOW_STEPS)
+ci:
+	$(MAKE) --no-print-directory bench-sources
+	$(call two_lanes,$(CI_SIGNOFF_STEPS),$(CI_FLOW_STEPS),sign-off)

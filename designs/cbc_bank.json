@@ -40,9 +40,9 @@
       "rtl/cbc_return_arbiter.sv",
       "rtl/cbc_top_return_select.sv",
       "rtl/henna_cbc.sv",
-      "tb/cbc_reference_model.sv",
-      "tb/cbc_l1_model.sv",
-      "tb/henna_cbc_tb.sv"
+      "build/bench/tb/cbc_reference_model.sv",
+      "build/bench/tb/cbc_l1_model.sv",
+      "build/bench/tb/henna_cbc_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_bank0",
@@ -55,14 +55,14 @@
       "+test=skid_overflow",
       "+test=pending_reuse",
       "+test=fill_pressure",
-      "+test=draw_reuse",
+      "+test=draw_reuse +then=duplicate",
       "+test=credits",
-      "+test=reset",
+      "+test=reset +then=stray",
       "+test=workload"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "tb/cbc_reference_model.sv",
+  "model": "build/bench/tb/cbc_reference_model.sv",
   "macros": [
     "fakeram_256x128"
   ],
@@ -70,7 +70,7 @@
   "flow": {
     "config": "flow/cbc_bank/config.mk",
     "sdc": [
-      "constraints/cbc_bank_func.sdc"
+      "constraints/1100/cbc_bank_func.sdc"
     ]
   },
   "goal": {

@@ -1,14 +1,14 @@
 {
   "top": "cbc_bank",
   "files": [
-    "build/eco/src/rtl/cbc_pkg.sv",
-    "build/eco/src/rtl/cbc_clock_gate.sv",
-    "build/eco/src/rtl/cbc_sram.sv",
-    "build/eco/src/rtl/cbc_request_queue.sv",
-    "build/eco/src/rtl/cbc_slot_arbiter.sv",
-    "build/eco/src/rtl/cbc_pending_write_buffer.sv",
-    "build/eco/src/rtl/cbc_return_queue.sv",
-    "build/eco/src/rtl/cbc_bank.sv"
+    "rtl/cbc_pkg.sv",
+    "rtl/cbc_clock_gate.sv",
+    "rtl/cbc_sram.sv",
+    "rtl/cbc_request_queue.sv",
+    "rtl/cbc_slot_arbiter.sv",
+    "rtl/cbc_pending_write_buffer.sv",
+    "rtl/cbc_return_queue.sv",
+    "rtl/cbc_bank.sv"
   ],
   "inc": [],
   "clocks": [
@@ -26,23 +26,23 @@
   "bench": {
     "top": "henna_cbc_tb",
     "files": [
-      "build/eco/src/rtl/cbc_reset_control.sv",
-      "build/eco/src/rtl/cbc_rename_table.sv",
-      "build/eco/src/rtl/cbc_request_credits.sv",
-      "build/eco/src/rtl/cbc_top_request.sv",
-      "build/eco/src/rtl/cbc_page_tracker.sv",
-      "build/eco/src/rtl/cbc_fill_fifo.sv",
-      "build/eco/src/rtl/cbc_fill_dispatch.sv",
-      "build/eco/src/rtl/cbc_command_queue.sv",
-      "build/eco/src/rtl/cbc_prefetch_streamer.sv",
-      "build/eco/src/rtl/cbc_top_draw_table.sv",
-      "build/eco/src/rtl/cbc_return_skid.sv",
-      "build/eco/src/rtl/cbc_return_arbiter.sv",
-      "build/eco/src/rtl/cbc_top_return_select.sv",
-      "build/eco/src/rtl/henna_cbc.sv",
-      "build/eco/src/tb/cbc_reference_model.sv",
-      "build/eco/src/tb/cbc_l1_model.sv",
-      "build/eco/src/tb/henna_cbc_tb.sv"
+      "rtl/cbc_reset_control.sv",
+      "rtl/cbc_rename_table.sv",
+      "rtl/cbc_request_credits.sv",
+      "rtl/cbc_top_request.sv",
+      "rtl/cbc_page_tracker.sv",
+      "rtl/cbc_fill_fifo.sv",
+      "rtl/cbc_fill_dispatch.sv",
+      "rtl/cbc_command_queue.sv",
+      "rtl/cbc_prefetch_streamer.sv",
+      "rtl/cbc_top_draw_table.sv",
+      "rtl/cbc_return_skid.sv",
+      "rtl/cbc_return_arbiter.sv",
+      "rtl/cbc_top_return_select.sv",
+      "rtl/henna_cbc.sv",
+      "build/bench/tb/cbc_reference_model.sv",
+      "build/bench/tb/cbc_l1_model.sv",
+      "build/bench/tb/henna_cbc_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_bank0",
@@ -55,20 +55,20 @@
       "+test=skid_overflow",
       "+test=pending_reuse",
       "+test=fill_pressure",
-      "+test=draw_reuse",
+      "+test=draw_reuse +then=duplicate",
       "+test=credits",
       "+test=reset +then=stray",
       "+test=workload"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/eco/src/tb/cbc_reference_model.sv",
+  "model": "build/bench/tb/cbc_reference_model.sv",
   "macros": [
     "fakeram_256x128"
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/cbc_bank/config_1100.mk",
+    "config": "flow/cbc_bank/config.mk",
     "sdc": [
       "constraints/1100/cbc_bank_func.sdc"
     ]

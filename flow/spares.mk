@@ -1,12 +1,12 @@
-# Spare cell groups of the base at both levels: the grid's check on a placed or final DEF
-# of each level, and a probe on which the check must fail
+# Spare cell groups at both levels: the grid's check on the final DEF of each level (or a
+# placed one, given as SPARE_BANK_DEF and SPARE_TOP_DEF), and a probe on which the check must fail
 
-SPARE_BANK_DEF ?= $(BASE_BUILD)/flow-bank/placed.def
-SPARE_TOP_DEF ?= $(BASE_BUILD)/flow-top/henna_cbc_place.def
-SPARE_BANK_CONFIG ?= flow/cbc_bank/config_base.mk
-SPARE_TOP_CONFIG ?= flow/henna_cbc/config_base.mk
-SPARE_TOP_VIEWS ?= $(BASE_BUILD)/flow-top/flow/views
-SPARE_PROBE_DIR ?= $(BASE_BUILD)/checks/spare-probe
+SPARE_BANK_DEF ?= $(BANK)/final.def
+SPARE_TOP_DEF ?= $(TOP_BUILD)/henna_cbc_final.def
+SPARE_BANK_CONFIG ?= flow/cbc_bank/config.mk
+SPARE_TOP_CONFIG ?= flow/henna_cbc/config.mk
+SPARE_TOP_VIEWS ?= $(TOP_BUILD)/flow/views
+SPARE_PROBE_DIR ?= $(CHECKS_BUILD)/spare-probe
 
 SPARE_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 SPARE_CELL_LEFS := $(foreach vt,L R SL,$(SPARE_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)

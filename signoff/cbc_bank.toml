@@ -1,11 +1,17 @@
-# Bank partition sign-off
+# Bank partition sign-off with the 1.0 GHz limits: the one layout of both grades, built at
+# 909 ps, timed with the 1.0 GHz constraints
 include = ["signoff/cbc_bank.limits.toml", "signoff/cbc_bank_common.toml"]
 design = "designs/cbc_bank.json"
 
+# bank_build is the partition's build; r13 is release 1.3's build, rebuilt from its commit
+[vars]
+bank_build = "build/flow-bank"
+r13 = "build/releases/1.3/build/r13"
+
 [files]
-synth = "build/flow-bank/synth/cbc_bank.v"
-def = "build/flow-bank/final.def"
-gds = "build/flow-bank/views/cbc_bank.gds"
+synth = "$bank_build/synth/cbc_bank.v"
+def = "$bank_build/final.def"
+gds = "$bank_build/views/cbc_bank.gds"
 
 [[mode]]
 name = "func"
@@ -22,3 +28,9 @@ input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
+
+# A drop-in for release 1.3's partition
+[frozen]
+start = "$r13/flow-bank/final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 1.4 is a drop-in for release 1.3's partition: the top joins the same pin shapes in the same order on the same outline"

@@ -1,11 +1,12 @@
-# Bank partition sign-off, 1.1 GHz grade
+# Bank partition sign-off with the 1.1 GHz limits: the one layout of both grades, built at
+# 909 ps, timed with the grade's constraints
 include = ["signoff/cbc_bank_1100.limits.toml", "signoff/cbc_bank_common.toml"]
 design = "designs/cbc_bank_1100.json"
 
-# The grade's build; -D bank_build=build/flow-bank times release 1.1's partition against
-# the grade's limits and constraints
+# bank_build is the partition's build; r13 is release 1.3's build, rebuilt from its commit
 [vars]
-bank_build = "build/g1100/flow-bank"
+bank_build = "build/flow-bank"
+r13 = "build/releases/1.3/build/r13"
 
 [files]
 synth = "$bank_build/synth/cbc_bank.v"
@@ -29,9 +30,8 @@ output_ns = [0.0, 0.4545]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
-# A drop-in for release 1.1's partition: the top places it in the same slots and joins the
-# same pins
+# A drop-in for release 1.3's partition
 [frozen]
-start = "build/flow-bank/final.def"
+start = "$r13/flow-bank/final.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "the grade is a drop-in for release 1.1's partition: the top joins the same pin shapes in the same order on the same outline"
+reason = "release 1.4 is a drop-in for release 1.3's partition: the top joins the same pin shapes in the same order on the same outline"

@@ -1,15 +1,20 @@
-# henna_cbc top level sign-off, release 1.0
+# henna_cbc top level sign-off with the 1.0 GHz limits: the one layout of both grades, built
+# at 909 ps, timed with the 1.0 GHz constraints
 include = ["signoff/henna_cbc.limits.toml", "signoff/henna_cbc_common.toml", "signoff/henna_cbc_bumps.toml"]
-design = "design.json"
+design = "designs/henna_cbc.json"
 
+# top_build and bank_views are the builds of both levels; r13 is release 1.3's build,
+# rebuilt from its commit
 [vars]
 bank_views = "build/flow-bank/views"
 sdc_dir = "constraints"
+top_build = "build/flow-top"
+r13 = "build/releases/1.3/build/r13"
 
 [files]
-synth = "build/flow-top/synth/henna_cbc.v"
-def = "build/flow-top/henna_cbc_final.def"
-gds = "build/flow-top/views/henna_cbc.gds"
+synth = "$top_build/synth/henna_cbc.v"
+def = "$top_build/henna_cbc_final.def"
+gds = "$top_build/views/henna_cbc.gds"
 
 # Scan pins carry no data in func and get half a period each way.
 [[timing.port]]
@@ -19,3 +24,9 @@ input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# A drop-in for release 1.3's shipped top (its base with ECO 2)
+[frozen]
+start = "$r13/eco2/henna_cbc_final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 1.4 is a drop-in for release 1.3's top: the chip joins the same pin shapes in the same order on the same outline, and feeds it from the same bumps"

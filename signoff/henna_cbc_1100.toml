@@ -1,13 +1,15 @@
-# henna_cbc top level sign-off, 1.1 GHz grade: release 1.1's function at 909 ps
+# henna_cbc top level sign-off with the 1.1 GHz limits: the one layout of both grades, built
+# at 909 ps, timed with the grade's constraints
 include = ["signoff/henna_cbc_1100.limits.toml", "signoff/henna_cbc_common.toml", "signoff/henna_cbc_bumps.toml"]
 design = "designs/henna_cbc_1100.json"
 
-# The grade's build; -D top_build=build/eco -D bank_views=build/flow-bank/views times
-# release 1.1's top against the grade's limits and constraints
+# top_build and bank_views are the builds of both levels; r13 is release 1.3's build,
+# rebuilt from its commit
 [vars]
-bank_views = "build/g1100/flow-bank/views"
+bank_views = "build/flow-bank/views"
 sdc_dir = "constraints/1100"
-top_build = "build/g1100/flow-top"
+top_build = "build/flow-top"
+r13 = "build/releases/1.3/build/r13"
 
 [files]
 synth = "$top_build/synth/henna_cbc.v"
@@ -23,8 +25,8 @@ output_ns = [0.0, 0.4545]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# A drop-in for release 1.1's top
+# A drop-in for release 1.3's shipped top (its base with ECO 2)
 [frozen]
-start = "build/eco/henna_cbc_final.def"
+start = "$r13/eco2/henna_cbc_final.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "the grade is a drop-in for release 1.1's top: the chip joins the same pin shapes in the same order on the same outline, and feeds it from the same bumps"
+reason = "release 1.4 is a drop-in for release 1.3's top: the chip joins the same pin shapes in the same order on the same outline, and feeds it from the same bumps"

@@ -1,4 +1,4 @@
-# cbc_bank partition
+# cbc_bank partition: one layout for both speed grades, built at 909 ps with spare cells
 export DESIGN_NAME = cbc_bank
 export DESIGN_NICKNAME = cbc_bank
 export PLATFORM = asap7
@@ -8,7 +8,7 @@ export ASAP7_USE_VT = LVT SLVT RVT
 export CORNER = WC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
-export SDC_FILE = constraints/cbc_bank_func.sdc
+export SDC_FILE = constraints/1100/cbc_bank_func.sdc
 
 # Corners: setup at SS, hold at FF, the SRAM's only view in both
 export CORNERS = slow fast
@@ -35,8 +35,10 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
 
-# Placement
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
+# Placement. Spare groups go in after the first global placement, ahead of the stitching,
+# which then takes their flops into the chains by location.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/spare_place.tcl
+export SPARE_STITCH_TCL = flow/scripts/scan_stitch.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -50,5 +52,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 \
 # Timing repair after the tree, with the port budgets taken against it
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/post_cts.tcl
-export BANK_SDC = constraints/cbc_bank_func.sdc
+export BANK_SDC = constraints/1100/cbc_bank_func.sdc
 export HOLD_SLACK_MARGIN = 10
+
+# Spare grid: the SRAMs' halo, and the distance from any row to a group that the grid aims at
+export SPARE_HALO = 2 2
+export SPARE_DISTANCE = 18
+export SPARE_MIN_GROUPS = 13

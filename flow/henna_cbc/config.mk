@@ -1,10 +1,10 @@
-# henna_cbc top level
+# henna_cbc top level: one layout for both speed grades, built at 909 ps with spare cells
 
 # design
 export DESIGN_NAME = henna_cbc
 export DESIGN_NICKNAME = henna_cbc
 export PLATFORM = asap7
-export SDC_FILE = constraints/henna_cbc_func.sdc
+export SDC_FILE = constraints/1100/henna_cbc_func.sdc
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT RVT
 export ADDITIONAL_LEFS = $(WORK_HOME)/views/cbc_bank.lef
@@ -41,8 +41,16 @@ export POST_FLOORPLAN_TCL = flow/henna_cbc/scan_swap.tcl
 # Of 0.56, 0.58 and 0.60, a density of 0.56 gave a trial global route the most slack on
 # its wires, with as little overflow as 0.60.
 export PLACE_DENSITY = 0.56
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/henna_cbc/scan_stitch.tcl
+# Spare groups go in after a first global placement, ahead of the stitching, which then
+# takes their flops into the chains by location
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/spare_place.tcl
+export SPARE_STITCH_TCL = flow/henna_cbc/scan_stitch.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = flow/henna_cbc/repair_dont_use.tcl
+# Repair aim on estimated wires. With the stock aim, the repair after placement left paths
+# 21 to 25 ps short once routed (the return path's valid into the page tracker's read
+# counts, the prefetch address), and the repair on extracted wires brought them only to
+# -1.4 ps. An aim of 20 ps gave +14.6 ps routed and +8.9 ps flat; 10 ps gave -11.8 ps flat.
+export SETUP_SLACK_MARGIN = 20
 
 # clock tree: LVT buffers, skew bounded. The partitions' clk pins are sinks whose own
 # insertion delay comes from their timing views, and the tree is balanced against it.
@@ -52,7 +60,7 @@ export CTS_ARGS = -repair_clock_nets -max_skew 25 -root_buf BUFx12_ASAP7_75t_L \
 # timing repair after the tree, with the port budgets taken against it
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/henna_cbc/post_cts.tcl
-export TOP_SDC = constraints/henna_cbc_func.sdc
+export TOP_SDC = constraints/1100/henna_cbc_func.sdc
 # With a margin of 10 ps, routed hold at the fill FIFO came out 10 ps under the global
 # route's, at +0.0 ps.
 export HOLD_SLACK_MARGIN = 20
@@ -63,3 +71,13 @@ export MAX_ROUTING_LAYER = M7
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/henna_cbc/post_grt.tcl
 export POST_DETAIL_ROUTE_TCL = flow/henna_cbc/post_route.tcl
+
+# Spare grid: the partitions' halo, and the distance from any row to a group that the grid
+# aims at. Groups stay out of the port and skid fences, so a group sits at least 18.8 um
+# above the south rows, and 22.5 um there allows the band's own pitch instead of one twice
+# as dense. The band's column over the central channel, where the clock enters and the fill
+# FIFO's paths run, is kept free.
+export SPARE_HALO = 6 1
+export SPARE_DISTANCE = 22.5
+export SPARE_KEEPOUTS = 213.03 100.98 224.64 192.24
+export SPARE_MIN_GROUPS = 46

@@ -9,8 +9,10 @@ TOP_CONFIG ?= flow/henna_cbc/config.mk
 TOP_CONFIG_INCLUDES ?=
 TOP_PLACE_FILES ?=
 TOP_SDC_FILES = $(sort $(SDC_DIR)/henna_cbc_func.sdc constraints/henna_cbc_func.sdc)
-# Prefix of the sources: empty for release 1.0's, the patched copy's folder for a grade
+# Prefix of the sources: empty for rtl/, a copy's folder for a trial
 TOP_SRC ?=
+# Synthesis keeps the draw table's input nets by name, so that a metal-only patch can tap them
+TOP_KEEP_NETS := start_valid start_draw[*] end_valid end_draw[*]
 TOP_RESULTS = $(TOP_BUILD)/flow/results/asap7/henna_cbc/base
 TOP_NETLIST = $(TOP_BUILD)/synth/henna_cbc.v
 TOP_PLACED_DEF = $(TOP_BUILD)/henna_cbc_place.def
@@ -18,9 +20,7 @@ TOP_SOURCES = $(addprefix $(TOP_SRC),$(shell grep -hv '^\#' rtl/bank.f rtl/top.f
 TOP_FLOW = $(call flow,$(TOP_CONFIG),$(CURDIR)/$(TOP_BUILD)/flow,$(CURDIR)/$(TOP_NETLIST),$(1))
 
 .PHONY: synth-top floorplan-top place-top check-top-place route-trial-top early-top top-picture
-ifneq ($(TOP_ECO),1)
 TOP_TARGETS += check-top-place route-trial-top early-top top-picture
-endif
 
 # The flow and the early check read the partition's views from a copy of their own, which
 # changes only when a view's content does. The partition's flow rewrites its views as it
@@ -46,9 +46,6 @@ TOP_OUT = $(TOP_BUILD)/views
 .PHONY: cts-top grt-top route-top eco-top final-top timing-top-routed views-top picture-top-routed signoff-top
 TOP_TARGETS += final-top timing-top-routed views-top picture-top-routed
 
-# Release 1.0's own stages, from synthesis to the repair after routing. An ECO build
-# (TOP_ECO=1) makes its routed database from release 1.0's instead, in eco/eco.mk.
-ifneq ($(TOP_ECO),1)
 # synthesis, with the partition as a black box
 synth-top: $(TOP_NETLIST)
 
@@ -56,6 +53,7 @@ $(TOP_BUILD)/henna_cbc.f: rtl/bank.f rtl/top.f
 	mkdir -p $(TOP_BUILD)
 	$(if $(TOP_SRC),grep -hv '^#' rtl/bank.f rtl/top.f | sed 's|^|$(TOP_SRC)|',cat rtl/bank.f rtl/top.f) > $@
 
+$(TOP_NETLIST): export SYNTH_KEEP_NETS = $(TOP_KEEP_NETS)
 $(TOP_NETLIST): $(TOP_BUILD)/henna_cbc.f $(TOP_SOURCES) $(TOP_SDC_FILES)
 	$(call synthesize,henna_cbc,$(TOP_BUILD)/henna_cbc.f,$(SDC_DIR)/henna_cbc_func.sdc,$(TOP_BUILD)/synth,cbc_bank)
 
@@ -134,9 +132,9 @@ $(TOP_BUILD)/henna_cbc_route.def: $(TOP_RESULTS)/5_3_fillcell.odb
 # repair on the extracted wires at SS and FF, with the partitions by their views, and a new
 # route of what it changed; where nothing fails the routed database goes on unchanged
 eco-top: $(TOP_BUILD)/henna_cbc_eco.def
-# Aims of the repair on extracted wires (ps): hold 5 and setup 0 for release 1.0; a grade sets its own
-TOP_ECO_HOLD_MARGIN ?= 5
-TOP_ECO_SETUP_MARGIN ?= 0
+# Aims of the repair on extracted wires (ps), set for the 909 ps build
+TOP_ECO_HOLD_MARGIN ?= 10
+TOP_ECO_SETUP_MARGIN ?= 25
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
 	rm -rf $(TOP_RESULTS)/5_4_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
 	FLOW_SCAN_FREE=1 HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ODB=$< OUTPUT=$(TOP_RESULTS)/5_4_eco.odb SDC=$(SDC_DIR)/henna_cbc_func.sdc \
@@ -146,8 +144,6 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
 	cp $(TOP_RESULTS)/5_4_eco.odb $@
 $(TOP_BUILD)/henna_cbc_eco.def: $(TOP_RESULTS)/5_route.odb
 	ODB=$< DEF=$@ $(call pnr,flow/scripts/write_def.tcl,$(TOP_BUILD)/eco_def.log)
-
-endif
 
 # final database and DEF, and the GDS merged with the partition's GDS, which brings the SRAMs
 final-top: $(TOP_FINAL) $(TOP_OUT)/henna_cbc.gds
@@ -192,12 +188,16 @@ $(TOP_BUILD)/henna_cbc_route.png: $(TOP_FINAL) flow/henna_cbc/picture.tcl
 	  $(PICTURE_EXE) -no_init -exit flow/henna_cbc/picture.tcl > $(TOP_BUILD)/picture_route.log 2>&1
 	convert $@ -resize 700x -colors 16 $@
 
-# Whole sign-off of the top on the routed layout and its views. It runs long at this size,
-# so it keeps its log and takes the cores that one sign-off may use.
-TOP_SIGNOFF_CONFIG ?= signoff/henna_cbc.toml
+# Whole sign-off of the top on the routed layout and its views with both grades' limits,
+# each with its own constraints. It runs long at this size, so it keeps its logs and takes
+# the cores that one sign-off may use. Early sign-off reads the grade's configuration.
+TOP_SIGNOFF_CONFIG ?= signoff/henna_cbc_1100.toml
+TOP_SIGNOFF_CONFIGS ?= signoff/henna_cbc.toml signoff/henna_cbc_1100.toml
 TOP_SIGNOFF_FLAGS ?=
 TOP_SIGNOFF_CORES ?= 8
 signoff-top: final-top views-top
-	signoff run $(TOP_SIGNOFF_CONFIG) -j $(TOP_SIGNOFF_CORES) $(TOP_SIGNOFF_FLAGS) \
-	  > $(TOP_BUILD)/signoff.log 2>&1; \
-	  status=$$?; tail -60 $(TOP_BUILD)/signoff.log; exit $$status
+	@status=0; for config in $(TOP_SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  signoff run $$config -j $(TOP_SIGNOFF_CORES) $(TOP_SIGNOFF_FLAGS) > $(TOP_BUILD)/signoff-$$name.log 2>&1 || status=1; \
+	  echo "== $$name"; tail -40 $(TOP_BUILD)/signoff-$$name.log; \
+	done; exit $$status

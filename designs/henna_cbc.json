@@ -40,9 +40,9 @@
   "bench": {
     "top": "henna_cbc_tb",
     "files": [
-      "tb/cbc_reference_model.sv",
-      "tb/cbc_l1_model.sv",
-      "tb/henna_cbc_tb.sv"
+      "build/bench/tb/cbc_reference_model.sv",
+      "build/bench/tb/cbc_l1_model.sv",
+      "build/bench/tb/henna_cbc_tb.sv"
     ],
     "inc": [],
     "plusargs": [
@@ -54,14 +54,14 @@
       "+test=skid_overflow",
       "+test=pending_reuse",
       "+test=fill_pressure",
-      "+test=draw_reuse",
+      "+test=draw_reuse +then=duplicate",
       "+test=credits",
-      "+test=reset",
+      "+test=reset +then=stray",
       "+test=workload"
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "tb/cbc_reference_model.sv",
+  "model": "build/bench/tb/cbc_reference_model.sv",
   "macros": [
     "cbc_bank",
     "fakeram_256x128"
@@ -70,7 +70,7 @@
   "flow": {
     "config": "flow/henna_cbc/config.mk",
     "sdc": [
-      "constraints/henna_cbc_func.sdc"
+      "constraints/1100/henna_cbc_func.sdc"
     ]
   },
   "goal": {
