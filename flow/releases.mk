@@ -1,0 +1,96 @@
+# Releases 1.0 to 1.3, each rebuilt from its release commit in build/releases/RELEASE
+
+RELEASES := 1.0 1.1 1.2 1.3
+RELEASES_BUILD := build/releases
+
+RELEASE_COMMIT_1.0 := c509c18316a1ab95b18378a2dec40c5b60b998f5
+RELEASE_COMMIT_1.1 := 40973a88cc26c48cc707f6d57f550b31d18b89e7
+RELEASE_COMMIT_1.2 := 092b61e7b3ad8e0f1cd3609e14828ec63e35c90c
+RELEASE_COMMIT_1.3 := af4b85b47a328006c9e2ba64774dc795b36cac21
+
+# Worktree of the release commit in src, with its build/ a link to the folder beside it.
+# A dry run makes the worktree too, since only the release's own make can list its commands.
+RELEASE_WORKTREES := $(RELEASES:%=release-worktree-%)
+.PHONY: $(RELEASE_WORKTREES)
+$(RELEASE_WORKTREES): release-worktree-%:
+	+@tree=$(RELEASES_BUILD)/$*/src; commit=$(RELEASE_COMMIT_$*); \
+	if [ ! -e $$tree/.git ]; then \
+	  mkdir -p $(RELEASES_BUILD)/$* && git worktree add --force --detach $$tree $$commit || exit 1; \
+	fi; \
+	head=$$(git -C $$tree rev-parse HEAD) || exit 1; \
+	[ "$$head" = "$$commit" ] || { echo "release $*: $$tree is at $$head, not at $$commit"; exit 1; }; \
+	[ -z "$$(git -C $$tree status --porcelain --untracked-files=no)" ] || \
+	  { echo "release $*: $$tree has changes to its commit's files"; exit 1; }; \
+	[ ! -e $$tree/build ] || [ -L $$tree/build ] || { echo "release $*: $$tree/build is not a link"; exit 1; }; \
+	mkdir -p $(RELEASES_BUILD)/$*/build; \
+	ln -sfn "$$(cd $(RELEASES_BUILD)/$*/build && pwd -P)" $$tree/build
+
+# The release's own make, one step a call and serial as in its release run. It gets none
+# of this make's command-line variables, so every release runs at the thread counts that
+# its own tools/flow.mk and rules pin (THREADS := 4 for each layout step in all four).
+release_make = $(MAKE) -j1 -C $(RELEASES_BUILD)/$(1)/src
+RELEASE_TARGETS := $(foreach release,$(RELEASES),release-$(release) release-$(release)-signoff)
+.PHONY: $(RELEASE_TARGETS)
+$(RELEASE_TARGETS): MAKEOVERRIDES :=
+
+# The sign-off's lock check reads the lock folder beside the project's root, so a release's
+# sign-off gets a link to the one found beside this tree
+RELEASES_LOCK := $(firstword $(wildcard $(abspath ..)/*/lock))
+RELEASES_LOCK_PARENT := $(patsubst %/lock,%,$(RELEASES_LOCK))
+release_lock = $(if $(RELEASES_LOCK),ln -sfn $(RELEASES_LOCK_PARENT) $(RELEASES_BUILD)/$(1)/$(notdir $(RELEASES_LOCK_PARENT)),\
+  echo "release $(1): no lock folder beside $(CURDIR), so the sign-off's lock check will fail")
+
+# Release 1.0: both levels and their hand-off views
+release-1.0: release-worktree-1.0
+	+$(call release_make,1.0) final-bank
+	+$(call release_make,1.0) final-top
+	+$(call release_make,1.0) views
+
+# Run 2026-12-21-release: make signoff 59 min 40 s, then the two sign-offs 7 min 0 s and
+# 32 min 17 s
+release-1.0-signoff: release-worktree-1.0
+	@$(call release_lock,1.0)
+	+$(call release_make,1.0) signoff BANK_SIGNOFF_FLAGS=--release TOP_SIGNOFF_FLAGS=--release
+	+$(call release_make,1.0) views
+	+$(call release_make,1.0) picture-bank picture-top-routed
+	cd $(RELEASES_BUILD)/1.0/src && signoff run signoff/cbc_bank.toml -j 8 --release
+	cd $(RELEASES_BUILD)/1.0/src && signoff run signoff/henna_cbc.toml -j 8 --release
+
+# Release 1.1: the partition, release 1.0's top with ECO 1, and their hand-off views
+release-1.1: release-worktree-1.1
+	+$(call release_make,1.1) final-bank
+	+$(call release_make,1.1) views
+
+# Run 2026-12-22-release: make signoff 61 min 8 s, then the partition's sign-off 7 min 0 s
+release-1.1-signoff: release-worktree-1.1
+	@$(call release_lock,1.1)
+	+$(call release_make,1.1) signoff BANK_SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release
+	cd $(RELEASES_BUILD)/1.1/src && signoff run signoff/cbc_bank.toml -j 8 --release --out build/release-bank
+
+# Release 1.2: release 1.1 as the frozen start, the 1.1 GHz grade at both levels and the
+# grade's hand-off views
+release-1.2: release-worktree-1.2
+	+$(call release_make,1.2) final-bank
+	+$(call release_make,1.2) eco-top
+	+$(call release_make,1.2) top-1100
+	+$(call release_make,1.2) views-1100
+
+# Run 2026-12-22-1100-release: 81 min 35 s
+release-1.2-signoff: release-worktree-1.2
+	@$(call release_lock,1.2)
+	+$(call release_make,1.2) signoff-1100 GRADE_SIGNOFF_FLAGS=--release
+
+# Release 1.3: release 1.1 as the frozen start, the base at both levels, ECO 2 on the base
+# top and the hand-off views of both grades
+release-1.3: release-worktree-1.3
+	+$(call release_make,1.3) eco-sources eco2-sources
+	+$(call release_make,1.3) final-bank
+	+$(call release_make,1.3) eco-top
+	+$(call release_make,1.3) top-base
+	+$(call release_make,1.3) eco2-layout
+	+$(call release_make,1.3) views-r13
+
+# Run 2026-12-23-r13-release: 2 h 12 min in two lanes
+release-1.3-signoff: release-worktree-1.3
+	@$(call release_lock,1.3)
+	+$(call release_make,1.3) signoff-r13 R13_SIGNOFF_FLAGS=--release
