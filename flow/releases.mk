@@ -31,7 +31,7 @@ $(RELEASE_WORKTREES): release-worktree-%:
 release_make = $(MAKE) -j1 -C $(RELEASES_BUILD)/$(1)/src
 RELEASE_TARGETS := $(foreach release,$(RELEASES),release-$(release) release-$(release)-signoff)
 .PHONY: $(RELEASE_TARGETS)
-$(RELEASE_TARGETS): MAKEOVERRIDES :=
+$(RELEASE_TARGETS) r13-finals: MAKEOVERRIDES :=
 
 # The sign-off's lock check reads the lock folder beside the project's root, so a release's
 # sign-off gets a link to the one found beside this tree
@@ -94,3 +94,50 @@ release-1.3: release-worktree-1.3
 release-1.3-signoff: release-worktree-1.3
 	@$(call release_lock,1.3)
 	+$(call release_make,1.3) signoff-r13 R13_SIGNOFF_FLAGS=--release
+
+# Release 1.3's final databases, the frozen start of the next stepping: the base partition
+# and the shipped top (the base top with ECO 2), with the views of both
+R13_FINALS_SUMS := flow/release_13_finals.sha256
+export R13_BANK_FINAL_DEF := $(RELEASES_BUILD)/1.3/build/r13/flow-bank/final.def
+export R13_TOP_FINAL_DEF := $(RELEASES_BUILD)/1.3/build/r13/eco2/henna_cbc_final.def
+export R13_BANK_VIEWS := $(RELEASES_BUILD)/1.3/build/r13/flow-bank/views
+
+# One line for each DEF in $(2): its sha256 against the released one in $(1), which names
+# it as the release's own tree does
+r13_finals_check = status=0; \
+  $(foreach def,$(2),released=$$(grep -E '^[0-9a-f]{64}  $(def:$(RELEASES_BUILD)/1.3/%=%)$$' $(1) | cut -c1-64); \
+  if [ -z "$$released" ]; then echo "FAIL $(def): no released sha256 in $(1)"; status=1; \
+  elif [ ! -f $(def) ]; then echo "FAIL $(def): missing"; status=1; \
+  elif actual=$$(sha256sum < $(def) | cut -c1-64) && [ "$$actual" = "$$released" ]; then \
+    echo "PASS $(def): sha256 $$actual as released"; \
+  else echo "FAIL $(def): sha256 $$actual, released $$released"; status=1; fi;) \
+  exit $$status
+
+# A dry run stops at eco2-layout, because af4b85b's rule for it reads the base top's
+# database, which only the make that top-base starts writes
+.PHONY: r13-finals r13-finals-check r13-finals-probe
+r13-finals: release-worktree-1.3
+	+$(call release_make,1.3) eco-sources eco2-sources
+	+$(call release_make,1.3) top-base
+	+$(call release_make,1.3) eco2-layout
+	@$(call r13_finals_check,$(R13_FINALS_SUMS),$(R13_BANK_FINAL_DEF) $(R13_TOP_FINAL_DEF))
+
+r13-finals-check:
+	@$(call r13_finals_check,$(R13_FINALS_SUMS),$(R13_BANK_FINAL_DEF) $(R13_TOP_FINAL_DEF))
+
+# The check seen to fail on built DEFs: the partition's released sum with its first digit
+# changed, and a DEF that is listed but was never built
+R13_FINALS_PROBE := $(RELEASES_BUILD)/1.3/finals_probe
+R13_ABSENT_DEF := $(RELEASES_BUILD)/1.3/build/r13/absent.def
+r13-finals-probe:
+	@mkdir -p $(R13_FINALS_PROBE)
+	@{ sed '1s/^0/1/;t;1s/^./0/' $(R13_FINALS_SUMS); sed -n '2s|  .*|  build/r13/absent.def|p' $(R13_FINALS_SUMS); } \
+	  > $(R13_FINALS_PROBE)/sums.sha256
+	@if ( $(call r13_finals_check,$(R13_FINALS_PROBE)/sums.sha256,$(R13_BANK_FINAL_DEF) $(R13_TOP_FINAL_DEF) $(R13_ABSENT_DEF)) ) \
+	  > $(R13_FINALS_PROBE)/check.log; then cat $(R13_FINALS_PROBE)/check.log; \
+	  echo "FINALS PROBE FAIL: the check passed"; exit 1; fi
+	@cat $(R13_FINALS_PROBE)/check.log
+	@grep -q '^FAIL $(R13_BANK_FINAL_DEF): sha256' $(R13_FINALS_PROBE)/check.log && \
+	  grep -q '^FAIL $(R13_ABSENT_DEF): missing' $(R13_FINALS_PROBE)/check.log || \
+	  { echo "FINALS PROBE FAIL: the check did not fail on both the changed sum and the missing DEF"; exit 1; }
+	@echo "FINALS PROBE PASS: the check failed on a changed sum and on a missing DEF"
