@@ -8,6 +8,8 @@ import re
 import statistics
 import sys
 
+import power_breakdown
+
 UTILIZATION = (53.0, 55.0)
 CHANNEL_MAX_UM = 12.0
 OUTLINE_RATIO = (1.45, 1.55)
@@ -23,6 +25,10 @@ LATENCY_MAX_CYCLES = 8
 # grade's constraints, and each report states it.
 PORT_SKEW_SHARE = 0.05
 PHYSICAL_CELLS = ("TAPCELL", "FILLER", "DECAP")
+PARTITION_CELL = "cbc_bank"
+PARTITIONS = ["u_bank%d" % index for index in range(8)]
+# Release 1.3's top own power is known only to one decimal, from the level's figures
+TOP_OWN_TOLERANCE_MW = 0.2
 
 
 class CheckError(Exception):
@@ -247,22 +253,118 @@ def port_skew(results, report_path):
                  f"of the mean {mean:.1f} ps (at most {limit:.1f}, 5% of the period {period.group(1)} ps) in {report_path}")
 
 
+def power_level(folder):
+    """A whole sign-off's power figures and per-instance table, the table held to the figures."""
+    try:
+        report = power_breakdown.read_report(folder)
+        path, instances = power_breakdown.read_table(folder)
+        power_breakdown.check_sums(report, path, instances)
+        added, _ = power_breakdown.macro_additions(report, instances, None)
+    except power_breakdown.BreakdownError as error:
+        raise CheckError(str(error))
+    except (ValueError, KeyError, TypeError) as error:
+        raise CheckError(f"{folder}: unreadable report or table ({error})")
+    status = report.get("checks", {}).get("power", {}).get("status")
+    if status != "pass":
+        raise CheckError(f"{folder}/report.json: the power check says {status or 'nothing'}")
+    figures = report["figures"]
+    cells_mw = 1e3 * sum(instance.total for instance in instances)
+    added_mw = sum(added.get(instance.cell, 0.0) for instance in instances)
+    if abs(cells_mw + added_mw - figures["power_mw"]) > power_breakdown.TOLERANCE * figures["power_mw"]:
+        raise CheckError(f"{path}: {cells_mw:.3f} mW and {added_mw:.3f} mW added to the macros, against the "
+                         f"sign-off's power_mw {figures['power_mw']:.3f} mW")
+    label = f"{report.get('name', folder)} at {1e3 * float(figures.get('period_ns', 0)):.0f} ps"
+    return report, path, instances, label, cells_mw, added_mw
+
+
+def top_own_power(folder):
+    report, path, instances, label, _, _ = power_level(folder)
+    partitions = sorted(instance.name for instance in instances if instance.cell == PARTITION_CELL)
+    if partitions != PARTITIONS:
+        raise CheckError(f"{path}: {PARTITION_CELL} instances {', '.join(partitions) or 'none'}, "
+                         f"expected u_bank0 to u_bank7")
+    own = [instance for instance in instances if instance.name.split(".", 1)[0] not in PARTITIONS]
+    return label, path, len(own), 1e3 * sum(instance.total for instance in own)
+
+
+def top_own_goal(results, folder, limit):
+    label, path, count, power = top_own_power(folder)
+    results.item(power <= limit, f"top own power {label}",
+                 f"{power:.2f} mW over the {count:,} instances outside u_bank0 to u_bank7 in {path} "
+                 f"(at most {limit:g} mW)")
+
+
+def top_own_expected(results, folder, expected):
+    label, path, count, power = top_own_power(folder)
+    results.item(abs(power - expected) <= TOP_OWN_TOLERANCE_MW, f"top own power {label}",
+                 f"{power:.2f} mW over the {count:,} instances outside u_bank0 to u_bank7 in {path} "
+                 f"({expected:g} mW expected, within {TOP_OWN_TOLERANCE_MW:g} mW)")
+
+
+def level_power_goal(results, folder, limit):
+    report, path, _, label, cells_mw, added_mw = power_level(folder)
+    power = report["figures"]["power_mw"]
+    results.item(power <= limit, f"power {label}",
+                 f"{power:.2f} mW, the sign-off's power_mw, of which {cells_mw:.2f} mW in {path} and "
+                 f"{added_mw:.2f} mW added to the macros (at most {limit:g} mW)")
+
+
+def power_goals(parser, pairs):
+    goals = []
+    for folder, text in pairs or []:
+        try:
+            goals.append((folder, float(text)))
+        except ValueError:
+            parser.error(f"not a figure in mW: {text}")
+    return goals
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--bank-floorplan", required=True)
-    parser.add_argument("--bank-final", required=True)
-    parser.add_argument("--bank-lef", required=True, help="the partition's abstract")
-    parser.add_argument("--top-def", required=True, help="the top's final DEF, else its placed DEF")
+    parser.add_argument("--bank-floorplan")
+    parser.add_argument("--bank-final")
+    parser.add_argument("--bank-lef", help="the partition's abstract")
+    parser.add_argument("--top-def", help="the top's final DEF, else its placed DEF")
     parser.add_argument("--top-routed", action="store_true", help="the top's DEF is routed")
-    parser.add_argument("--latency-log", required=True, help="log of the bench's latency run")
-    parser.add_argument("--skew-report", action="append", required=True, help="flat timing report of the top")
+    parser.add_argument("--latency-log", help="log of the bench's latency run")
+    parser.add_argument("--skew-report", action="append", help="flat timing report of the top")
+    parser.add_argument("--power-max", nargs=2, action="append", metavar=("SIGNOFF", "MW"),
+                        help="a whole sign-off's folder, and the most that its power_mw may be")
+    parser.add_argument("--top-own-max", nargs=2, action="append", metavar=("SIGNOFF", "MW"),
+                        help="a top's whole sign-off folder, and the most that its own power may be")
+    parser.add_argument("--top-own-expect", nargs=2, action="append", metavar=("SIGNOFF", "MW"),
+                        help="a top's whole sign-off folder, and the own power that it is known to have")
+    parser.add_argument("--only", choices=["power"], help="the power goals alone")
     arguments = parser.parse_args()
+    level_goals = power_goals(parser, arguments.power_max)
+    top_goals = power_goals(parser, arguments.top_own_max)
+    top_expected = power_goals(parser, arguments.top_own_expect)
+    if arguments.only == "power":
+        if not (level_goals or top_goals or top_expected):
+            parser.error("--only power needs --power-max, --top-own-max or --top-own-expect")
+    else:
+        needed = ["bank_floorplan", "bank_final", "bank_lef", "top_def", "latency_log", "skew_report"]
+        missing = ["--" + name.replace("_", "-") for name in needed if not getattr(arguments, name)]
+        if missing:
+            parser.error(f"the arguments {', '.join(missing)} are required")
+    results = Results()
+
+    # Power
+    for folder, limit in level_goals:
+        results.guarded(f"power {folder}", lambda: level_power_goal(results, folder, limit))
+    for folder, limit in top_goals:
+        results.guarded(f"top own power {folder}", lambda: top_own_goal(results, folder, limit))
+    for folder, expected in top_expected:
+        results.guarded(f"top own power {folder}", lambda: top_own_expected(results, folder, expected))
+    if arguments.only == "power":
+        print(f"TARGETS {'FAIL' if results.failures else 'PASS'}: {results.failures} failed "
+              f"(power goals alone; the layout, bench and timing targets not run)")
+        return 1 if results.failures else 0
 
     lef_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
     lefs = [os.path.join(lef_dir, name) for name in (
         "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
         "asap7sc7p5t_28_R_1x_220121a.lef", "fakeram_256x128.lef")]
-    results = Results()
 
     # Partition
     results.guarded("partition utilization", lambda: utilization(results, arguments.bank_floorplan, lefs))
