@@ -274,6 +274,9 @@ include flow/spares.mk
 include flow/releases.mk
 include flow/release.mk
 
+# Power of both levels from their sign-offs, and the power goals
+include flow/power.mk
+
 # Two lists of make steps side by side, each step after the other in its lane; every step
 # runs, and the call fails if one does: $(call two_lanes,STEPS,OTHER_STEPS,NAME)
 define two_lanes
