@@ -20,10 +20,11 @@ power-breakdown:
 	  || { tail -1 $(POWER_BUILD)/$(POWER_NAME).log; exit 1; }
 	@tail -1 $(POWER_BUILD)/$(POWER_NAME).log
 
-# Release 1.3's four whole sign-offs, from make signoff-r13
-R13_SIGNOFF ?= build/signoff
-R13_POWER_BANK_DEF ?= $(BASE_BANK)/final.def
-R13_POWER_TOP_DEF ?= $(ECO2_LAYOUT)/henna_cbc_final.def
+# Release 1.3's four whole sign-offs, from its release run (make release-1.3-signoff), with
+# its final DEFs (make r13-finals)
+R13_SIGNOFF ?= $(RELEASES_BUILD)/1.3/build/signoff
+R13_POWER_BANK_DEF ?= $(R13_BANK_FINAL_DEF)
+R13_POWER_TOP_DEF ?= $(R13_TOP_FINAL_DEF)
 .PHONY: power-breakdown-r13
 power-breakdown-r13:
 	$(MAKE) --no-print-directory power-breakdown POWER_SIGNOFF_DIR=$(R13_SIGNOFF)/cbc_bank-base \
@@ -90,4 +91,30 @@ power-goal-probe-r13:
 	if [ $$status -eq 1 ] && [ $$(grep -c '^FAIL' $$log) -eq 1 ] \
 	  && grep -q '^FAIL top own power henna_cbc-eco2 at 1000 ps: [0-9.]* mW over .*(at most $(POWER_GOAL_TOP_OWN_1000) mW)$$' $$log; \
 	then echo "POWER GOAL PROBE PASS: the goal fails on release 1.3's own power"; \
+	else echo "POWER GOAL PROBE FAIL: the check did not fail on the top's own power alone (exit $$status)"; exit 1; fi
+
+# Release 1.4's four whole sign-offs
+.PHONY: power-breakdown-r14
+power-breakdown-r14:
+	$(MAKE) --no-print-directory power-breakdown POWER_SIGNOFF_DIR=$(POWER_GOAL_SIGNOFF)/cbc_bank \
+	  POWER_DEF=$(BANK_FINAL) POWER_LIMITS=signoff/cbc_bank.limits.toml POWER_TITLE='Partition with the 1.0 GHz limits (cbc_bank)'
+	$(MAKE) --no-print-directory power-breakdown POWER_SIGNOFF_DIR=$(POWER_GOAL_SIGNOFF)/cbc_bank_1100 \
+	  POWER_DEF=$(BANK_FINAL) POWER_LIMITS=signoff/cbc_bank_1100.limits.toml POWER_TITLE='Partition with the 1.1 GHz limits (cbc_bank_1100)'
+	$(MAKE) --no-print-directory power-breakdown POWER_SIGNOFF_DIR=$(POWER_GOAL_SIGNOFF)/henna_cbc \
+	  POWER_DEF=$(TOP_FINAL) POWER_TITLE='Top with the 1.0 GHz limits (henna_cbc)'
+	$(MAKE) --no-print-directory power-breakdown POWER_SIGNOFF_DIR=$(POWER_GOAL_SIGNOFF)/henna_cbc_1100 \
+	  POWER_DEF=$(TOP_FINAL) POWER_TITLE='Top with the 1.1 GHz limits (henna_cbc_1100)'
+
+# The goal must fail on a top own power over it: release 1.4's own table against a goal of
+# 1 mW, which it is far over. This target passes only when the script fails on that item alone.
+POWER_PROBE_GOAL := 1.0
+.PHONY: check-power-probe
+check-power-probe:
+	@mkdir -p $(POWER_BUILD)
+	@log=$(POWER_BUILD)/goal_probe_r14.log; \
+	python3 scripts/check_targets.py --only power --top-own-max $(POWER_GOAL_SIGNOFF)/henna_cbc $(POWER_PROBE_GOAL) > $$log; \
+	status=$$?; cat $$log; \
+	if [ $$status -eq 1 ] && [ $$(grep -c '^FAIL' $$log) -eq 1 ] \
+	  && grep -q '^FAIL top own power henna_cbc at 1000 ps: [0-9.]* mW over .*(at most $(POWER_PROBE_GOAL) mW)$$' $$log; \
+	then echo "POWER GOAL PROBE PASS: the goal fails on a top own power over it"; \
 	else echo "POWER GOAL PROBE FAIL: the check did not fail on the top's own power alone (exit $$status)"; exit 1; fi

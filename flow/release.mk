@@ -25,8 +25,8 @@ check-spares-grades:
 # Targets at both periods, with the clock spread of each period's flat run and the bench's
 # latency log
 check-targets-grades: sim
-	$(MAKE) --no-print-directory CHECKS_BUILD=$(CHECKS_1000) TARGET_GRADE=1000 check-targets
-	$(MAKE) --no-print-directory CHECKS_BUILD=build/checks TARGET_GRADE=1100 check-targets
+	$(MAKE) --no-print-directory CHECKS_BUILD=$(CHECKS_1000) check-targets
+	$(MAKE) --no-print-directory CHECKS_BUILD=build/checks check-targets
 
 # Constraints by mode and port budgets of both levels with the 1.0 GHz constraints, beside
 # the grade's from the stage rules, and one manifest of every hand-off view
@@ -66,7 +66,7 @@ frozen-start: r13-finals
 release-builds: bank top
 RELEASE_SIGNOFF_STEPS = signoff-bank signoff-top
 RELEASE_CHECK_STEPS = flat-timing-grades scan-shift gated-clock-sim gated-clock-probe-open gated-clock-probe-miss \
-  xcheck check-top-final check-spares-grades check-targets-grades check-power-probe views review-draw stepping-mutants
+  xcheck check-top-final check-spares-grades check-targets-grades check-power-goals check-power-probe power-breakdown-r14 views review-draw stepping-mutants
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory bench-sources
