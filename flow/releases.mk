@@ -33,12 +33,8 @@ RELEASE_TARGETS := $(foreach release,$(RELEASES),release-$(release) release-$(re
 .PHONY: $(RELEASE_TARGETS)
 $(RELEASE_TARGETS) r13-finals: MAKEOVERRIDES :=
 
-# The sign-off's lock check reads the lock folder beside the project's root, so a release's
-# sign-off gets a link to the one found beside this tree
-RELEASES_LOCK := $(firstword $(wildcard $(abspath ..)/*/lock))
-RELEASES_LOCK_PARENT := $(patsubst %/lock,%,$(RELEASES_LOCK))
-release_lock = $(if $(RELEASES_LOCK),ln -sfn $(RELEASES_LOCK_PARENT) $(RELEASES_BUILD)/$(1)/$(notdir $(RELEASES_LOCK_PARENT)),\
-  echo "release $(1): no lock folder beside $(CURDIR), so the sign-off's lock check will fail")
+# A release's own sign-off runs in its worktree and finds the lock as the sign-off command
+# finds it for any tree; that was not tried from a worktree under build/.
 
 # Release 1.0: both levels and their hand-off views
 release-1.0: release-worktree-1.0
@@ -49,7 +45,6 @@ release-1.0: release-worktree-1.0
 # Run 2026-12-21-release: make signoff 59 min 40 s, then the two sign-offs 7 min 0 s and
 # 32 min 17 s
 release-1.0-signoff: release-worktree-1.0
-	@$(call release_lock,1.0)
 	+$(call release_make,1.0) signoff BANK_SIGNOFF_FLAGS=--release TOP_SIGNOFF_FLAGS=--release
 	+$(call release_make,1.0) views
 	+$(call release_make,1.0) picture-bank picture-top-routed
@@ -63,7 +58,6 @@ release-1.1: release-worktree-1.1
 
 # Run 2026-12-22-release: make signoff 61 min 8 s, then the partition's sign-off 7 min 0 s
 release-1.1-signoff: release-worktree-1.1
-	@$(call release_lock,1.1)
 	+$(call release_make,1.1) signoff BANK_SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release
 	cd $(RELEASES_BUILD)/1.1/src && signoff run signoff/cbc_bank.toml -j 8 --release --out build/release-bank
 
@@ -77,7 +71,6 @@ release-1.2: release-worktree-1.2
 
 # Run 2026-12-22-1100-release: 81 min 35 s
 release-1.2-signoff: release-worktree-1.2
-	@$(call release_lock,1.2)
 	+$(call release_make,1.2) signoff-1100 GRADE_SIGNOFF_FLAGS=--release
 
 # Release 1.3: release 1.1 as the frozen start, the base at both levels, ECO 2 on the base
@@ -92,7 +85,6 @@ release-1.3: release-worktree-1.3
 
 # Run 2026-12-23-r13-release: 2 h 12 min in two lanes
 release-1.3-signoff: release-worktree-1.3
-	@$(call release_lock,1.3)
 	+$(call release_make,1.3) signoff-r13 R13_SIGNOFF_FLAGS=--release
 
 # Release 1.3's final databases, the frozen start of the next stepping: the base partition
