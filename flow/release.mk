@@ -64,9 +64,9 @@ review-draw: bench-sources
 # other. The held bench that both read is made first.
 frozen-start: r13-finals
 release-builds: bank top
-RELEASE_SIGNOFF_STEPS = signoff-bank signoff-top
+RELEASE_SIGNOFF_STEPS = signoff-bank signoff-top check-power-goals check-power-probe power-breakdown-r14
 RELEASE_CHECK_STEPS = flat-timing-grades scan-shift gated-clock-sim gated-clock-probe-open gated-clock-probe-miss \
-  xcheck check-top-final check-spares-grades check-targets-grades check-power-goals check-power-probe power-breakdown-r14 views review-draw stepping-mutants
+  xcheck check-top-final check-spares-grades check-targets-grades check-targets-spread-probe views review-draw stepping-mutants
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory bench-sources
@@ -76,3 +76,17 @@ signoff:
 .PHONY: release-lanes
 release-lanes:
 	$(call two_lanes,$(RELEASE_CHECK_STEPS),$(RELEASE_SIGNOFF_STEPS),checks)
+
+# The target script seen to fail on a clock spread over 5% of the grade's period (45.5 ps): a
+# copy of the flat report at 909 ps with one port register's clock 46 ps from the mean. This
+# target passes only when the script fails on that item.
+.PHONY: check-targets-spread-probe
+check-targets-spread-probe:
+	python3 scripts/skew_probe.py build/checks/flat/henna_cbc_func_SS.rpt --spread 46 --write build/checks/spread_probe.rpt
+	-$(MAKE) --no-print-directory check-targets CHECKS_BUILD=build/checks SKEW_REPORTS=build/checks/spread_probe.rpt \
+	  > build/checks/spread_probe.log 2>&1
+	@grep -E "port register clocks|^TARGETS" build/checks/spread_probe.log
+	@grep -q "^TARGETS FAIL" build/checks/spread_probe.log && \
+	  grep -E "FAIL.*port register clocks.*within 46.0 ps" build/checks/spread_probe.log > /dev/null || \
+	  { echo "SPREAD PROBE FAIL: the target script did not fail on a spread of 46 ps"; exit 1; }
+	@echo "SPREAD PROBE PASS: the target script failed on a spread of 46 ps at the grade's period"
