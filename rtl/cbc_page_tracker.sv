@@ -44,6 +44,7 @@ module cbc_page_tracker
 );
 
   localparam int READ_COUNT_W = 11;
+  localparam int PORT_COUNT_W = $clog2(NUM_PORTS + 1);
   localparam int BEAT_COUNT_W = $clog2(BEATS_PER_RANGE + 1);
 
   logic [NUM_PORTS-1:0]                        read_valid_q;
@@ -61,6 +62,12 @@ module cbc_page_tracker
 
   logic [NUM_PAGES-1:0][READ_COUNT_W-1:0]      read_count_next;
   logic [NUM_PAGES-1:0]                        read_pending;
+  // Both port sums stay nets of their own, so that the count's equivalence proof can pair
+  // them. Built as one adder tree, bits 1 to 10 of every count are left unproved.
+  (* keep *)
+  logic [NUM_PAGES-1:0][PORT_COUNT_W-1:0]      reads_counted;
+  (* keep *)
+  logic [NUM_PAGES-1:0][PORT_COUNT_W-1:0]      reads_delivered;
   logic [NUM_PAGES-1:0]                        release_page;
   logic [NUM_PAGES-1:0]                        allocate_hit;
   logic [NUM_PAGES-1:0]                        preferred;
@@ -88,17 +95,14 @@ module cbc_page_tracker
   // Outstanding reads
   always_comb begin
     for (int g = 0; g < NUM_PAGES; g++) begin
-      read_count_next[g] = read_count_q[g];
-      read_pending[g] = 1'b0;
+      reads_counted[g] = '0;
+      reads_delivered[g] = '0;
       for (int p = 0; p < NUM_PORTS; p++) begin
-        if (read_valid_q[p] && read_page_q[p] == PAGE_W'(g)) begin
-          read_count_next[g] = read_count_next[g] + READ_COUNT_W'(1);
-          read_pending[g] = 1'b1;
-        end
-        if (deliver_valid[p] && deliver_page[p] == PAGE_W'(g)) begin
-          read_count_next[g] = read_count_next[g] - READ_COUNT_W'(1);
-        end
+        reads_counted[g] = reads_counted[g] + PORT_COUNT_W'(read_valid_q[p] && read_page_q[p] == PAGE_W'(g));
+        reads_delivered[g] = reads_delivered[g] + PORT_COUNT_W'(deliver_valid[p] && deliver_page[p] == PAGE_W'(g));
       end
+      read_pending[g] = reads_counted[g] != '0;
+      read_count_next[g] = read_count_q[g] + READ_COUNT_W'(reads_counted[g]) - READ_COUNT_W'(reads_delivered[g]);
     end
   end
 
