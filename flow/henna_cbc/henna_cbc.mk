@@ -135,11 +135,23 @@ eco-top: $(TOP_BUILD)/henna_cbc_eco.def
 # Aims of the repair on extracted wires (ps), set for the 909 ps build
 TOP_ECO_HOLD_MARGIN ?= 10
 TOP_ECO_SETUP_MARGIN ?= 25
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
+# Hold aim of a second pass at the slow corner alone; empty for none. The flat run counts the
+# port budgets from a register inside the partitions, whose clock arrives about 27 ps before
+# the top's own mean at SS, so a fill input that met hold there by 22 ps in the top's repair
+# missed it by 5 ps flat. The same aim at FF would have padded over 12,000 endpoints.
+TOP_ECO_SLOW_HOLD_MARGIN ?= 40
+# Power recovery on the extracted wires: thresholds raised where every path keeps this
+# setup slack (ps); empty for none
+TOP_RECOVER_MARGIN ?=
+TOP_ECO_RUN = FLOW_SCAN_FREE=1 SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) SDC=$(SDC_DIR)/henna_cbc_func.sdc BANK_VIEWS=$(TOP_BUILD)/flow/views \
+  LAYER_PARASITICS_FILE=flow/henna_cbc/wire_rc.tcl DONT_USE_CELLS='$(FLOW_DONT_USE)'
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl flow/scripts/recover_power.tcl
 	rm -rf $(TOP_RESULTS)/5_4_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
-	FLOW_SCAN_FREE=1 HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ODB=$< OUTPUT=$(TOP_RESULTS)/5_4_eco.odb SDC=$(SDC_DIR)/henna_cbc_func.sdc \
-	  BANK_VIEWS=$(TOP_BUILD)/flow/views LAYER_PARASITICS_FILE=flow/henna_cbc/wire_rc.tcl DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	$(TOP_ECO_RUN) HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) RECOVER_MARGIN=$(TOP_RECOVER_MARGIN) ODB=$< OUTPUT=$(TOP_RESULTS)/5_4_eco.odb \
 	  REPORT=$(TOP_BUILD)/eco.rpt $(call pnr,flow/scripts/eco.tcl,$(TOP_BUILD)/eco.log)
+	$(if $(TOP_ECO_SLOW_HOLD_MARGIN),$(TOP_ECO_RUN) ECO_CORNERS=slow HOLD_MARGIN=$(TOP_ECO_SLOW_HOLD_MARGIN) \
+	  ODB=$(TOP_RESULTS)/5_4_eco.odb OUTPUT=$(TOP_RESULTS)/5_4_eco_slow.odb REPORT=$(TOP_BUILD)/eco_slow.rpt \
+	  $(call pnr,flow/scripts/eco.tcl,$(TOP_BUILD)/eco_slow.log) && mv $(TOP_RESULTS)/5_4_eco_slow.odb $(TOP_RESULTS)/5_4_eco.odb)
 	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/5_route.sdc
 	cp $(TOP_RESULTS)/5_4_eco.odb $@
 $(TOP_BUILD)/henna_cbc_eco.def: $(TOP_RESULTS)/5_route.odb

@@ -21,3 +21,4 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+source flow/scripts/recover_grt.tcl

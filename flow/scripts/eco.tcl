@@ -1,10 +1,13 @@
 # Repair on the extracted wires of the routed database, and a new route of what it changed
 
-# Libraries: setup at SS, hold at FF, the partition's view of each at the top
-define_corners slow fast
+# Libraries: setup at SS, hold at FF, the partition's view of each at the top. A pass with
+# ECO_CORNERS=slow times and repairs the slow corner alone.
+set corners [expr {[info exists ::env(ECO_CORNERS)] ? $::env(ECO_CORNERS) : {slow fast}}]
+define_corners {*}$corners
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
-foreach {corner tag} {slow SS fast FF} {
+foreach corner $corners {
+  set tag [dict get {slow SS fast FF} $corner]
   foreach vt {LVT SLVT RVT} {
     dict for {group date} $dates {
       set suffix [expr {$group eq "SEQ" ? "lib" : "lib.gz"}]
@@ -34,7 +37,7 @@ set spef [file rootname $::env(OUTPUT)].spef
 proc extract_wires {spef} {
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   write_spef $spef
-  foreach corner {slow fast} {
+  foreach corner $::corners {
     read_spef -corner $corner $spef
   }
   file delete $spef
@@ -56,7 +59,7 @@ proc limit_violations {kind corner} {
 # Worst slack on either side and limit violations, by corner
 proc timing_summary {} {
   set summary {}
-  foreach corner {slow fast} {
+  foreach corner $::corners {
     dict set summary $corner setup [format %.1f [worst_slack -max -corner $corner]]
     dict set summary $corner hold [format %.1f [worst_slack -min -corner $corner]]
     foreach kind {max_slew max_capacitance} {
@@ -70,7 +73,9 @@ proc timing_summary {} {
 proc layout_state {block} {
   set cells {}
   foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
+    # A change of threshold keeps the footprint and the pins, so it is no change of place
+    set footprint [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] _ASAP7_75t]
+    dict set cells [$inst getName] [list $footprint {*}[$inst getOrigin] [$inst getOrient]]
   }
   set nets {}
   foreach net [$block getNets] {
@@ -124,7 +129,7 @@ remove_fillers
 
 # Nets over a slew or load limit at either corner
 set limited {}
-foreach corner {slow fast} {
+foreach corner $corners {
   foreach kind {max_slew max_capacitance} {
     foreach pin [limit_violations $kind $corner] {
       set slash [string last / $pin]
@@ -144,6 +149,10 @@ foreach corner {slow fast} {
 
 global_route -start_incremental
 lassign [layout_state $block] old_cells old_nets
+set old_masters {}
+foreach inst [$block getInsts] {
+  dict set old_masters [$inst getName] [[$inst getMaster] getName]
+}
 
 # An ECO on a released layout holds every cell of the released layout through repair
 # and legalization (HOLD_LIST names them, one a line): repair then adds buffers and sizes
@@ -188,6 +197,35 @@ if {[dict size $limited]} {
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : -0.001}]
 set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 0}]
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+
+# Power recovery (RECOVER_MARGIN, in ps): smaller buffers and higher thresholds where every
+# path through a cell keeps that margin (recover_power.tcl), then hold repair. The
+# repair's own -recover_power was tried first and took itself back each time, since it
+# weighs the slack under its margin as a whole. Endpoint slack before and after goes to
+# the report's folder.
+proc endpoint_slacks {path} {
+  set stream [open $path w]
+  foreach pin [all_registers -data_pins] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < 1e6} {
+      puts $stream [format "%s %.2f" [get_full_name $pin] $slack]
+    }
+  }
+  close $stream
+}
+if {[info exists ::env(RECOVER_MARGIN)] && $::env(RECOVER_MARGIN) ne ""} {
+  set recover_dir [file dirname $::env(REPORT)]
+  endpoint_slacks $recover_dir/recover_slack_before.txt
+  # On the routed database only thresholds change, which keep every cell's place and wires
+  if {![info exists ::env(RECOVER_KINDS)]} {
+    set ::env(RECOVER_KINDS) vt
+  }
+  set ::env(RECOVER_HOLD) [expr {$hold_margin > 0 ? $hold_margin : 0}]
+  set ::env(RECOVER_REPORT) $recover_dir/recover_changes.txt
+  source flow/scripts/recover_power.tcl
+  repair_timing -hold -hold_margin $hold_margin
+  endpoint_slacks $recover_dir/recover_slack_after.txt
+}
 lassign [layout_state $block] new_cells new_nets
 
 set added {}
@@ -215,14 +253,24 @@ dict for {name pins} $new_nets {
   }
 }
 
+# Threshold changes, which keep each cell's place and wires
+set vt_swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old_masters $name] && [dict get $old_masters $name] ne [[$inst getMaster] getName]
+      && [lsearch -exact $resized $name] < 0} {
+    incr vt_swapped
+  }
+}
+
 # Nothing to do: the routed database goes on as it was read
-if {![llength $added] && ![llength $resized] && ![llength $moved] && !$removed && !$rewired} {
+if {![llength $added] && ![llength $resized] && ![llength $moved] && !$removed && !$rewired && !$vt_swapped} {
   utl::info FLW 40 "eco: nothing to do, [file tail $::env(ODB)] written unchanged as [file tail $::env(OUTPUT)]"
   file copy -force $::env(ODB) $::env(OUTPUT)
   write_report $block {"result unchanged, nothing to do"} $before $before
   exit
 }
-utl::info FLW 41 "eco: [llength $added] cells added, [llength $resized] resized, [llength $moved] moved, $removed removed, $rewired nets rewired"
+utl::info FLW 41 "eco: [llength $added] cells added, [llength $resized] resized, $vt_swapped of another threshold, [llength $moved] moved, $removed removed, $rewired nets rewired"
 
 # New and resized cells are legalized around the others, which are held
 set held {}
@@ -304,6 +352,6 @@ set after [timing_summary]
 puts "eco: after $after"
 
 write_report $block [list \
-  "result repaired: [llength $added] cells added, [llength $resized] resized, [llength $moved] moved, $removed removed" \
+  "result repaired: [llength $added] cells added, [llength $resized] resized, $vt_swapped of another threshold, [llength $moved] moved, $removed removed" \
   "nets routed again [llength $touched], router violations $markers, detailed route $route_time s" \
   "held cells shifted by legalization $shifted"] $before $after
