@@ -3,6 +3,7 @@
 // return queue. Inputs are registered at the pin edge (C3), the arbiter and
 // the buffer match drive the SRAMs at C4, C5 holds the SRAM read and the
 // matched buffer data, and C6 selects between them into the return queue.
+// Each SRAM's clock is gated off in cycles in which nothing can access it.
 module cbc_bank
   import cbc_pkg::*;
 (
@@ -29,6 +30,7 @@ module cbc_bank
 
   // Sub-bank select is page[0]
   localparam int SUB_BIT = INDEX_W - PAGE_W;
+  localparam int PENDING_W = $clog2(PWB_DEPTH + 1);
 
   logic                               reset_n;
   logic [NUM_PORTS-1:0]               arrive_valid;
@@ -56,6 +58,7 @@ module cbc_bank
   logic [1:0][SLOT_BITS-1:0]          sram_read_data;
   logic                               forward_hit;
   logic [SLOT_BITS-1:0]               forward_data;
+  logic [1:0]                         sram_clock_enable;
 
   logic                               read_valid_c5;
   logic                               read_sub_c5;
@@ -163,23 +166,69 @@ module cbc_bank
     .forward_data  (forward_data)
   );
 
+  // SRAM clock enables
+  // The macro's enable comes from the arbiter and the buffer's drain late in
+  // C4, too late for the gate. Each gate opens instead on every source of an
+  // access, all of them registers: a queue head or an arriving request, a
+  // pending write held in the buffer, or an arriving fill for that sub-bank.
+  for (genvar s = 0; s < 2; s++) begin : g_sram_clock
+    logic [NUM_PORTS-1:0] head_names;
+    logic [NUM_PORTS-1:0] arrival_names;
+    logic                 fill_names;
+    logic                 pending_names;
+    logic                 fill_names_q;
+    logic [PENDING_W-1:0] pending_before;
+    logic [PENDING_W-1:0] pending_count;
+
+    for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
+      assign head_names[p] = head_valid[p] & (head_index[p][SUB_BIT] == 1'(s));
+      assign arrival_names[p] = arrive_valid[p] & (arrive_index[INDEX_W*p + SUB_BIT] == 1'(s));
+    end
+
+    assign fill_names = fill_arrive_valid & (fill_arrive_index[SUB_BIT] == 1'(s));
+
+    // Entries held for the sub-bank
+    // Every fill for the sub-bank either writes it at once or takes an entry,
+    // and every other write drains one. The count is taken from last cycle's
+    // fill and write (fill_credit), because the write enable itself comes
+    // through the arbiter.
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        fill_names_q <= 1'b0;
+        pending_before <= '0;
+      end else begin
+        fill_names_q <= fill_names;
+        pending_before <= pending_count;
+      end
+    end
+
+    assign pending_count = pending_before + PENDING_W'(fill_names_q) - PENDING_W'(fill_credit[s]);
+    assign pending_names = pending_count != '0;
+
+    assign sram_clock_enable[s] = (|head_names) | (|arrival_names) | fill_names | pending_names;
+  end
+
   // Sub-banks
   cbc_sram u_sram_even (
-    .clk        (clk),
-    .enable     (read_sub_bank[0] | write_enable[0]),
-    .write      (write_enable[0]),
-    .address    (read_sub_bank[0] ? read_address : write_address[0]),
-    .write_data (write_data[0]),
-    .read_data  (sram_read_data[0])
+    .clk          (clk),
+    .clock_enable (sram_clock_enable[0]),
+    .test_enable  (scan_en),
+    .enable       (read_sub_bank[0] | write_enable[0]),
+    .write        (write_enable[0]),
+    .address      (read_sub_bank[0] ? read_address : write_address[0]),
+    .write_data   (write_data[0]),
+    .read_data    (sram_read_data[0])
   );
 
   cbc_sram u_sram_odd (
-    .clk        (clk),
-    .enable     (read_sub_bank[1] | write_enable[1]),
-    .write      (write_enable[1]),
-    .address    (read_sub_bank[1] ? read_address : write_address[1]),
-    .write_data (write_data[1]),
-    .read_data  (sram_read_data[1])
+    .clk          (clk),
+    .clock_enable (sram_clock_enable[1]),
+    .test_enable  (scan_en),
+    .enable       (read_sub_bank[1] | write_enable[1]),
+    .write        (write_enable[1]),
+    .address      (read_sub_bank[1] ? read_address : write_address[1]),
+    .write_data   (write_data[1]),
+    .read_data    (sram_read_data[1])
   );
 
   // Credit outputs

@@ -55,7 +55,8 @@ scan-shift-top:
 
 # Four-state reset check of the RTL, probing the partitions from its own bench
 XCHECK_DESIGN ?= rtl/cbc_pkg.sv $(filter-out rtl/cbc_pkg.sv,$(shell grep -hv '^\#' rtl/bank.f rtl/top.f))
-XCHECK_FILES = $(XCHECK_DESIGN) tb/models/fakeram_256x128.sv tb/models/icg_model.sv tb/reset_xcheck_tb.sv
+XCHECK_FILES = $(XCHECK_DESIGN) tb/models/fakeram_256x128.sv tb/models/icg_model.sv sim/models/icg_x4_model.sv \
+  tb/reset_xcheck_tb.sv
 XCHECK_SEEDS ?= 1 2 3
 
 xcheck:
