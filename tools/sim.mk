@@ -11,7 +11,7 @@ SIM_RUNS ?= test=latency test=merge test=backpressure test=random,seed=1 test=ra
 
 # Package first, then the partition and the top, then the bench
 SIM_DESIGN_FILES ?= rtl/cbc_pkg.sv $(filter-out rtl/cbc_pkg.sv,$(shell cat rtl/bank.f rtl/top.f))
-SIM_MODEL_FILES = tb/models/fakeram_256x128.sv tb/models/icg_model.sv
+SIM_MODEL_FILES = tb/models/fakeram_256x128.sv tb/models/icg_model.sv sim/models/icg_x4_model.sv
 SIM_BENCH_FILES = $(shell cat tb/bench.f)
 SIM_FILES = $(SIM_DESIGN_FILES) $(SIM_MODEL_FILES) $(SIM_BENCH_FILES)
 SIM_BIN = $(SIM_BUILD)/verilator/henna_cbc_tb
