@@ -29,11 +29,12 @@ if {![llength $leaves]} {
   error "post_cts: no leaf buffers in the clock tree"
 }
 
-# Each SRAM gets a copy of the nearest leaf buffer, fed from that buffer's input,
-# so that its clock arrives with the registers' and the leaf keeps its load
-foreach name $::sram_clock_pins {
-  set sram [$block findInst $name]
-  set clock_pin [$sram findITerm clk]
+# Each SRAM's clock, through its gate where it has one, gets a copy of the
+# nearest leaf buffer, fed from that buffer's input, so that its clock arrives
+# with the registers' and the leaf keeps its load
+foreach entry $::sram_clock_pins {
+  lassign $entry name owner pin_name
+  set clock_pin [[$block findInst $owner] findITerm $pin_name]
   lassign [centre [$clock_pin getBBox]] pin_x pin_y
   set nearest ""
   set best 0
@@ -55,7 +56,8 @@ foreach name $::sram_clock_pins {
   lassign [centre [$nearest getBBox]] x y
   $buffer setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
   $buffer setPlacementStatus PLACED
-  puts "post_cts: $name clk beside [$nearest getName] ([[$nearest getMaster] getName]), [format %.1f [expr {$best / double($dbu)}]] um away"
+  puts "post_cts: $owner/$pin_name beside [$nearest getName] ([[$nearest getMaster] getName]),\
+    [format %.1f [expr {$best / double($dbu)}]] um away, for $name"
 }
 global_connect
 detailed_placement
