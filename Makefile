@@ -238,6 +238,9 @@ TOP_CI_STEPS = early-top-synth
 
 include scripts/checks.mk
 
+# Gated SRAM clocks of the partition, beside the scan shift
+include scripts/gated_clock.mk
+
 # The partition scan shift reads its routed netlist
 scan-shift-bank: views-bank
 
