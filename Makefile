@@ -240,6 +240,7 @@ include scripts/checks.mk
 
 # Gated SRAM clocks of the partition, beside the scan shift
 include scripts/gated_clock.mk
+include scripts/mutants/mutants.mk
 
 # The partition scan shift reads its routed netlist
 scan-shift-bank: views-bank

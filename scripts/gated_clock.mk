@@ -4,7 +4,6 @@
 
 GATED_CLOCK_BUILD := build/gated-clock
 GATED_CLOCK_SEED ?= 1
-GATED_CLOCK_TIMEOUT ?= 600
 GATED_CLOCK_MODELS := tb/models/fakeram_256x128.sv tb/models/icg_model.sv sim/models/icg_x4_model.sv
 GATED_CLOCK_HARNESS := scripts/gated_clock/gated_clock_tb.sv
 GATED_CLOCK_MUTANTS := no_head no_arrival no_fill no_pending sub_bank_inverted no_test_enable head_bit_stuck \
@@ -22,22 +21,15 @@ define gated_clock
 	for file in $$files; do \
 	  test -f $$file || { echo "GATED CLOCK FAIL: no file $$file" | tee $(2)/sim.log; exit 1; }; \
 	done; \
-	timeout $(GATED_CLOCK_TIMEOUT) verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	  -j $(THREADS) --top-module gated_clock_tb -Mdir $(2)/obj -o gated_clock $$files > $(2)/build.log 2>&1; \
-	status=$$?; \
-	if [ $$status -ne 0 ]; then \
-	  tail -20 $(2)/build.log; \
-	  if [ $$status -eq 124 ]; then echo "GATED CLOCK FAIL: time-out after $(GATED_CLOCK_TIMEOUT) s building the harness"; \
-	  else echo "GATED CLOCK FAIL: the harness did not build"; fi | tee $(2)/sim.log; exit 1; \
-	fi
-	@timeout $(GATED_CLOCK_TIMEOUT) $(2)/obj/gated_clock +seed=$(GATED_CLOCK_SEED) > $(2)/run.log 2>&1; \
+	printf '%s\n' $$files > $(2)/files.f
+	@$(call four_state,$(2)/files.f,gated_clock_tb,$(GATED_CLOCK_SEED),$(2)/run.log); \
 	status=$$?; \
 	grep -E '^ERROR' $(2)/run.log | head -5; \
 	last=$$(grep -E '^GATED CLOCK (PASS|FAIL)' $(2)/run.log | tail -1); \
 	case "$$status $$last" in \
 	  "0 GATED CLOCK PASS"*) echo "$$last" | tee $(2)/sim.log ;; \
-	  124*) echo "GATED CLOCK FAIL: time-out after $(GATED_CLOCK_TIMEOUT) s" | tee $(2)/sim.log; exit 1 ;; \
-	  *) echo "$${last:-GATED CLOCK FAIL: exit $$status with no result line}" | tee $(2)/sim.log; exit 1 ;; \
+	  124*) echo "GATED CLOCK FAIL: time-out after $(CHECK_TIMEOUT) s" | tee $(2)/sim.log; exit 1 ;; \
+	  *) tail -5 $(2)/run.log; echo "$${last:-GATED CLOCK FAIL: exit $$status with no result line}" | tee $(2)/sim.log; exit 1 ;; \
 	esac
 endef
 

@@ -1,0 +1,34 @@
+# Hand-made mutants of the stepping's new lines: the page tracker's kept sums, each through
+# the held bench, and the SRAM clock enables through the gated-clock simulation. The target
+# passes when every mutant is caught, except the arriving-request term of the enables, whose
+# loss misses no access (runs/2026-12-23-r14-gate.rst).
+
+MUTANTS_BUILD := build/mutants
+SUMS_MUTANTS = $(shell python3 scripts/mutants/sums_mutants.py --list | cut -d' ' -f1)
+MUTANT_DESIGN = $(1)/rtl/cbc_pkg.sv $(filter-out $(1)/rtl/cbc_pkg.sv,$(addprefix $(1)/,$(shell grep -hv '^\#' rtl/bank.f rtl/top.f)))
+
+.PHONY: sums-mutants stepping-mutants
+sums-mutants: bench-sources
+	@mkdir -p $(MUTANTS_BUILD); table=$(MUTANTS_BUILD)/sums.txt; survived=0; : > $$table; \
+	for mutant in $(SUMS_MUTANTS); do \
+	  python3 scripts/mutants/sums_mutants.py --mutant $$mutant --out $(MUTANTS_BUILD)/$$mutant > /dev/null || exit 1; \
+	  $(MAKE) --no-print-directory sim SIM_BUILD=$(MUTANTS_BUILD)/$$mutant/bench SIM_THREADS=$(THREADS) \
+	    SIM_DESIGN_FILES='$(call MUTANT_DESIGN,$(MUTANTS_BUILD)/'$$mutant')' > $(MUTANTS_BUILD)/$$mutant/bench.log 2>&1; \
+	  status=$$?; \
+	  runs=$$(grep -E '^[0-9]+ runs, [0-9]+ failed' $(MUTANTS_BUILD)/$$mutant/bench.log); \
+	  if [ $$status -ne 0 ] && [ -n "$$runs" ] && ! echo "$$runs" | grep -q ' 0 failed'; then verdict="caught ($$runs)"; \
+	  elif [ -z "$$runs" ]; then verdict="no result: the bench did not run"; survived=$$((survived + 1)); \
+	  else verdict="survived ($$runs)"; survived=$$((survived + 1)); fi; \
+	  printf '%-24s %-48s %s\n' $$mutant "$$(python3 scripts/mutants/sums_mutants.py --list | grep "^$$mutant " | cut -d' ' -f2-)" \
+	    "$$verdict" >> $$table; \
+	done; \
+	cat $$table; \
+	if [ $$survived -ne 0 ]; then echo "SUMS MUTANTS FAIL: $$survived of $(words $(SUMS_MUTANTS)) not caught"; exit 1; fi; \
+	echo "SUMS MUTANTS PASS: $(words $(SUMS_MUTANTS)) of $(words $(SUMS_MUTANTS)) caught by the held bench"
+
+stepping-mutants: sums-mutants
+	$(MAKE) --no-print-directory gated-clock-mutants > $(MUTANTS_BUILD)/gated_clock.log 2>&1 || { tail -20 $(MUTANTS_BUILD)/gated_clock.log; exit 1; }
+	@cat $(MUTANTS_BUILD)/gated_clock.log
+	@survivors=$$(grep -E '^[a-z_]+ ' $(GATED_CLOCK_BUILD)/mutants.txt | grep -v '^no_arrival ' | grep -c ' passes '); \
+	if [ "$$survivors" -ne 0 ]; then echo "GATE MUTANTS FAIL: $$survivors enable mutants not caught"; exit 1; fi; \
+	echo "GATE MUTANTS PASS: every enable mutant caught by the gated-clock simulation but the arriving-request term, whose loss misses no access"
