@@ -365,6 +365,49 @@ with the interface and the RTL of release 1.0. The findings and their fixes:
        case.
      - The page-lifetime model (variant 7 shows the case).
 
+Review of the 1.1 GHz grade
+---------------------------
+
+The plan's section on the 1.1 GHz grade and the grade's locked limits were
+reviewed in the same way, against the budgets at 909 ps, with the run records
+of release 1.1. The findings and their fixes:
+
+.. list-table:: Findings on the 1.1 GHz grade
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - The shortfalls at 909 ps were taken from each level's own sign-off
+       (+68.4 and +49.1 ps at 1,000 ps), but the top reads the partition
+       through views written from the flow's extraction (+56.6 ps) and the
+       flat run reads +38.3 ps. A partition closed to 0 in its own sign-off
+       would still read about -12 ps in the top's, and a top closed to 0
+       about -11 ps flat.
+     - medium
+     - Shortfalls from the extraction that the next level reads: partition
+       34 ps (39 ps with the SRAM setup derate), top and flat 53 ps; the
+       repair aims are set from them, and the partition is judged also by
+       its views' slack.
+     - The grade's first timing record, ``runs/2026-12-22-1100-start.rst``
+       (release 1.1's databases at 909 ps, each level as its own sign-off, its
+       views and the flat run read it); since release 1.3 every release is
+       also held to flat timing at 909 ps (``make flat-timing-grades``).
+   * - G2
+     - The target script fixed the period at 1,000 ps, so the clock spread at
+       the port registers stayed limited to 50 ps. At 909 ps a spread of 46
+       to 50 ps, over 5% of the period, would pass.
+     - low
+     - Scripts that hold a figure to a share of the period read the period
+       from the grade's constraints (spread limit 45.5 ps).
+     - The target script on the grade, seen to fail once on a spread of
+       46 ps (``make check-targets-spread-probe``; first run in
+       ``runs/2026-12-22-1100-release.rst``).
+
 Review of release 1.3
 ---------------------
 
@@ -435,3 +478,112 @@ the RTL and the record of ECO 1. The findings and their fixes:
        ECO 2 RTL) and ``make eco2-equiv-probe`` (a patch with one term left
        out fails); spare gates used against the patch's count in the release
        run's record.
+
+Review of release 1.4
+---------------------
+
+The plan's section on release 1.4 (a second stepping with SRAM clock gates,
+the read counts as kept sums and power recovery) was reviewed in the same
+way, with the whole plan and the project as built. The findings were checked
+against the RTL, the flow scripts, the macro's Liberty and the run records,
+and fixed in the plan. The runs that cover them belong to release 1.4's
+release run (``make signoff``), whose record is TBD, so no result is given
+here yet.
+
+.. list-table:: Findings on release 1.4
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - The plan first took the macro's registered chip enable as the gate's
+       enable. But ``ce_in`` is ``read_sub_bank | write_enable``,
+       combinational from the arbiter and the buffer's drain, so a registered
+       copy is a cycle late. A request that bypasses its empty queue in cycle
+       10 needs edge 11, the gate still holds cycle 9's 0 and blocks it, and
+       port 0 reads the previous word. A direct fill in such a cycle is lost
+       while ``fill_credit`` still pulses. Gating with ``ce_in`` itself
+       would take about 70 to 175 ps from a path that has +4.5 ps at 909 ps.
+     - high
+     - The gate's enable is a superset built from registers: a request queue
+       head or an arriving request that names the sub-bank, a held
+       pending-write entry for it, or an arriving fill for it, a few gates
+       after the flops. It may open the gate in a cycle without an access and
+       never closes it in a cycle with one, and ``ce_in`` still decides the
+       access.
+     - ``make gated-clock-sim`` (an edge in every cycle with an access) and
+       ``make gated-clock-probe-miss`` (a gate that misses an access must
+       fail), in ``make ci`` and ``make signoff``. The held bench on the
+       stepping's RTL in the sign-off's bench check. Release record TBD.
+   * - C2
+     - The clock step takes every macro's ``clk`` off its net and hangs it
+       on a copy of a leaf buffer, and it searches ``BUF*`` cells only. The
+       gate is then left with no load and the macro is clocked in every
+       cycle, which saves nothing, and the final netlist's macro clock no
+       longer matches the RTL. The wrapper's ICGx1 into the macro's 25 fF
+       pin gives about 355 ps of slew at SS against the macro's 227 ps, and
+       about 200 ps at TT against the level's 60 ps.
+     - high
+     - The clock step hangs the gate, not the macro, on the leaf buffer's
+       copy, with the macro on the gate's output. The clock-gate wrapper
+       offers an ICG of about x4 or larger. The macro pin's clock arrival and
+       the SRAM's 50 ps hold at FF are recorded before and after.
+     - The partition's sign-off at both grades (``cbc_bank``,
+       ``cbc_bank_1100``): equiv, the clocks and electrical checks (slew at
+       the macro's clock pin), and hold at FF. The macro clock arrival before
+       and after in the release record (TBD).
+   * - C3
+     - The plan put the gated-clock check in the testbench. The bench sees
+       only the ports, and the design already has the twelve runs that the
+       sign-off allows, so an internal clock check there fails the design or
+       the bench check.
+     - medium
+     - The check is a simulation of the project's own beside the scan shift
+       simulation, in ``make signoff`` and ``make ci``. Each macro's gated
+       clock must have an edge in every cycle with an access, and none in a
+       cycle in which no request, fill or pending-write entry names its
+       sub-bank. It must be seen to fail on an always-enabled gate.
+     - ``make gated-clock-sim`` with its probes ``make
+       gated-clock-probe-open`` (an always-enabled gate must fail) and
+       ``make gated-clock-probe-miss`` (a gate that misses an access must
+       fail). Release record TBD.
+   * - C4
+     - The plan started the read-count change from +18.6 ps, the base
+       without ECO 2. Release 1.3 as shipped reads +13.2 ps flat at 909 ps,
+       so the 19 ps that the kept sums cost leaves about -6 ps, and power
+       recovery only takes slack away.
+     - medium
+     - The count change is laid out first, as a routed step of its own with
+       no power recovery, and must read a flat setup margin of at least 0 ps
+       at 909 ps before recovery starts. Recovery touches only paths with at
+       least 30 ps of setup slack at 909 ps. After three well-founded failed
+       attempts release 1.3's form stays and the 160 compare points stay
+       listed with their cause.
+     - The count change's own routed record with flat timing (TBD).
+       ``make flat-timing-grades`` in the release run. The top's rtl check at
+       both grades (``henna_cbc``, ``henna_cbc_1100``) with no compare point
+       on random cycles. Release record TBD.
+   * - C5
+     - The top counts each partition at the 909 ps run's figure also under
+       the 1.0 GHz limits, so 172.3 - 8 x 16.13 gives 43.3 mW for the top's
+       own logic rather than 30.7 mW, and a goal on the top's whole figure
+       would pass with the top's own logic unchanged once the partitions
+       reach 15.5 mW. The partition's goal rests on the gate: the read macro
+       is accessed in every cycle and the fill macro in two of eight, so the
+       gate saves about 2.0 mW against the 1.63 mW needed.
+     - low
+     - The top's own power is summed by the target script from the
+       sign-off's per-instance table over the instances outside the eight
+       partitions, and that sum is first checked on release 1.3's reports
+       against 30.7 and 33.7 mW. There is no goal on the top's whole figure.
+       The margin of about 0.4 mW on the partition's goal is stated in the
+       plan.
+     - ``make check-targets-grades`` (the target script at both grades) and
+       ``make check-power-probe`` (a top own power over its goal must fail),
+       in the release run. The sum on release 1.3's reports in
+       `2026-12-23-r13-power <../runs/2026-12-23-r13-power.rst>`__. Release
+       record TBD.

@@ -16,7 +16,9 @@ which built both levels from a clean checkout. Release 1.1 is that layout with
 ECO 1, and the next section says what it changes. Release 1.2 is the same
 block laid out anew as a 1.1 GHz grade, and the section after that says what
 differs for the chip. Release 1.3 is one new layout for both grades, with
-spare cells and ECO 2, in the section after that.
+spare cells and ECO 2, in the section after that. Release 1.4, a second
+stepping of release 1.3 with new base layers, SRAM clock gates and power
+recovery, follows it, with the way a metal fix would be made on it.
 
 
 Release 1.1
@@ -293,6 +295,203 @@ The scan chains of release 1.3 hold the spare flops. Each partition chain has
 2,175 flops, and each top chain 775 or 776 top flops, a lockup latch and one
 partition chain, 2,950 or 2,951 flops in all; a chain of odd length returns
 the inverse of the bit shifted in.
+
+
+Release 1.4: a second stepping
+==============================
+
+Release 1.4 is a second stepping of release 1.3 with new base layers. It has
+release 1.3's function, ECO 1 and ECO 2 included, and it is a drop-in for
+release 1.3 at both levels. The pins, their shapes and order, the outline,
+the supply pins and the bump map are those of release 1.3, and each level's
+sign-off compares its final DEF with release 1.3's (result TBD). Like release
+1.3 it is one layout for both grades, built at 909 ps and signed off with the
+1.0 GHz and the 1.1 GHz limits, each sign-off reading its own grade's
+constraints. Every layer is new, so every view differs from release 1.3's,
+and the chip takes release 1.4's views (*Hand-off views*) with the
+constraints by mode and port budget files of its grade.
+
+What differs for the chip team is the power, and with it the currents and the
+drop, the clock arrival at the port registers, which comes from a new clock
+tree, and the SRAM clock gates inside the partition. The figures of release
+1.4 come from its release run, whose record is TBD.
+
+.. list-table:: Figures of release 1.4 against release 1.3 (run 2026-12-23-r13-release; release 1.4's record TBD)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3, 1.0 / 1.1 GHz limits
+     - Release 1.4, 1.0 / 1.1 GHz limits
+   * - period of ``clk`` in ``func``
+     - 1,000 / 909 ps
+     - 1,000 / 909 ps
+   * - setup at SS / hold at FF, top's sign-off
+     - +118.6 / +9.5 ps and +28.4 / +9.5 ps
+     - TBD
+   * - setup at SS / hold at FF, partition's sign-off
+     - +160.9 / +9.7 ps and +69.9 / +9.7 ps
+     - TBD
+   * - flat timing across both levels, setup at SS / hold at FF
+     - +58.7 / +9.5 ps and +13.2 / +9.5 ps
+     - TBD
+   * - mean clock arrival at the port registers, SS / FF (budget files)
+     - 445.9 / 259.0 ps at both grades
+     - TBD
+   * - spread of that arrival at the port registers, SS / FF
+     - 23.6 / 15.9 ps at both grades
+     - TBD
+   * - clock arrival at an SRAM's clock pin, SS / FF
+     - TBD
+     - TBD
+   * - power at TT in the workload, whole block
+     - 172.3 mW (about 159.7 mW with each partition at 16.13 mW) / 175.3 mW
+     - TBD
+   * - power of one partition
+     - 16.13 / 17.70 mW
+     - TBD (goals 14.5 / 15.9 mW)
+   * - power of the top's own logic, outside the partitions
+     - 30.7 / 33.7 mW
+     - TBD (goals 27.6 / 30.3 mW)
+   * - current a rail at 0.70 V, whole block
+     - about 228 mA (from 159.7 mW) / about 250 mA
+     - TBD
+   * - current a rail, one partition
+     - 23.0 / 25.3 mA
+     - TBD
+   * - static drop, VDD / VSS (limit 2.5% in the top)
+     - 1.32% / 1.81% at both grades
+     - TBD
+   * - static drop in a partition, VDD / VSS (limit 0.5%)
+     - 0.19% / 0.19% and 0.21% / 0.21%
+     - TBD
+
+The top's power at the 1.0 GHz limits counts each partition at the figure of
+the partition run that judged its GDS, as in release 1.3, so the currents of
+the 1.0 GHz column are best taken from the partition's own 1.0 GHz figure and
+the top's own power. The bumps, straps and drop limits are those of release
+1.1. The budgets count from the mean clock arrival at the port registers, so
+the strip's facing registers follow that arrival once it is measured. The
+power and the drop rest on the SRAM's typical-only model and are estimates.
+
+SRAM clock gates
+----------------
+
+Each of the 16 SRAMs is clocked through a clock gate of its own inside its
+partition, a ``cbc_clock_gate`` built on an ICG of about x4, which the clock
+tree hangs on a copy of a leaf buffer in place of the macro. The gate opens
+in every cycle in which its sub-bank may be read or written and may open in
+others, and ``scan_en`` forces it open, as it does every other clock gate.
+Nothing changes at the ports. The block's current follows the traffic more
+closely than before, because a macro whose sub-bank is idle no longer draws
+the power of its clock pin, about 2.7 mW a macro at 1.0 GHz in the kit's
+model. The power figures above are those of the sustained workload, in which
+the read macro of every bank is clocked in every cycle and the fill macro in
+about two of eight. In shift every gate is open. The SRAMs are still on no
+scan chain, and the block still has no memory self-test.
+
+Spare cells of release 1.4
+--------------------------
+
+Release 1.4 carries spare groups at both levels by the scheme of release 1.3:
+groups of 13 cells with the content given in that section, on a grid over the
+standard-cell area, placed FIRM and kept out of the macro halos, the port and
+skid fences and the band's central column. Spare cells are counted apart from
+the design's cells in every figure. The grid of the new layout is TBD.
+
+.. list-table:: Spare grid of release 1.4 (release record TBD)
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Level
+     - ``cbc_bank``
+     - ``henna_cbc``
+   * - groups and cells
+     - TBD
+     - TBD
+   * - largest distance from a cell to a group's centre
+     - TBD
+     - TBD
+
+A metal fix on release 1.4
+--------------------------
+
+No metal fix has been made on release 1.4, and the steps below have not been
+tried on it. A fix would take the form of ECO 2: a netlist patch computed on
+release 1.4's synthesized netlist and proved equal to the patched RTL before
+layout, mapped onto spare gates near its logic, and routed with every other
+net held, under sign-off configurations of its own with a frozen table
+against release 1.4's final database. The RTL change and any bench change
+are patches applied to a copy of the sources, as ECO 2's were. The top's
+synthesis keeps the draw table's input nets by name, as release 1.3's base
+did, and a patch elsewhere can tap only nets that exist in the routed
+database.
+
+ECO 2's scripts are not on main. They stay in release 1.3's commit af4b85b.
+
+.. list-table:: ECO 2's scripts in commit af4b85b
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Work
+   * - ``eco/eco2_layout.mk``
+     - make rules of the patch, its proof before layout and its probe, the
+       layout, the splice, the mask comparison and the sign-off of the top
+   * - ``eco/eco2.mk``
+     - patched copies of the RTL and the bench, their simulations and the
+       hand-made mutants
+   * - ``scripts/eco2_patch.py``
+     - ECO 2's patch from the synthesized netlist, built from spare gates. It
+       imports the netlist reader of ``scripts/eco_patch.py``
+   * - ``eco/eco2_edit_netlist.tcl``, ``eco/eco2_apply_patch.tcl``
+     - the patch on the synthesized netlist, for the proof, and on a loaded
+       database
+   * - ``eco/eco2_layout.tcl``
+     - mapping of the patch onto spare gates and reconnection on the routed
+       database
+   * - ``eco/eco2_route.tcl``
+     - routing of the changed nets with every other net held as special
+       wiring
+   * - ``scripts/eco2_splice_def.py``
+     - the routed nets spliced into the patched DEF, and the count against
+       the start (cells added, removed, resized and moved, nets rerouted,
+       spare gates taken, layers used)
+   * - ``eco/eco2_final.tcl``, ``eco/eco2_picture.tcl``
+     - the final database from the spliced DEF, and the picture of the gates
+       taken
+   * - ``scripts/eco2_masks.py``
+     - the layers of the top's GDS that changed
+   * - ``signoff/henna_cbc_eco2.toml``, ``signoff/henna_cbc_1100_eco2.toml``
+     - sign-off at both grades with the frozen table (pins, pin order,
+       outline, placement, clock tree, base layers, V5 to M9) and the goals
+
+The scripts are checked out of that commit into a build folder of their own,
+so that main's tree stays as it is, for example::
+
+  mkdir -p build/metal-fix
+  git archive af4b85b eco/eco2_layout.mk eco/eco2.mk eco/eco2_edit_netlist.tcl \
+    eco/eco2_apply_patch.tcl eco/eco2_layout.tcl eco/eco2_route.tcl eco/eco2_final.tcl \
+    eco/eco2_picture.tcl scripts/eco_patch.py scripts/eco2_patch.py \
+    scripts/eco2_splice_def.py scripts/eco2_masks.py signoff/henna_cbc_eco2.toml \
+    signoff/henna_cbc_1100_eco2.toml | tar -x -C build/metal-fix
+
+They are then pointed at release 1.4's final databases instead of release
+1.3's base. In ``eco2_layout.mk`` the start is ``BASE_TOP`` and the
+partition's views are ``ECO2_BANK_VIEWS``, which become ``build/flow-top``
+(its ``henna_cbc_final.def``, ``synth/henna_cbc.v`` and the final database
+``flow/results/asap7/henna_cbc/base/6_final.odb``) and
+``build/flow-bank/views``. ``BASE_TOP`` and ``BASE_TOP_MAKE`` came from
+``flow/base.mk`` of that commit, which main does not have, so they are given
+on the command line, with ``ECO2_LAYOUT`` inside the build folder. The rules
+name their scripts by paths from the repository's root, so those paths take
+the build folder's prefix too. In the sign-off configurations the frozen
+start becomes release 1.4's ``build/flow-top/henna_cbc_final.def``, and the
+design file and synthesized netlist become the fix's own. Only ``scripts/eco2_patch.py`` holds
+ECO 2's own logic (the mask bits' hold selects and the marking's draw-end),
+and a new fix replaces it with a patch of its own in the same form. The
+scripts are written for the top, which reads the partition as a macro, so a
+fix inside ``cbc_bank`` needs them adapted to the partition.
 
 
 Outline and placement
@@ -975,6 +1174,13 @@ What was run and what was not
        hold at FF in ``func``. Scan shift of every chain, the reset check, pin
        order, floorplan, stacks, chains and the target script passed in the
        same run.
+
+   * - release 1.4's release run (record TBD)
+     - ``make signoff`` from a clean checkout: release 1.3's final DEFs
+       rebuilt as the frozen start, release 1.4 at both levels, the whole
+       sign-off of ``cbc_bank``, ``cbc_bank_1100``, ``henna_cbc`` and
+       ``henna_cbc_1100`` with the release bars, and the project's checks at
+       both periods. Not run yet, result TBD.
 
 Open item: the kit has no layout for the SRAM, as the GDS merge of run
 2026-12-21-top-route notes.

@@ -1210,3 +1210,207 @@ to the chip team is described in
 
 The SRAM-based timing, power and IR-drop figures in this plan rest on the
 kit's typical-only abstract model of the SRAM and are estimates.
+
+
+Release 1.4: a second stepping
+==============================
+
+Release 1.3 is the shipped layout, signed off at both grades. The next
+tape-out of the block is a new set of base layers, so release 1.4 takes the
+work that a metal fix can't do: power recovery, a full equivalence proof of
+the top, and the RTL mainline brought up to the shipped function. It keeps
+release 1.3's function (ECO 1 and ECO 2 included), pins, pin order, outline,
+bump map and spare-cell scheme, and the one layout for both grades, built at
+909 ps and signed off with the 1.0 GHz and the 1.1 GHz limits. Each level's
+sign-off holds its final DEF to release 1.3's (pins, pin order, outline), so
+the stepping is a drop-in for release 1.3 at both levels.
+
+The RTL in ``rtl/`` carries release 1.3's function with ECO 1 and ECO 2
+written into the modules, and ``diff -r`` against release 1.3's patched
+sources is empty (commit 4d32275). The stepping's changes follow, each in a
+commit of its own with its report as the reason: the read counts as kept
+sums, the SRAM clock gates, the gated-clock simulation, and the power
+recovery. The testbench (``tb/`` with both ECO bench patches) stays held for
+the whole job, and new bench cases go in files of their own.
+
+Where the power goes
+--------------------
+
+These figures come from the sign-off of run
+`2026-12-23-r13-release <../runs/2026-12-23-r13-release.rst>`__, at TT in the
+sustained workload.
+
+.. list-table:: Power of release 1.3
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - 1.0 GHz limits
+     - 1.1 GHz limits
+   * - whole block, as signed off
+     - 172.3 mW
+     - 175.3 mW
+   * - one partition
+     - 16.13 mW
+     - 17.70 mW
+   * - the partition's two SRAMs
+     - 12.70 mW
+     - 13.94 mW
+   * - the top's own logic (outside the eight partitions)
+     - 30.7 mW
+     - 33.7 mW
+
+The top's sign-off counts each partition at the figure of the partition run
+that judged its GDS, and that is the 909 ps run also under the 1.0 GHz
+limits. The top's own logic therefore reads 172.3 - 8 x 17.70 = 30.7 mW at
+1.0 GHz, and the block about 159.7 mW with each partition at its own 1.0 GHz
+figure of 16.13 mW.
+
+Of a partition's 16.13 mW, 12.70 mW is in its two SRAMs. 7.0 mW of that is
+the 3.5 mW per active macro that the limits add, and about 5.7 mW comes from
+the macro's own Liberty, almost all of it on the clock pin. The pin costs
+1.345 pJ on each edge whatever ``ce_in`` does, which is about 2.69 mW a macro
+at 1.0 GHz and 43 mW over the block's 16 macros. The partition's logic draws
+about 3.4 mW. The top's own logic holds 65,427 placed cells against 30,994
+synthesized.
+
+Before any change we measure a breakdown of release 1.3 at both levels: the
+sign-off's internal, switching, leakage, clock, sequential, combinational and
+macro figures, and its per-instance table grouped by unit and by cell class,
+with repeaters and clock buffers apart. It is recorded in
+`2026-12-23-r13-power <../runs/2026-12-23-r13-power.rst>`__, and the
+recovery below is chosen from it.
+
+Power goals
+-----------
+
+The goals take at least 10% off release 1.3 at each level and grade. They
+were set before the first layout run.
+
+.. list-table:: Power goals of release 1.4
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - Release 1.3, 1.0 GHz
+     - Goal, 1.0 GHz
+     - Release 1.3, 1.1 GHz
+     - Goal, 1.1 GHz
+   * - one partition
+     - 16.13 mW
+     - 14.5 mW
+     - 17.70 mW
+     - 15.9 mW
+   * - the top's own power
+     - 30.7 mW
+     - 27.6 mW
+     - 33.7 mW
+     - 30.3 mW
+
+The top's own power is not a figure of the sign-off. The target script sums it
+from the sign-off's per-instance power table over the instances outside the
+eight partitions. The sum is first checked on release 1.3's reports against
+30.7 and 33.7 mW, and ``make check-power-probe`` must see the script fail on a
+top own power over its goal. A goal on the top's whole figure is not used,
+because it would pass with the top's own logic unchanged once the partitions
+drop. Every other target of release 1.3 holds.
+
+SRAM clock gates
+----------------
+
+The largest single item is the SRAM clock, so each macro's clock goes through
+a clock gate of its own, a ``cbc_clock_gate``. The gate must
+be open in every cycle in which its macro may be read or written. The macro's
+``ce_in`` (``read_sub_bank | write_enable``) is combinational from the
+same-slot arbiter and the pending-write buffer's drain in the cycle before
+the edge, and a registered copy of it would gate the wrong edge. For example,
+a request that bypasses its empty queue in cycle 10 needs edge 11, and a
+registered enable would still hold cycle 9's 0 at that edge. So the gate's
+enable is a superset of the accesses, built from registers.
+
+.. list-table:: Terms of a sub-bank's gate enable (any one opens the gate)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Term
+     - Access that it covers
+   * - a request queue head that names the sub-bank
+     - a queued read that the arbiter can pick in C4
+   * - an arriving request in the C3 registers that names the sub-bank
+     - a read that bypasses its empty queue
+   * - a pending-write entry held for the sub-bank
+     - a drain into an idle sub-bank
+   * - an arriving fill in the C3 registers for the sub-bank
+     - a direct write
+   * - ``scan_en``
+     - every edge in ``shift``, as for every other clock gate
+
+The enable is a few gates after flops, with no arbiter in its path, so the
+SRAM read cycle still carries only the macro's wire and the sub-bank select,
+and ``ce_in`` still decides whether the macro is accessed. The enable may open
+the gate in a cycle without an access, which costs power only. It must never
+close the gate in a cycle with an access.
+
+The gate drives the macro's 25 fF clock pin, which must see its clock within
+the macro's 227 ps slew limit at SS and the level's clock slew limit at TT.
+An ICGx1 gives about 355 ps and 200 ps there, so the wrapper offers an ICG of
+about x4 or larger, and the SRAM gates use it. Before the clock tree is
+built, the clock step takes each macro's clock pin off the clock net, and
+afterwards it hangs a copy of the nearest leaf buffer of the ungated tree in
+its place. With the gates, the gate's clock input goes on that copy and the
+macro stays on the gate's output, so the tree still balances the macro's
+clock pin against the registers that it talks to. The macro pin's arrival and
+the SRAM's 50 ps hold at FF are recorded before and after the change.
+
+In the sustained workload each bank gets one read a cycle, all on the parity
+of the draw that is being read, so the read macro is accessed in every cycle
+and the fill macro in about two cycles of eight. The gate then holds the fill
+macro's clock in about three cycles of four and saves about
+0.75 x 2.69 = 2.0 mW a partition at 1.0 GHz. The partition's goal needs
+16.13 - 14.5 = 1.63 mW, so the gate alone leaves about 0.4 mW of margin, and
+the recovery in the logic below gives the rest. We do not know whether the
+kit's model of the macro's clock pin stands for a real macro, so the saving
+is an estimate like every SRAM figure.
+
+An always-enabled gate changes no data, and the testbench sees only the
+ports, so the gating is checked by a simulation of our own beside the scan
+shift simulation (``make gated-clock-sim``). Each macro's gated clock must
+have an edge in every cycle with an access, and none in a cycle in which no
+request, fill or pending-write entry names its sub-bank. The check must be
+seen to fail on an always-enabled gate (``make gated-clock-probe-open``) and
+on a gate that misses an access (``make gated-clock-probe-miss``).
+
+Read counts
+-----------
+
+Release 1.3's RTL writes each page's read-count update as 16 conditional
+steps, which synthesis builds as one adder tree, and the top's RTL comparison
+leaves bits 1 to 10 of every count (160 compare points) on random cycles
+(run record `2026-12-22-r13-equiv <../runs/2026-12-22-r13-equiv.rst>`__). We
+write the count as two port sums that synthesis keeps, a form that gave a full
+proof in a trial on release 1.3's base. The function is unchanged.
+
+The cost is in timing. The count's delivery inputs come straight from the
+eight ports' return selects across the band, and that was the top's worst
+path before repair in the grade's trials. The kept sums cost about 19 ps of
+flat setup at 909 ps on the base (+18.6 ps to -0.3 ps), and release 1.3 as
+shipped reads +13.2 ps flat, so the change alone would leave about -6 ps. The
+count change is therefore laid out first, as a routed step of its own with no
+power recovery in it, and it must read a flat setup margin of at least 0 ps
+at 909 ps before recovery starts. A fix there must keep the ports' behaviour
+as specified. A register on the delivery inputs, for example, moves a page's
+release by a cycle, which the interface and the page-lifetime model must then
+allow. If the step can't close after three well-founded attempts, release 1.4
+keeps release 1.3's form and the 160 points stay listed with their cause.
+
+Power recovery
+--------------
+
+The rest of the saving is physical and synthesis work, chosen from the
+measured breakdown: the clock tree's buffers and their sizes, the repeaters
+of the band's long buses (layer assignment on M6 and M7, so that fewer are
+needed), gate sizing and Vt on paths with slack, and the leakage of SLVT cells
+at the typical corner. The one layout must still meet 909 ps, where release
+1.3's flat setup margin was +13.2 ps. Recovery therefore touches only paths
+with at least 30 ps of setup slack at 909 ps in the flow's own extraction, and
+leaves every other path as it is.

@@ -5,49 +5,31 @@ Henna-CBC hand-off views
 The chip team receives ``henna_cbc`` as one hard block, and with it the
 views of the partition ``cbc_bank`` that the block holds eight times. Every
 view is written from the routed database of its level (stage ``6_final``) and
-its own extraction. ``make views`` builds them all, and views are never
-committed. The partition's views are written to ``build/flow-bank/views``
-(``make views-bank``). The top handed off is release 1.1's, which is release
-1.0's top with ECO 1 (stray fill beats), and its views are written to
-``build/eco/views`` (``make eco-views``) by the same rules. Release 1.0's own
-top views stay buildable in ``build/flow-top/views`` (``make views-top``).
-``make views`` also lists a checksum of every view in ``build/views.sha256``,
-and stops if one is missing.
+its own extraction, and views are never committed. The views handed off are
+those of release 1.4, which ``make views`` builds from main: the partition's
+in ``build/flow-bank/views`` (``make views-bank``) and the top's in
+``build/flow-top/views`` (``make views-top``). ``make views`` also lists a
+checksum of every view in one manifest, ``build/views.sha256``, and stops if
+one is missing.
 
-Release 1.1 changes no pin, pin order, outline, clock tree or timing budget,
-so the abstract, the pin side of every view and the budget files are as in
-release 1.0. The netlist, parasitics, layout and timing views of the top
-differ, since they hold the ECO's 367 cells (the stray test, its selects and
-their buffers). The fill interface has one new rule, that a fill beat for a
-page with no prefetch outstanding is dropped (`Henna-CBC interface
-<interface.rst>`__, section Stray fill beats). The figures of both releases
-are compared in `Henna-CBC integration notes <integration.rst>`__.
-
-The 1.1 GHz grade (release 1.2) has views of its own, written by the same
-rules from its own routed databases in ``build/g1100/flow-bank/views`` and
-``build/g1100/flow-top/views`` (``make views-1100``, checksums in
-``build/g1100/views.sha256``); ``make views`` builds both grades. Its pins,
-pin order, outline and supply pins are those of release 1.1, so the pin side
-of each abstract is the same; the sign-off of each grade level compares its
-final DEF with release 1.1's and finds no change in pins, pin order or
-outline. Everything that holds a delay differs: the views are timed at
-909 ps with the grade's constraints (``constraints/1100``), and the budget
-files count from the grade's clock tree (see *Henna-CBC integration notes*,
-section Release 1.2: the 1.1 GHz grade). The partition's views of the grade
-are those of a new layout of the partition, not of release 1.1's, and only
-the grade's top reads them.
-
-Release 1.3 is one layout for both speed grades. Its views are written by the
-same rules from the base partition (``build/r13/flow-bank/views``) and from the
-shipped top, the base top with ECO 2 (``build/r13/eco2/views``), and ``make
-views-r13`` lists them with one manifest (``build/r13/views.sha256``). The
-GDS, abstracts, netlists, parasitics and Liberty views serve both grades. The
+Release 1.4 is one layout for both speed grades, like release 1.3. The GDS,
+abstracts, netlists, parasitics and Liberty views serve both grades. The
 constraints by mode and the port budget files are written twice: with the
-1.1 GHz constraints beside the other views, and with the 1.0 GHz constraints
-in ``build/r13/views-1000``. A 1.0 GHz part takes the second set. The pins,
-pin order, outline and supply pins are those of release 1.1 at both levels,
-and the spare cells are listed in *Henna-CBC integration notes*, section
-Release 1.3.
+1.1 GHz constraints (``constraints/1100``) beside the other views, and with
+the 1.0 GHz constraints (``constraints/``) in ``build/views-1000``, and the
+manifest lists both sets. A 1.0 GHz part takes the second set. The pins, pin
+order, outline and supply pins are those of release 1.3 at both levels, so
+the pin side of each abstract is the same, while everything that holds a
+delay or a cell differs, since both levels are laid out anew. What differs
+for the chip team, the SRAM clock gates and the spare cells are in
+`Henna-CBC integration notes <integration.rst>`__, section Release 1.4: a
+second stepping.
+
+The views of releases 1.0 to 1.3 are built from their own commits, by the
+rules that this page describes as they stood there
+(`Henna-CBC releases <releases.rst>`__). Release 1.1 is release 1.0's top
+with ECO 1, release 1.2 the 1.1 GHz grade, and release 1.3 the first layout
+for both grades, with ECO 2 on its top.
 
 How the chip team places, clocks and powers the block is in `Henna-CBC
 integration notes <integration.rst>`__, and the budgets are derived in
@@ -120,8 +102,8 @@ supply pins are whatever its database holds, at present shapes on M9.
 The timing views are written from the ``func`` constraints without their
 driving cells, which would otherwise be counted into every arc. The scan
 enable is left free in them, so that the level above also sees the shift
-paths. Its arcs are met only at the shift clock (the top's view asks for
-1,433 ps of setup at SS on ``scan_en``), so the chip must time
+paths. Its arcs are met only at the shift clock (release 1.0's top view asked
+for 1,433 ps of setup at SS on ``scan_en``), so the chip must time
 ``scan_en`` as a path of 10 cycles for setup and 9 for hold in ``func``, as
 the top does in its own flow, or hold it at 0. Setup and hold at the inputs
 include the level's 5% OCV derates. Clock to output is held without them,
@@ -131,8 +113,8 @@ carries clock uncertainty.
 ``NAME.v`` holds the logic cells, the SRAMs and, at the top, the partitions,
 without supplies. ``NAME_physical.v`` adds the taps, fillers and decaps and
 the ``VDD`` and ``VSS`` connections of every cell, as LVS needs them. The
-routed partition holds 25,295 such cells (1,122 taps, 8,829 fillers and
-15,344 decaps).
+routed partition of release 1.0 holds 25,295 such cells (1,122 taps, 8,829
+fillers and 15,344 decaps).
 
 The kit has one set of RC rules, so the three SPEF files of a level hold the
 same extraction under the name of each corner.
@@ -158,7 +140,7 @@ Checks
 
 ``make views`` checks its own results, and each check stops the build when it
 fails or cannot read its input. The logs are in ``build/flow-bank/handoff``
-and ``build/eco/handoff`` (``build/flow-top/handoff`` for release 1.0's top).
+and ``build/flow-top/handoff``.
 
 .. list-table::
    :header-rows: 1
