@@ -66,7 +66,7 @@ frozen-start: r13-finals
 release-builds: bank top
 RELEASE_SIGNOFF_STEPS = signoff-bank signoff-top check-power-goals check-power-probe power-breakdown-r14
 RELEASE_CHECK_STEPS = flat-timing-grades scan-shift gated-clock-sim gated-clock-probe-open gated-clock-probe-miss \
-  xcheck check-top-final check-spares-grades check-targets-grades check-targets-spread-probe views review-draw stepping-mutants
+  xcheck check-top-final check-spares-grades check-targets-grades check-targets-spread-probe views review-draw review-survivor-xcheck stepping-mutants
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory bench-sources

@@ -32,3 +32,23 @@ stepping-mutants: sums-mutants
 	@survivors=$$(grep -E '^[a-z_]+ ' $(GATED_CLOCK_BUILD)/mutants.txt | grep -v '^no_arrival ' | grep -c ' passes '); \
 	if [ "$$survivors" -ne 0 ]; then echo "GATE MUTANTS FAIL: $$survivors enable mutants not caught"; exit 1; fi; \
 	echo "GATE MUTANTS PASS: every enable mutant caught by the gated-clock simulation but the arriving-request term, whose loss misses no access"
+
+# The sign-off's review draw (--seed 2) keeps one survivor, as in releases 1.0 to 1.3: the
+# partitions' reset released at the first counted edge instead of the release count's, which
+# no port shows, so the sign-off's bench, which sees only the ports, lets it pass. The
+# four-state reset bench (tb/reset_xcheck_tb.sv, make xcheck), a bench of its own that looks
+# at the partitions' reset, must fail on it. This target passes only when it does.
+REVIEW_SURVIVOR := $(MUTANTS_BUILD)/review-survivor
+.PHONY: review-survivor-xcheck
+review-survivor-xcheck:
+	rm -rf $(REVIEW_SURVIVOR) && mkdir -p $(REVIEW_SURVIVOR) && cp -r rtl $(REVIEW_SURVIVOR)/
+	@count=$$(grep -c "if (release_count_q == COUNT_W'(PARTITION_RELEASE - 1)) begin" $(REVIEW_SURVIVOR)/rtl/cbc_reset_control.sv); \
+	test "$$count" = 1 || { echo "SURVIVOR PROBE FAIL: the survivor's line is not in cbc_reset_control.sv once"; exit 1; }
+	sed -i "s/if (release_count_q == COUNT_W'(PARTITION_RELEASE - 1)) begin/if (!(release_count_q == COUNT_W'(PARTITION_RELEASE - 1))) begin/" \
+	  $(REVIEW_SURVIVOR)/rtl/cbc_reset_control.sv
+	-$(MAKE) --no-print-directory xcheck CHECKS_BUILD=$(REVIEW_SURVIVOR) \
+	  XCHECK_DESIGN='$(call MUTANT_DESIGN,$(REVIEW_SURVIVOR))' > $(REVIEW_SURVIVOR)/xcheck.log 2>&1
+	@grep -E "^seed|XCHECK" $(REVIEW_SURVIVOR)/xcheck.log
+	@grep -q "^XCHECK FAIL" $(REVIEW_SURVIVOR)/xcheck.log || \
+	  { echo "SURVIVOR PROBE FAIL: the reset bench passed the review draw's survivor"; exit 1; }
+	@echo "SURVIVOR PROBE PASS: the reset bench fails on the review draw's survivor (partitions' reset released early)"
