@@ -62,8 +62,14 @@ review-draw: bench-sources
 # Builds in two lanes: release 1.3's final databases from its commit beside release 1.4's
 # layout of both levels. Then the sign-offs in one lane and the project's own checks in the
 # other. The held bench that both read is made first.
+# Each level is built at the thread count that its development builds used, so that it
+# repeats them exactly: the partition at 4, the top at 8.
+BANK_THREADS := 4
+TOP_THREADS := 8
 frozen-start: r13-finals
-release-builds: bank top
+release-builds:
+	$(MAKE) --no-print-directory THREADS=$(BANK_THREADS) bank
+	$(MAKE) --no-print-directory THREADS=$(TOP_THREADS) top
 RELEASE_SIGNOFF_STEPS = signoff-bank signoff-top check-power-goals check-power-probe power-breakdown-r14
 RELEASE_CHECK_STEPS = flat-timing-grades scan-shift gated-clock-sim gated-clock-probe-open gated-clock-probe-miss \
   xcheck check-top-final check-spares-grades check-targets-grades check-targets-spread-probe views review-draw review-survivor-xcheck stepping-mutants

@@ -81,3 +81,7 @@ export SPARE_HALO = 6 1
 export SPARE_DISTANCE = 22.5
 export SPARE_KEEPOUTS = 213.03 100.98 224.64 192.24
 export SPARE_MIN_GROUPS = 46
+
+# Power recovery on the global routes: buffers one size down where every path through them
+# keeps this setup slack (ps) on the global routes' parasitics (flow/scripts/recover_grt.tcl)
+export RECOVER_GRT_MARGIN = 40

@@ -115,7 +115,7 @@ $(TOP_BUILD)/henna_cbc_cts.def: $(TOP_RESULTS)/4_cts.odb
 
 # global routing, and timing repair on its wires
 grt-top: $(TOP_BUILD)/henna_cbc_grt.def
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/henna_cbc/post_grt.tcl
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/henna_cbc/post_grt.tcl flow/scripts/recover_grt.tcl flow/scripts/recover_power.tcl
 	rm -rf $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	$(call TOP_FLOW,do-5_1_grt)
 $(TOP_BUILD)/henna_cbc_grt.def: $(TOP_RESULTS)/5_1_grt.odb
@@ -141,8 +141,8 @@ TOP_ECO_SETUP_MARGIN ?= 25
 # missed it by 5 ps flat. The same aim at FF would have padded over 12,000 endpoints.
 TOP_ECO_SLOW_HOLD_MARGIN ?= 40
 # Power recovery on the extracted wires: thresholds raised where every path keeps this
-# setup slack (ps); empty for none
-TOP_RECOVER_MARGIN ?=
+# setup slack (ps) at 909 ps; empty for none
+TOP_RECOVER_MARGIN ?= 30
 TOP_ECO_RUN = FLOW_SCAN_FREE=1 SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) SDC=$(SDC_DIR)/henna_cbc_func.sdc BANK_VIEWS=$(TOP_BUILD)/flow/views \
   LAYER_PARASITICS_FILE=flow/henna_cbc/wire_rc.tcl DONT_USE_CELLS='$(FLOW_DONT_USE)'
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl flow/scripts/recover_power.tcl

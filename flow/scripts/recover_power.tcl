@@ -4,8 +4,8 @@
 # every path through it keeps at least RECOVER_MARGIN ps of setup slack afterwards and its
 # hold slack stays at or above RECOVER_HOLD ps. A cell whose paths have less is left as it
 # is, so paths under the margin are not touched. Registers, clock gates, clock buffers,
-# spare cells and dont_touch cells stay. RECOVER_PASSES rounds (default 2); the moves are
-# counted in RECOVER_REPORT.
+# spare cells and dont_touch cells stay; cells of paths to output ports keep a larger
+# margin. RECOVER_PASSES rounds (default 2); the moves are counted in RECOVER_REPORT.
 
 set recover_margin $::env(RECOVER_MARGIN)
 set recover_kinds [expr {[info exists ::env(RECOVER_KINDS)] ? $::env(RECOVER_KINDS) : "size vt"}]
@@ -66,6 +66,20 @@ proc recover_slacks {inst} {
   list $setup $hold
 }
 
+# Cells on paths to an output port need RECOVER_OUTPUT_MARGIN ps (default 100): the port
+# budgets are counted against the tree's mean arrival in this session, while the flat run
+# across both levels counts them from registers inside the partitions, which leaves output
+# paths tighter there. A trial that took such paths down to 40 ps here read -31 ps flat at
+# the prefetch outputs. Input paths read looser flat than here.
+set recover_output_margin [expr {[info exists ::env(RECOVER_OUTPUT_MARGIN)] ? $::env(RECOVER_OUTPUT_MARGIN) : 100}]
+set ::recover_port_cells {}
+foreach cell [get_fanin -to [all_outputs] -flat -only_cells] {
+  set name [get_full_name $cell]
+  if {$name eq ""} continue
+  dict set ::recover_port_cells [[sta::sta_to_db_inst $cell] getName] 1
+}
+puts "recover_power: [dict size $::recover_port_cells] cells on paths to output ports, which keep $recover_output_margin ps"
+
 # Candidates: cells of the signal nets. The flow sources a hook inside a procedure, so what
 # the procedures share is global.
 set ::recover_skip {SDFH* DFF* DHL* DLL* ICG* TIE* TAP* FILLER* DECAP* fakeram* cbc_bank}
@@ -103,7 +117,8 @@ for {set pass 1} {$pass <= $recover_passes} {incr pass} {
     set out [get_pins -quiet -of_objects $inst -filter "direction==output"]
     if {[llength $out] != 1} continue
     set setup [get_property $out slack_max]
-    if {$setup eq "" || $setup < $recover_margin + 2} continue
+    set margin [expr {[dict exists $::recover_port_cells $name] ? $recover_output_margin : $recover_margin}]
+    if {$setup eq "" || $setup < $margin + 2} continue
     set target ""
     if {"size" in $recover_kinds} {
       set target [recover_smaller $master]
@@ -117,7 +132,7 @@ for {set pass 1} {$pass <= $recover_passes} {incr pass} {
     incr recover_tried
     replace_cell $inst $target
     lassign [recover_slacks $inst] new_setup new_hold
-    if {$new_setup < $recover_margin || $new_hold < $recover_hold} {
+    if {$new_setup < $margin || $new_hold < $recover_hold} {
       replace_cell $inst $master
       continue
     }
