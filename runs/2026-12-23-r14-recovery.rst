@@ -104,9 +104,9 @@ Where the power went (1.1 GHz limits, per-instance table)
      - 3.153
      - -0.48
    * - leakage, all cells
-     - 0.28
+     - 0.252
      - 0.089
-     - -0.19
+     - -0.16
    * - SLVT cells
      - 9,217
      - 1,908
