@@ -215,3 +215,39 @@ Before the clock tree they rest on ideal clocks.
      - as in release 1.1 (frozen: 0 changes in pins, pin order, outline)
      - 0 router violations, 0 DRC violations at both levels; ECO 2 rerouted 37 nets on M1 to M5
      - placed 16,032 per partition and 66,025 at the top, spare cells included (169 and 598); synthesized 11,202 and 30,994
+   * - `2026-12-23-r13-power <2026-12-23-r13-power.rst>`_
+     - both, release 1.3's four sign-offs
+     - power breakdown by unit, class and Vt, no layout: top's own 30.655 mW (1.0 GHz limits) and 33.662 mW (1.1 GHz limits), 53% in repeaters; partition 16.13 / 17.70 mW, 79% in its SRAMs
+     - as in release 1.3
+     - as in release 1.3
+     - as in release 1.3
+     - as in release 1.3
+     - as in release 1.3
+     - as in release 1.3
+   * - `2026-12-23-r14-sums <2026-12-23-r14-sums.rst>`_
+     - ``henna_cbc``, development build
+     - read counts as two kept port sums, routed with no power recovery; top's RTL comparison with no point on random cycles at both grades
+     - flat +26.5 at 909 ps (release 1.3: +13.2), +72.0 at 1,000 ps
+     - 0
+     - flat +20.8 (SS), +7.5 (FF); -5.4 (SS) in the first attempt
+     - 0 (frozen against release 1.3: pins, pin order, outline unchanged)
+     - 0 router violations
+     - placed 64,667 at the top, spare cells apart
+   * - `2026-12-23-r14-gate <2026-12-23-r14-gate.rst>`_
+     - ``cbc_bank``, development build
+     - SRAM clock gates (x4 LVT ICG, enable from registers), sign-off checks run one by one
+     - +141.9 / +50.9 (1.0 / 1.1 GHz limits, SS, sign-off)
+     - 0
+     - +7.5 (FF, sign-off)
+     - 0 (frozen not run on this build)
+     - 0 router violations
+     - power 12.44 / 13.65 mW against 16.13 / 17.70 mW
+   * - `2026-12-23-r14-recovery <2026-12-23-r14-recovery.rst>`_
+     - ``henna_cbc``, development build
+     - five power-recovery trials; kept: buffers down on global routes (40 ps), thresholds up on extracted wires (30 ps), output paths at 100 ps
+     - flat +23.4 at 909 ps, +68.9 at 1,000 ps
+     - 0
+     - flat +27.2 (SS), +8.3 (FF)
+     - 0 (frozen against release 1.3 passed in the trial's own sign-off checks)
+     - 0 router violations
+     - top's own power 30.005 / 27.311 mW (1.1 / 1.0 GHz limits) against 33.662 / 30.655 mW
