@@ -239,7 +239,7 @@ Before the clock tree they rest on ideal clocks.
      - +141.9 / +50.9 (1.0 / 1.1 GHz limits, SS, sign-off)
      - 0
      - +7.5 (FF, sign-off)
-     - 0 (frozen not run on this build)
+     - 0 (frozen against release 1.3 passed on main's build of the same DEF)
      - 0 router violations
      - power 12.44 / 13.65 mW against 16.13 / 17.70 mW
    * - `2026-12-23-r14-recovery <2026-12-23-r14-recovery.rst>`_
