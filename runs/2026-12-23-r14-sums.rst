@@ -68,8 +68,8 @@ For comparison, release 1.3's shipped top read::
   not a full proof: 160 of 40183 compare points rest on 20000 random cycles
 
 ``signoff/henna_cbc_sums.toml`` and ``signoff/henna_cbc_1100_sums.toml`` were
-the trial configurations of this step, on the development branch of commit
-fbe59d4 and not kept in main, which holds only the release's four: the ECO 2
+the trial configurations of this step, on a development branch (commit
+fbe59d4) that was not kept, since main holds only the release's four: the ECO 2
 configurations with the top's files in ``build/r13/flow-top`` and a frozen
 table of pins, pin order and outline against release 1.3's shipped top
 (``build/r13/eco2``, copied). The build used that commit's flow, before main
