@@ -385,9 +385,10 @@ others, and ``scan_en`` forces it open, as it does every other clock gate.
 Nothing changes at the ports. The block's current follows the traffic more
 closely than before, because a macro whose sub-bank is idle no longer draws
 the power of its clock pin, about 2.7 mW a macro at 1.0 GHz in the kit's
-model. The power figures above are those of the sustained workload, in which
-the read macro of every bank is clocked in every cycle and the fill macro in
-about two of eight. In shift every gate is open. The SRAMs are still on no
+model. The power figures above are those of the sign-off's power workload,
+in whose window the even macro's gate is open in about 42% of the cycles and
+the odd macro's in about 32% (run 2026-12-23-r14-gate). In shift every gate is
+open. The SRAMs are still on no
 scan chain, and the block still has no memory self-test.
 
 Spare cells of release 1.4

@@ -118,3 +118,18 @@ check-power-probe:
 	  && grep -q '^FAIL top own power henna_cbc at 1000 ps: [0-9.]* mW over .*(at most $(POWER_PROBE_GOAL) mW)$$' $$log; \
 	then echo "POWER GOAL PROBE PASS: the goal fails on a top own power over it"; \
 	else echo "POWER GOAL PROBE FAIL: the check did not fail on the top's own power alone (exit $$status)"; exit 1; fi
+
+# Release 1.3 against release 1.4 by unit and by cell class, level by level and grade by
+# grade: release 1.3's tables from its breakdown record, release 1.4's from
+# power-breakdown-r14
+R13_POWER_RECORD := runs/2026-12-23-r13-power.rst
+.PHONY: power-compare-r14
+power-compare-r14: power-breakdown-r14
+	python3 scripts/power_compare.py --old $(R13_POWER_RECORD) cbc_bank-base --new $(POWER_BUILD)/cbc_bank.rst cbc_bank \
+	  --label 'Partition, 1.0 GHz limits' --out $(POWER_BUILD)/compare_cbc_bank.rst
+	python3 scripts/power_compare.py --old $(R13_POWER_RECORD) cbc_bank_1100-base --new $(POWER_BUILD)/cbc_bank_1100.rst cbc_bank_1100 \
+	  --label 'Partition, 1.1 GHz limits' --out $(POWER_BUILD)/compare_cbc_bank_1100.rst
+	python3 scripts/power_compare.py --old $(R13_POWER_RECORD) henna_cbc-eco2 --new $(POWER_BUILD)/henna_cbc.rst henna_cbc \
+	  --label 'Top, 1.0 GHz limits' --out $(POWER_BUILD)/compare_henna_cbc.rst
+	python3 scripts/power_compare.py --old $(R13_POWER_RECORD) henna_cbc_1100-eco2 --new $(POWER_BUILD)/henna_cbc_1100.rst henna_cbc_1100 \
+	  --label 'Top, 1.1 GHz limits' --out $(POWER_BUILD)/compare_henna_cbc_1100.rst
