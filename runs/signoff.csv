@@ -3,18 +3,18 @@ cbc_bank,bench_fill_bytes_per_cycle,31.787
 cbc_bank,bench_read_latency_max_cycles,8
 cbc_bank,bench_read_latency_min_cycles,8
 cbc_bank,bench_reads_per_cycle,8
-cbc_bank,cell_area_um2,2778.35
+cbc_bank,cell_area_um2,2849.3
 cbc_bank,core_area_um2,9712.1
 cbc_bank,die_area_um2,10142.5
 cbc_bank,excepted_endpoints,0
 cbc_bank,exceptions,2
-cbc_bank,hold_slack_ns,0.009011
+cbc_bank,hold_slack_ns,0.007532
 cbc_bank,period_ns,1
-cbc_bank,power_mw,15.9231
-cbc_bank,setup_slack_ns,0.068389
+cbc_bank,power_mw,12.4387
+cbc_bank,setup_slack_ns,0.141887
 cbc_bank,synth_cells,11183
 cbc_bank,timed_endpoints,18388
-cbc_bank,wire_length_um,117683
+cbc_bank,wire_length_um,120138
 cbc_bank-base,bench_fill_bytes_per_cycle,31.787
 cbc_bank-base,bench_read_latency_max_cycles,8
 cbc_bank-base,bench_read_latency_min_cycles,8
@@ -35,18 +35,18 @@ cbc_bank_1100,bench_fill_bytes_per_cycle,31.787
 cbc_bank_1100,bench_read_latency_max_cycles,8
 cbc_bank_1100,bench_read_latency_min_cycles,8
 cbc_bank_1100,bench_reads_per_cycle,8
-cbc_bank_1100,cell_area_um2,2657.61
+cbc_bank_1100,cell_area_um2,2849.3
 cbc_bank_1100,core_area_um2,9712.1
 cbc_bank_1100,die_area_um2,10142.5
 cbc_bank_1100,excepted_endpoints,0
 cbc_bank_1100,exceptions,2
-cbc_bank_1100,hold_slack_ns,0.009644
+cbc_bank_1100,hold_slack_ns,0.007532
 cbc_bank_1100,period_ns,0.909
-cbc_bank_1100,power_mw,17.164
-cbc_bank_1100,setup_slack_ns,0.066762
+cbc_bank_1100,power_mw,13.6496
+cbc_bank_1100,setup_slack_ns,0.050887
 cbc_bank_1100,synth_cells,11239
 cbc_bank_1100,timed_endpoints,18388
-cbc_bank_1100,wire_length_um,117618
+cbc_bank_1100,wire_length_um,120138
 cbc_bank_1100-base,bench_fill_bytes_per_cycle,31.787
 cbc_bank_1100-base,bench_read_latency_max_cycles,8
 cbc_bank_1100-base,bench_read_latency_min_cycles,8
@@ -67,19 +67,19 @@ henna_cbc,bench_fill_bytes_per_cycle,31.787
 henna_cbc,bench_read_latency_max_cycles,8
 henna_cbc,bench_read_latency_min_cycles,8
 henna_cbc,bench_reads_per_cycle,8
-henna_cbc,cell_area_um2,9990.68
+henna_cbc,cell_area_um2,9850.36
 henna_cbc,core_area_um2,38996.4
 henna_cbc,die_area_um2,128334
 henna_cbc,excepted_endpoints,0
 henna_cbc,exceptions,2
-henna_cbc,hold_slack_ns,0.008239
+henna_cbc,hold_slack_ns,0.015462
 henna_cbc,period_ns,1
-henna_cbc,power_mw,155.599
+henna_cbc,power_mw,136.508
 henna_cbc,read_latency_spread_cycles,0
-henna_cbc,setup_slack_ns,0.050373
+henna_cbc,setup_slack_ns,0.077352
 henna_cbc,synth_cells,31015
 henna_cbc,timed_endpoints,55784
-henna_cbc,wire_length_um,1.10213e+06
+henna_cbc,wire_length_um,1.13326e+06
 henna_cbc-eco1,bench_fill_bytes_per_cycle,31.787
 henna_cbc-eco1,bench_read_latency_max_cycles,8
 henna_cbc-eco1,bench_read_latency_min_cycles,8
@@ -118,19 +118,19 @@ henna_cbc_1100,bench_fill_bytes_per_cycle,31.787
 henna_cbc_1100,bench_read_latency_max_cycles,8
 henna_cbc_1100,bench_read_latency_min_cycles,8
 henna_cbc_1100,bench_reads_per_cycle,8
-henna_cbc_1100,cell_area_um2,10011.5
+henna_cbc_1100,cell_area_um2,9850.36
 henna_cbc_1100,core_area_um2,38996.4
 henna_cbc_1100,die_area_um2,128334
 henna_cbc_1100,excepted_endpoints,0
 henna_cbc_1100,exceptions,2
-henna_cbc_1100,hold_slack_ns,0.011533
+henna_cbc_1100,hold_slack_ns,0.015462
 henna_cbc_1100,period_ns,0.909
-henna_cbc_1100,power_mw,170.077
+henna_cbc_1100,power_mw,139.201
 henna_cbc_1100,read_latency_spread_cycles,0
-henna_cbc_1100,setup_slack_ns,0.03196
+henna_cbc_1100,setup_slack_ns,0.025746
 henna_cbc_1100,synth_cells,31193
 henna_cbc_1100,timed_endpoints,55784
-henna_cbc_1100,wire_length_um,1.14175e+06
+henna_cbc_1100,wire_length_um,1.13326e+06
 henna_cbc_1100-base,bench_fill_bytes_per_cycle,31.787
 henna_cbc_1100-base,bench_read_latency_max_cycles,8
 henna_cbc_1100-base,bench_read_latency_min_cycles,8
