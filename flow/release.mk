@@ -70,15 +70,18 @@ frozen-start: r13-finals
 release-builds:
 	$(MAKE) --no-print-directory THREADS=$(BANK_THREADS) bank
 	$(MAKE) --no-print-directory THREADS=$(TOP_THREADS) top
+# The top's sign-offs run mostly after the checks lane has ended; their DRC windows are
+# separate jobs, so they take 12 cores (the job count sets how many tools run at once)
+RELEASE_TOP_SIGNOFF_CORES := 12
 RELEASE_SIGNOFF_STEPS = signoff-bank signoff-top check-power-goals check-power-probe power-breakdown-r14
 RELEASE_CHECK_STEPS = flat-timing-grades scan-shift gated-clock-sim gated-clock-probe-open gated-clock-probe-miss \
-  xcheck check-top-final check-spares-grades check-targets-grades check-targets-spread-probe views review-draw review-survivor-xcheck stepping-mutants
+  xcheck page-release-case check-top-final check-spares-grades check-targets-grades check-targets-spread-probe views review-draw review-survivor-xcheck stepping-mutants
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory bench-sources
 	$(call two_lanes,frozen-start,release-builds,frozen-start)
 	$(MAKE) --no-print-directory BANK_SIGNOFF_FLAGS='$(RELEASE_FLAGS)' TOP_SIGNOFF_FLAGS='$(RELEASE_FLAGS)' \
-	  RELEASE_SIGNOFF_LANE=1 release-lanes
+	  TOP_SIGNOFF_CORES=$(RELEASE_TOP_SIGNOFF_CORES) RELEASE_SIGNOFF_LANE=1 release-lanes
 .PHONY: release-lanes
 release-lanes:
 	$(call two_lanes,$(RELEASE_CHECK_STEPS),$(RELEASE_SIGNOFF_STEPS),checks)

@@ -118,3 +118,22 @@ flat-timing:
 	@for file in $(BANK_FINAL_NETLIST) $(BANK_FINAL_SPEF); do test -f $$file || { echo "FLAT TIMING FAIL: no $$file"; exit 1; }; done
 	@for file in $(TOP_FINAL_NETLIST) $(TOP_FINAL_SPEF); do test -f $$file || { echo "FLAT TIMING FAIL: top not routed (no $$file)"; exit 1; }; done
 	$(call flat_timing,henna_cbc,$(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST),$(foreach bank,0 1 2 3 4 5 6 7,u_bank$(bank) $(BANK_FINAL_SPEF)),$(TOP_FINAL_SPEF))
+
+# Directed case of the page lifetime rule on the page tracker alone, a bench of its own
+# beside the held bench (sim/cases/page_release_tb.sv): a page ended in the cycle of a read
+# of it stays allocated until that read is delivered
+PAGE_RELEASE_DESIGN ?= rtl/cbc_pkg.sv rtl/cbc_page_tracker.sv
+PAGE_RELEASE_FILES = $(PAGE_RELEASE_DESIGN) sim/cases/page_release_tb.sv
+.PHONY: page-release-case
+page-release-case:
+	@for file in $(PAGE_RELEASE_FILES); do test -f $$file || { echo "PAGE RELEASE FAIL: no file $$file"; exit 1; }; done
+	@mkdir -p $(CHECKS_BUILD)/page-release
+	@printf '%s\n' $(PAGE_RELEASE_FILES) > $(CHECKS_BUILD)/page-release/files.f
+	@log=$(CHECKS_BUILD)/page-release/run.log; \
+	$(call four_state,$(CHECKS_BUILD)/page-release/files.f,page_release_tb,1,$$log); \
+	status=$$?; \
+	grep -E '^ERROR' $$log | head -5; \
+	result=$$(grep -oE 'PAGE RELEASE (PASS|FAIL).*' $$log | tail -1); \
+	if [ $$status -eq 124 ]; then result="PAGE RELEASE FAIL: time-out after $(CHECK_TIMEOUT) s"; fi; \
+	echo "$${result:-PAGE RELEASE FAIL: exit $$status with no result line}"; \
+	case "$$status $$result" in "0 PAGE RELEASE PASS"*) ;; *) exit 1 ;; esac

@@ -1,5 +1,5 @@
 # Hand-made mutants of the stepping's new lines: the page tracker's kept sums, each through
-# the held bench, and the SRAM clock enables through the gated-clock simulation. The target
+# the held bench and the page release case (a bench of its own, scripts/checks.mk), and the SRAM clock enables through the gated-clock simulation. The target
 # passes when every mutant is caught, except the arriving-request term of the enables, whose
 # loss misses no access (runs/2026-12-23-r14-gate.rst).
 
@@ -16,15 +16,23 @@ sums-mutants: bench-sources
 	    SIM_DESIGN_FILES='$(call MUTANT_DESIGN,$(MUTANTS_BUILD)/'$$mutant')' > $(MUTANTS_BUILD)/$$mutant/bench.log 2>&1; \
 	  status=$$?; \
 	  runs=$$(grep -E '^[0-9]+ runs, [0-9]+ failed' $(MUTANTS_BUILD)/$$mutant/bench.log); \
-	  if [ $$status -ne 0 ] && [ -n "$$runs" ] && ! echo "$$runs" | grep -q ' 0 failed'; then verdict="caught ($$runs)"; \
-	  elif [ -z "$$runs" ]; then verdict="no result: the bench did not run"; survived=$$((survived + 1)); \
-	  else verdict="survived ($$runs)"; survived=$$((survived + 1)); fi; \
+	  $(MAKE) --no-print-directory page-release-case CHECKS_BUILD=$(MUTANTS_BUILD)/$$mutant/checks \
+	    PAGE_RELEASE_DESIGN='$(MUTANTS_BUILD)/'$$mutant'/rtl/cbc_pkg.sv $(MUTANTS_BUILD)/'$$mutant'/rtl/cbc_page_tracker.sv' \
+	    > $(MUTANTS_BUILD)/$$mutant/case.log 2>&1; \
+	  case_status=$$?; \
+	  case_result=$$(grep -oE 'PAGE RELEASE (PASS|FAIL).*' $(MUTANTS_BUILD)/$$mutant/case.log | tail -1); \
+	  if [ -z "$$runs" ]; then verdict="no result: the held bench did not run"; survived=$$((survived + 1)); \
+	  elif [ -z "$$case_result" ]; then verdict="no result: the page release case did not run"; survived=$$((survived + 1)); \
+	  elif [ $$status -ne 0 ] && ! echo "$$runs" | grep -q ' 0 failed'; then verdict="caught by the held bench ($$runs)"; \
+	  elif [ $$case_status -ne 0 ] && echo "$$case_result" | grep -q '^PAGE RELEASE FAIL'; then \
+	    verdict="caught by the page release case ($$runs pass; $$case_result)"; \
+	  else verdict="survived ($$runs; $$case_result)"; survived=$$((survived + 1)); fi; \
 	  printf '%-24s %-48s %s\n' $$mutant "$$(python3 scripts/mutants/sums_mutants.py --list | grep "^$$mutant " | cut -d' ' -f2-)" \
 	    "$$verdict" >> $$table; \
 	done; \
 	cat $$table; \
 	if [ $$survived -ne 0 ]; then echo "SUMS MUTANTS FAIL: $$survived of $(words $(SUMS_MUTANTS)) not caught"; exit 1; fi; \
-	echo "SUMS MUTANTS PASS: $(words $(SUMS_MUTANTS)) of $(words $(SUMS_MUTANTS)) caught by the held bench"
+	echo "SUMS MUTANTS PASS: $(words $(SUMS_MUTANTS)) of $(words $(SUMS_MUTANTS)) caught by the held bench or the page release case"
 
 stepping-mutants: sums-mutants
 	$(MAKE) --no-print-directory gated-clock-mutants > $(MUTANTS_BUILD)/gated_clock.log 2>&1 || { tail -20 $(MUTANTS_BUILD)/gated_clock.log; exit 1; }
