@@ -107,7 +107,7 @@ power-breakdown-r14:
 
 # The goal must fail on a top own power over it: release 1.4's own table against a goal of
 # 1 mW, which it is far over. This target passes only when the script fails on that item alone.
-POWER_PROBE_GOAL := 1.0
+POWER_PROBE_GOAL := 1
 .PHONY: check-power-probe
 check-power-probe:
 	@mkdir -p $(POWER_BUILD)
