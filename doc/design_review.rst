@@ -487,8 +487,8 @@ the read counts as kept sums and power recovery) was reviewed in the same
 way, with the whole plan and the project as built. The findings were checked
 against the RTL, the flow scripts, the macro's Liberty and the run records,
 and fixed in the plan. The runs that cover them belong to release 1.4's
-release run (``make signoff``), whose record is TBD, so no result is given
-here yet.
+release run (``make signoff``), whose record is
+`2026-12-23-r14-release <../runs/2026-12-23-r14-release.rst>`__. The results below are that run's.
 
 .. list-table:: Findings on release 1.4
    :header-rows: 1
@@ -518,7 +518,9 @@ here yet.
      - ``make gated-clock-sim`` (an edge in every cycle with an access) and
        ``make gated-clock-probe-miss`` (a gate that misses an access must
        fail), in ``make ci`` and ``make signoff``. The held bench on the
-       stepping's RTL in the sign-off's bench check. Release record TBD.
+       stepping's RTL in the sign-off's bench check. In the release run:
+       0 errors in 5,086 cycles, both probes fail as they must, and the
+       bench check passes at both grades.
    * - C2
      - The clock step takes every macro's ``clk`` off its net and hangs it
        on a copy of a leaf buffer, and it searches ``BUF*`` cells only. The
@@ -535,7 +537,11 @@ here yet.
      - The partition's sign-off at both grades (``cbc_bank``,
        ``cbc_bank_1100``): equiv, the clocks and electrical checks (slew at
        the macro's clock pin), and hold at FF. The macro clock arrival before
-       and after in the release record (TBD).
+       and after in `2026-12-23-r14-gate <../runs/2026-12-23-r14-gate.rst>`__
+       (SS: 257.5 / 244.4 ps before, 242.6 / 236.6 ps after; SRAM input
+       hold at FF +23.0 / +23.6 ps before, +27.4 / +25.7 ps after). The
+       partition's sign-offs pass the clocks and electrical checks in the
+       release run, hold at FF +7.5 ps.
    * - C3
      - The plan put the gated-clock check in the testbench. The bench sees
        only the ports, and the design already has the twelve runs that the
@@ -550,7 +556,8 @@ here yet.
      - ``make gated-clock-sim`` with its probes ``make
        gated-clock-probe-open`` (an always-enabled gate must fail) and
        ``make gated-clock-probe-miss`` (a gate that misses an access must
-       fail). Release record TBD.
+       fail). Both fail as they must in the release run, and the simulation
+       passes.
    * - C4
      - The plan started the read-count change from +18.6 ps, the base
        without ECO 2. Release 1.3 as shipped reads +13.2 ps flat at 909 ps,
@@ -563,10 +570,13 @@ here yet.
        least 30 ps of setup slack at 909 ps. After three well-founded failed
        attempts release 1.3's form stays and the 160 compare points stay
        listed with their cause.
-     - The count change's own routed record with flat timing (TBD).
+     - The count change's own routed record with flat timing,
+       `2026-12-23-r14-sums <../runs/2026-12-23-r14-sums.rst>`__ (+26.5 ps
+       flat at 909 ps).
        ``make flat-timing-grades`` in the release run. The top's rtl check at
        both grades (``henna_cbc``, ``henna_cbc_1100``) with no compare point
-       on random cycles. Release record TBD.
+       on random cycles. In the release run: flat +23.4 ps at 909 ps after
+       recovery, and 12,370 of 12,370 registers proved at both grades.
    * - C5
      - The top counts each partition at the 909 ps run's figure also under
        the 1.0 GHz limits, so 172.3 - 8 x 16.13 gives 43.3 mW for the top's
@@ -582,8 +592,10 @@ here yet.
        against 30.7 and 33.7 mW. There is no goal on the top's whole figure.
        The margin of about 0.4 mW on the partition's goal is stated in the
        plan.
-     - ``make check-targets-grades`` (the target script at both grades) and
-       ``make check-power-probe`` (a top own power over its goal must fail),
-       in the release run. The sum on release 1.3's reports in
-       `2026-12-23-r13-power <../runs/2026-12-23-r13-power.rst>`__. Release
-       record TBD.
+     - ``make check-power-goals`` (the target script on the four sign-offs)
+       and ``make check-power-probe`` (a top own power over its goal must
+       fail), in the release run. The sum on release 1.3's reports in
+       `2026-12-23-r13-power <../runs/2026-12-23-r13-power.rst>`__. In the
+       release run: partition 12.44 / 13.65 mW, top's own 27.31 / 30.00 mW,
+       every goal met; the gate saved 3.4 mW a partition at 1.0 GHz, since
+       the power workload opens the gates in about 42% and 32% of its cycles.

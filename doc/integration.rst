@@ -304,7 +304,8 @@ Release 1.4 is a second stepping of release 1.3 with new base layers. It has
 release 1.3's function, ECO 1 and ECO 2 included, and it is a drop-in for
 release 1.3 at both levels. The pins, their shapes and order, the outline,
 the supply pins and the bump map are those of release 1.3, and each level's
-sign-off compares its final DEF with release 1.3's (result TBD). Like release
+sign-off compares its final DEF with release 1.3's: 0 changes in pins, pin
+order and outline at both levels (run 2026-12-23-r14-release). Like release
 1.3 it is one layout for both grades, built at 909 ps and signed off with the
 1.0 GHz and the 1.1 GHz limits, each sign-off reading its own grade's
 constraints. Every layer is new, so every view differs from release 1.3's,
@@ -314,9 +315,9 @@ constraints by mode and port budget files of its grade.
 What differs for the chip team is the power, and with it the currents and the
 drop, the clock arrival at the port registers, which comes from a new clock
 tree, and the SRAM clock gates inside the partition. The figures of release
-1.4 come from its release run, whose record is TBD.
+1.4 come from its release run, run 2026-12-23-r14-release (commit 08d63b6).
 
-.. list-table:: Figures of release 1.4 against release 1.3 (run 2026-12-23-r13-release; release 1.4's record TBD)
+.. list-table:: Figures of release 1.4 against release 1.3 (runs 2026-12-23-r13-release and 2026-12-23-r14-release)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -328,43 +329,43 @@ tree, and the SRAM clock gates inside the partition. The figures of release
      - 1,000 / 909 ps
    * - setup at SS / hold at FF, top's sign-off
      - +118.6 / +9.5 ps and +28.4 / +9.5 ps
-     - TBD
+     - +77.4 / +15.5 ps and +25.7 / +15.5 ps
    * - setup at SS / hold at FF, partition's sign-off
      - +160.9 / +9.7 ps and +69.9 / +9.7 ps
-     - TBD
+     - +141.9 / +7.5 ps and +50.9 / +7.5 ps
    * - flat timing across both levels, setup at SS / hold at FF
      - +58.7 / +9.5 ps and +13.2 / +9.5 ps
-     - TBD
+     - +68.9 / +8.3 ps and +23.4 / +8.3 ps
    * - mean clock arrival at the port registers, SS / FF (budget files)
      - 445.9 / 259.0 ps at both grades
-     - TBD
+     - 430.8 / 247.1 ps at both grades
    * - spread of that arrival at the port registers, SS / FF
      - 23.6 / 15.9 ps at both grades
-     - TBD
-   * - clock arrival at an SRAM's clock pin, SS / FF
-     - TBD
-     - TBD
+     - 23.9 / 15.5 ps at both grades
+   * - clock arrival at an SRAM's clock pin inside the partition, SS / FF (even / odd macro, run 2026-12-23-r14-gate)
+     - 257.5 / 244.4 and 144.0 / 139.7 ps
+     - 242.6 / 236.6 and 134.7 / 134.5 ps
    * - power at TT in the workload, whole block
      - 172.3 mW (about 159.7 mW with each partition at 16.13 mW) / 175.3 mW
-     - TBD
+     - 136.5 mW (about 126.8 mW with each partition at 12.44 mW) / 139.2 mW
    * - power of one partition
      - 16.13 / 17.70 mW
-     - TBD (goals 14.5 / 15.9 mW)
+     - 12.44 / 13.65 mW (goals 14.5 / 15.9 mW)
    * - power of the top's own logic, outside the partitions
      - 30.7 / 33.7 mW
-     - TBD (goals 27.6 / 30.3 mW)
+     - 27.31 / 30.00 mW (goals 27.6 / 30.3 mW)
    * - current a rail at 0.70 V, whole block
      - about 228 mA (from 159.7 mW) / about 250 mA
-     - TBD
+     - about 181 mA (from 126.8 mW) / about 199 mA
    * - current a rail, one partition
      - 23.0 / 25.3 mA
-     - TBD
+     - 17.8 / 19.5 mA
    * - static drop, VDD / VSS (limit 2.5% in the top)
      - 1.32% / 1.81% at both grades
-     - TBD
+     - 1.02% / 1.40% at both grades
    * - static drop in a partition, VDD / VSS (limit 0.5%)
      - 0.19% / 0.19% and 0.21% / 0.21%
-     - TBD
+     - 0.23% / 0.19% and 0.25% / 0.21%
 
 The top's power at the 1.0 GHz limits counts each partition at the figure of
 the partition run that judged its GDS, as in release 1.3, so the currents of
@@ -398,9 +399,9 @@ Release 1.4 carries spare groups at both levels by the scheme of release 1.3:
 groups of 13 cells with the content given in that section, on a grid over the
 standard-cell area, placed FIRM and kept out of the macro halos, the port and
 skid fences and the band's central column. Spare cells are counted apart from
-the design's cells in every figure. The grid of the new layout is TBD.
+the design's cells in every figure.
 
-.. list-table:: Spare grid of release 1.4 (release record TBD)
+.. list-table:: Spare grid of release 1.4 (run 2026-12-23-r14-release)
    :header-rows: 1
    :widths: 28 36 36
 
@@ -408,11 +409,11 @@ the design's cells in every figure. The grid of the new layout is TBD.
      - ``cbc_bank``
      - ``henna_cbc``
    * - groups and cells
-     - TBD
-     - TBD
+     - 13 groups, 169 cells
+     - 46 groups, 598 cells
    * - largest distance from a cell to a group's centre
-     - TBD
-     - TBD
+     - 17.11 um
+     - 21.54 um (limit 22.5 um)
 
 A metal fix on release 1.4
 --------------------------
@@ -1176,12 +1177,16 @@ What was run and what was not
        order, floorplan, stacks, chains and the target script passed in the
        same run.
 
-   * - release 1.4's release run (record TBD)
-     - ``make signoff`` from a clean checkout: release 1.3's final DEFs
-       rebuilt as the frozen start, release 1.4 at both levels, the whole
-       sign-off of ``cbc_bank``, ``cbc_bank_1100``, ``henna_cbc`` and
-       ``henna_cbc_1100`` with the release bars, and the project's checks at
-       both periods. Not run yet, result TBD.
+   * - 2026-12-23-r14-release
+     - Release 1.4: ``make signoff`` from a clean checkout of 08d63b6 rebuilt
+       release 1.3's final DEFs as the frozen start, built release 1.4 at both
+       levels, and ran the whole sign-off of ``cbc_bank``, ``cbc_bank_1100``,
+       ``henna_cbc`` and ``henna_cbc_1100`` with the release bars and the
+       project's checks at both periods. Figures of the first run, whose DEFs
+       are the same; the run of 08d63b6 was running. Setup at SS
+       +141.9 / +50.9 ps in the partition and +77.4 / +25.7 ps at the top,
+       hold at FF +7.5 and +15.5 ps; flat +68.9 / +23.4 ps of setup and
+       +8.3 ps of hold.
 
 Open item: the kit has no layout for the SRAM, as the GDS merge of run
 2026-12-21-top-route notes.

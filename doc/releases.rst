@@ -46,8 +46,8 @@ earlier releases stay with their commits.
      - ``make release-1.3``
      - ``make release-1.3-signoff``
    * - 1.4
-     - TBD
-     - TBD
+     - 08d63b6
+     - `2026-12-23-r14-release <../runs/2026-12-23-r14-release.rst>`__
      - second stepping: release 1.3's function with new base layers, SRAM
        clock gates and power recovery
      - ``make bank top``

@@ -251,3 +251,12 @@ Before the clock tree they rest on ideal clocks.
      - 0 (frozen against release 1.3 passed in the trial's own sign-off checks)
      - 0 router violations
      - top's own power 30.005 / 27.311 mW (1.1 / 1.0 GHz limits) against 33.662 / 30.655 mW
+   * - `2026-12-23-r14-release <2026-12-23-r14-release.rst>`_
+     - both, release run of release 1.4 (``make signoff``)
+     - whole sign-off of ``cbc_bank``, ``cbc_bank_1100``, ``henna_cbc``, ``henna_cbc_1100`` with the release bars, and the project's checks at both periods
+     - +141.9 / +50.9 partition, +77.4 / +25.7 top (1.0 / 1.1 GHz limits, SS, sign-off); flat +68.9 / +23.4
+     - 0
+     - +7.5 partition, +15.5 top (FF, sign-off); +8.3 flat
+     - 0 (frozen against release 1.3: pins, pin order, outline unchanged)
+     - 0 router violations, 0 DRC violations in the windows drawn at both levels
+     - power 12.44 / 13.65 mW a partition, top's own 27.31 / 30.00 mW; placed 15,947 per partition
