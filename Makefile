@@ -296,7 +296,7 @@ endef
 # by side: sign-off of the sources and benches at 8 threads, and the flow through placement
 # and the partition's layout at 4. The held bench that both lanes read is made first.
 CI_SIGNOFF_STEPS = ci-signoff-bank ci-signoff-top
-CI_FLOW_STEPS = check-bump-map xcheck page-release-case gated-clock-sim gated-clock-probe-open gated-clock-probe-miss check-bank-placed \
+CI_FLOW_STEPS = check-bump-map xcheck page-release-case gated-clock-sim gated-clock-probe-open gated-clock-probe-miss gated-clock-probe-term check-bank-placed \
   check-bank-place timing-bank equivalence-bank early-bank $(TOP_CI_STEPS) scan-shift-bank
 CI_STEPS = $(CI_SIGNOFF_STEPS) $(CI_FLOW_STEPS)
 ci:

@@ -557,7 +557,11 @@ release run (``make signoff``), whose record is
        gated-clock-probe-open`` (an always-enabled gate must fail) and
        ``make gated-clock-probe-miss`` (a gate that misses an access must
        fail). Both fail as they must in the release run, and the simulation
-       passes.
+       passes. After the release run, the simulation also checks that any
+       term of the plan's enable opens the gate, with ``make
+       gated-clock-probe-term`` (the arriving-request term left out, which
+       misses no access, must fail); the eight enable mutants are then all
+       caught.
    * - C4
      - The plan started the read-count change from +18.6 ps, the base
        without ECO 2. Release 1.3 as shipped reads +13.2 ps flat at 909 ps,

@@ -1378,7 +1378,11 @@ shift simulation (``make gated-clock-sim``). Each macro's gated clock must
 have an edge in every cycle with an access, and none in a cycle in which no
 request, fill or pending-write entry names its sub-bank. The check must be
 seen to fail on an always-enabled gate (``make gated-clock-probe-open``) and
-on a gate that misses an access (``make gated-clock-probe-miss``).
+on a gate that misses an access (``make gated-clock-probe-miss``). It also
+checks the table of enable terms above: outside ``shift``, any term that
+names the sub-bank must give an edge, so a term left out fails even where
+no access needs it (``make gated-clock-probe-term``, the arriving-request
+term left out).
 
 Read counts
 -----------

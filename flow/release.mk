@@ -74,7 +74,7 @@ release-builds:
 # separate jobs, so they take 12 cores (the job count sets how many tools run at once)
 RELEASE_TOP_SIGNOFF_CORES := 12
 RELEASE_SIGNOFF_STEPS = signoff-bank signoff-top check-power-goals check-power-probe power-breakdown-r14
-RELEASE_CHECK_STEPS = flat-timing-grades scan-shift gated-clock-sim gated-clock-probe-open gated-clock-probe-miss \
+RELEASE_CHECK_STEPS = flat-timing-grades scan-shift gated-clock-sim gated-clock-probe-open gated-clock-probe-miss gated-clock-probe-term \
   xcheck page-release-case check-top-final check-spares-grades check-targets-grades check-targets-spread-probe views review-draw review-survivor-xcheck stepping-mutants
 .PHONY: signoff
 signoff:

@@ -61,6 +61,12 @@ gated-clock-probe-open:
 gated-clock-probe-miss:
 	$(call gated_clock_probe,no_head,accessed with its clock gated)
 
+# The check that any term of the plan's enable opens the gate: the arriving-request term left
+# out misses no access, so only that check fails on it
+.PHONY: gated-clock-probe-term
+gated-clock-probe-term:
+	$(call gated_clock_probe,no_arrival,gated though a term of its enable names it)
+
 # Hand-made mutants of the enables, each through the simulation, and with GATED_CLOCK_BENCH=1
 # through the held bench as well (every run of the design's bench and ECO 2's cases)
 GATED_CLOCK_BENCH ?= 0

@@ -195,6 +195,10 @@ module gated_clock_tb;
         if (!expect_shift && !expect_names[s] && count != 0) begin
           report_error($sformatf("%s macro clocked though nothing names it", sub_name(s)));
         end
+        // The plan's table of enable terms: any one opens the gate
+        if (!expect_shift && expect_names[s] && count == 0) begin
+          report_error($sformatf("%s macro gated though a term of its enable names it", sub_name(s)));
+        end
       end
     end
     seen[0] = edges[0];

@@ -1,7 +1,8 @@
 # Hand-made mutants of the stepping's new lines: the page tracker's kept sums, each through
-# the held bench and the page release case (a bench of its own, scripts/checks.mk), and the SRAM clock enables through the gated-clock simulation. The target
-# passes when every mutant is caught, except the arriving-request term of the enables, whose
-# loss misses no access (runs/2026-12-23-r14-gate.rst).
+# the held bench and the page release case (a bench of its own, scripts/checks.mk), and the SRAM
+# clock enables through the gated-clock simulation. The target passes when every mutant is
+# caught. The arriving-request term's loss misses no access; the simulation's check that any
+# term of the plan's enable opens the gate catches it.
 
 MUTANTS_BUILD := build/mutants
 SUMS_MUTANTS = $(shell python3 scripts/mutants/sums_mutants.py --list | cut -d' ' -f1)
@@ -37,9 +38,11 @@ sums-mutants: bench-sources
 stepping-mutants: sums-mutants
 	$(MAKE) --no-print-directory gated-clock-mutants > $(MUTANTS_BUILD)/gated_clock.log 2>&1 || { tail -20 $(MUTANTS_BUILD)/gated_clock.log; exit 1; }
 	@cat $(MUTANTS_BUILD)/gated_clock.log
-	@survivors=$$(grep -E '^[a-z_]+ ' $(GATED_CLOCK_BUILD)/mutants.txt | grep -v '^no_arrival ' | grep -c ' passes '); \
-	if [ "$$survivors" -ne 0 ]; then echo "GATE MUTANTS FAIL: $$survivors enable mutants not caught"; exit 1; fi; \
-	echo "GATE MUTANTS PASS: every enable mutant caught by the gated-clock simulation but the arriving-request term, whose loss misses no access"
+	@rows=$$(tail -n +2 $(GATED_CLOCK_BUILD)/mutants.txt | grep -cE '^[a-z_]+ '); \
+	caught=$$(tail -n +2 $(GATED_CLOCK_BUILD)/mutants.txt | grep -E '^[a-z_]+ ' | grep -c ' caught: '); \
+	if [ "$$rows" -ne $(words $(GATED_CLOCK_MUTANTS)) ] || [ "$$caught" -ne "$$rows" ]; then \
+	  echo "GATE MUTANTS FAIL: $$caught of $(words $(GATED_CLOCK_MUTANTS)) enable mutants caught ($$rows rows)"; exit 1; fi; \
+	echo "GATE MUTANTS PASS: $$caught of $(words $(GATED_CLOCK_MUTANTS)) enable mutants caught by the gated-clock simulation"
 
 # The sign-off's review draw (--seed 2) keeps one survivor, as in releases 1.0 to 1.3: the
 # partitions' reset released at the first counted edge instead of the release count's, which
