@@ -1182,8 +1182,8 @@ What was run and what was not
        release 1.3's final DEFs as the frozen start, built release 1.4 at both
        levels, and ran the whole sign-off of ``cbc_bank``, ``cbc_bank_1100``,
        ``henna_cbc`` and ``henna_cbc_1100`` with the release bars and the
-       project's checks at both periods. Figures of the first run, whose DEFs
-       are the same; the run of 08d63b6 was running. Setup at SS
+       project's checks at both periods: SIGNOFF PASS at all four
+       configurations and all 22 steps passed. Setup at SS
        +141.9 / +50.9 ps in the partition and +77.4 / +25.7 ps at the top,
        hold at FF +7.5 and +15.5 ps; flat +68.9 / +23.4 ps of setup and
        +8.3 ps of hold.

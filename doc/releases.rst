@@ -3,7 +3,7 @@ Henna-CBC releases
 ==================
 
 Henna-CBC, the constant-buffer cache of one GPU shader core, has been signed
-off four times, and release 1.4, a second stepping with new base layers and
+off five times. Release 1.4, a second stepping with new base layers and
 power recovery, is the design that main now holds. A release is a commit of
 this repository together with the record of its release run in ``runs/``.
 Main carries only release 1.4's flow, constraints and sign-off

@@ -7,10 +7,15 @@ signoff`` rebuilt release 1.3's final DEFs from its commit as the frozen start
 beside release 1.4's layout of both levels, then ran the whole sign-off of
 ``cbc_bank``, ``cbc_bank_1100``, ``henna_cbc`` and ``henna_cbc_1100`` with the
 release bars in one lane and the project's own checks at both periods in the
-other. It started at 12:41 on 15 cores and had not ended when this record was
-committed. The figures below are those of the first run (next section), which
-built the same DEFs (same hashes) and ran every check; they are replaced by
-this run's once it ends.
+other. It ran on 15 cores from 14:57 to 16:28 and ended with exit status 0:
+SIGNOFF PASS at all four configurations and all 22 steps passed (release
+builds 793 s, frozen start 748 s, partition sign-offs 1,148 s, top sign-offs
+3,469 s, the checks lane 15 of 15). Every figure below is this run's; the
+first run (next section) built the same DEFs and gave the same figures.
+
+A second run of 08d63b6 had started at 12:41 on the earlier machine and was
+cut off, with its build folder, when that machine was replaced; it left no
+result, and this run is the one recorded.
 
 An earlier release run
 ----------------------
@@ -52,11 +57,53 @@ Verdicts
 
 ::
 
-  (first run, commit bfce9d5; only record and, at the top, levels failed)
+  SIGNOFF PASS cbc_bank: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS cbc_bank_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS henna_cbc: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS henna_cbc_1100: 31 passed; not applicable: antenna, rebuilt, faults
+
+  PASS release-builds (793 s)
+  PASS frozen-start (748 s)
+  PASS signoff-bank (1148 s)
+  PASS signoff-top (3469 s)
+  PASS check-power-goals (4 s)
+  PASS check-power-probe (1 s)
+  PASS power-breakdown-r14 (11 s)
+  PASS flat-timing-grades (69 s)
+  PASS scan-shift (594 s)
+  PASS gated-clock-sim (0 s)
+  PASS gated-clock-probe-open (0 s)
+  PASS gated-clock-probe-miss (1 s)
+  PASS xcheck (0 s)
+  PASS page-release-case (0 s)
+  PASS check-top-final (21 s)
+  PASS check-spares-grades (11 s)
+  PASS check-targets-grades (294 s)
+  PASS check-targets-spread-probe (9 s)
+  PASS views (18 s)
+  PASS review-draw (563 s)
+  PASS review-survivor-xcheck (0 s)
+  PASS stepping-mutants (2082 s)
+
+The first run's verdicts, for comparison (commit bfce9d5)::
+
   SIGNOFF FAIL cbc_bank (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
   SIGNOFF FAIL cbc_bank_1100 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
   SIGNOFF FAIL henna_cbc (not signed off): 29 passed; failed: levels, record; not applicable: antenna, rebuilt, faults
   SIGNOFF FAIL henna_cbc_1100 (not signed off): 29 passed; failed: levels, record; not applicable: antenna, rebuilt, faults
+
+An excerpt of the partition's sign-off at 909 ps (``cbc_bank_1100``)::
+
+  PASS  slack        36 of 36 items passed, 72 s
+  PASS  equiv        6 of 6 items passed, 79 s
+  PASS  bench        15 of 15 items passed, 370 s
+  PASS  drc          3 of 3 items passed, 515 s
+          note: the deck ran on 36 of the die's 121 windows; --seed draws others
+  PASS  mutants      2 of 2 items passed, 590 s
+          note: survivor 23 (all): rtl/cbc_bank.sv:184: g_port[7].u_queue.head_index[5] stuck at 0 in 'head_index[p][SUB_BIT] == 1'(s)', in the logic of g_sram_clock[0].head_names
+          note: survivor 108 (control): rtl/cbc_bank.sv:208: '(|head_names) | (|arrival_names) | fill_names' stuck at 1, in the logic of sram_clock_enable
+  PASS  record       18 of 18 items passed, 0 s
+  figures: ... power_mw=13.65 period_ns=0.909 setup_slack_ns=0.050887 hold_slack_ns=0.007532 timed_endpoints=18484 ...
 
 .. list-table:: Sign-off figures (each configuration with its own grade's constraints)
    :header-rows: 1
@@ -115,11 +162,17 @@ The sign-off's own items of note, at both grades:
   layer is new: at the top 13,320 cells added, 13,169 removed, 27,289
   resized and 79,486 nets rerouted against the shipped top; the release bars
   hold only pins, pin order and outline here.
-- goals: 5 of 5 at each level.
+- goals: 1 of 1 in the partition, 5 of 5 at the top.
 - drc: "the deck ran on 264 of the die's 1320 windows" (36 of 121 in the
   partition), 0 violations in the windows drawn. No further seeds were run on
   release 1.4.
-- mutants: 29 of 30 in the partition, 30 of 30 at the top.
+- mutants: in the partition 48 of 50 caught (29 of 30 in the draw over all
+  lines, 19 of 20 over control); the two survivors are in the SRAM gates'
+  enables (23: port 7's head sub-bank bit stuck at 0; 108: the request and
+  fill terms stuck at 1). Neither changes data at the ports, which is all the
+  sign-off's bench sees; the gated-clock simulation catches both, as the
+  hand-made mutants ``head_bit_stuck`` and ``three_terms_stuck``. At the
+  top, 50 of 51 caught and one judged equivalent by the sign-off.
 
 The project's own checks
 ------------------------
@@ -169,11 +222,11 @@ The project's own checks
      - the draw's survivor of releases 1.0 to 1.3 (the partitions' reset
        released early) fails the four-state reset bench at 3 of 3 seeds
    * - ``stepping-mutants``
-     - first run: 5 of 7 kept-sum mutants caught by the held bench, 2
-       survived (see above); on the development tree after the fix,
-       ``make sums-mutants SUMS_MUTANTS=pending_never`` caught the mutant
-       by the page release case, and ``make gated-clock-mutants`` caught
-       every enable mutant but the arriving-request term
+     - 7 of 7 kept-sum mutants caught, by the held bench or the page
+       release case; 7 of 8 enable mutants caught by the gated-clock
+       simulation, and the arriving-request term left out passed it, as the
+       target allowed at this commit, since its loss misses no access
+       (see "After the release run")
    * - ``check-power-goals``, ``check-power-probe``
      - every goal met (table below); the goal check fails on the top's own
        power against a goal of 1 mW
@@ -431,11 +484,28 @@ TT in the sign-off's workload, and the top counts each partition at the
    ===========================  =======  ===================  =======  ==============  =======
 
 
+After the release run
+---------------------
+
+Commit 2c0accb, after this run, adds a check to the gated-clock simulation
+from the plan's table of enable terms: outside ``shift``, any term that
+names a sub-bank must give its macro an edge. With it, the arriving-request
+term left out fails ("gated though a term of its enable names it"), and all
+eight enable mutants are caught (``make gated-clock-mutants`` on the
+development tree); ``make gated-clock-probe-term`` probes it and is in
+``make ci`` and ``make signoff``. The design, the layout and the held bench
+are unchanged, so this record's figures stand; the release run was not
+repeated for it.
+
 Continuous integration
 ----------------------
 
-``.ci/run`` in a clean clone of 08d63b6, with ``env -i`` and an empty HOME,
-ran beside the release run's builds; its result follows with the run's.
+``.ci/run`` in a clean clone of 2c0accb (release 1.4 with the gated-clock
+term check), with ``env -i``, a PATH of the system folders and an empty
+HOME, on this machine after the release run had ended: exit status 0 in
+461 s, the 14 flow steps and the 2 early sign-off steps passed. An earlier
+measurement of 08d63b6 on the replaced machine, beside the release builds,
+took 748 s with exit status 0.
 
 What was not done
 -----------------

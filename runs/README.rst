@@ -259,4 +259,4 @@ Before the clock tree they rest on ideal clocks.
      - +7.5 partition, +15.5 top (FF, sign-off); +8.3 flat
      - 0 (frozen against release 1.3: pins, pin order, outline unchanged)
      - 0 router violations, 0 DRC violations in the windows drawn at both levels
-     - power 12.44 / 13.65 mW a partition, top's own 27.31 / 30.00 mW; placed 15,947 per partition
+     - power 12.44 / 13.65 mW a partition, top's own 27.31 / 30.00 mW; placed 15,947 per partition; SIGNOFF PASS at all four configurations
