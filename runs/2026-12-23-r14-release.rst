@@ -21,7 +21,7 @@ An earlier release run
 ----------------------
 
 A first run of the same target, from commit bfce9d5 (the same design, flow
-and configurations), ran from 08:55 to 12:30 on this machine. It built both
+and configurations), ran from 08:55 to 12:30 on the earlier machine. It built both
 levels with the DEF hashes below and passed every sign-off check but one at
 all four configurations: ``record`` failed, since ``runs/signoff.csv`` still
 held release 1.1's figures under the names ``cbc_bank`` and ``henna_cbc``,
