@@ -1,12 +1,12 @@
-# Bank partition sign-off with the 1.0 GHz limits: the one layout of both grades, built at
-# 909 ps, timed with the 1.0 GHz constraints
+# Bank partition sign-off with the 1.0 GHz limits: the one layout of all three bins, built at
+# 833 ps, timed with the 1.0 GHz constraints
 include = ["signoff/cbc_bank.limits.toml", "signoff/cbc_bank_common.toml"]
 design = "designs/cbc_bank.json"
 
-# bank_build is the partition's build; r13 is release 1.3's build, rebuilt from its commit
+# bank_build is the partition's build; r14 is release 1.4's build, rebuilt from its commit
 [vars]
 bank_build = "build/flow-bank"
-r13 = "build/releases/1.3/build/r13"
+r14 = "build/releases/1.4/build"
 
 [files]
 synth = "$bank_build/synth/cbc_bank.v"
@@ -21,7 +21,7 @@ sdc = ["constraints/cbc_bank_func.sdc"]
 name = "shift"
 sdc = ["constraints/cbc_bank_shift.sdc"]
 
-# Partition port budgets: the top's registers sit beside the edge
+# Partition port budgets: the top's registers sit beside the edge, and the partition's side of each port takes half the period
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.5]
@@ -29,8 +29,8 @@ output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
-# A drop-in for release 1.3's partition
+# A drop-in for release 1.4's partition
 [frozen]
-start = "$r13/flow-bank/final.def"
+start = "$r14/flow-bank/final.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "release 1.4 is a drop-in for release 1.3's partition: the top joins the same pin shapes in the same order on the same outline"
+reason = "release 1.5 is a drop-in for release 1.4's partition: the top joins the same pin shapes in the same order on the same outline"

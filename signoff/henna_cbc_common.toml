@@ -3,8 +3,9 @@
 # The top and its eight partitions take several times a block's run
 patience = 3
 
-# Each configuration sets bank_views (the partition's views) and sdc_dir (the folder of its
-# grade's constraints) under [vars].
+# Each configuration sets bank_views (the partition's views), bank_report (the partition's
+# sign-off report with the same limits) and sdc_dir (the folder of its bin's constraints)
+# under [vars].
 [[mode]]
 name = "func"
 sdc = ["$sdc_dir/henna_cbc_func.sdc"]
@@ -13,9 +14,11 @@ sdc = ["$sdc_dir/henna_cbc_func.sdc"]
 name = "shift"
 sdc = ["$sdc_dir/henna_cbc_shift.sdc"]
 
-# The partition, by the views of its own flow
+# The partition, by the views of its own flow, counted at its own sign-off with the same
+# limits (bank_report)
 [[macro]]
 name = "cbc_bank"
+report = "$bank_report"
 lef = "$bank_views/cbc_bank.lef"
 gds = "$bank_views/cbc_bank.gds"
 lib = { slow = "$bank_views/cbc_bank_SS.lib", typical = "$bank_views/cbc_bank_TT.lib", fast = "$bank_views/cbc_bank_FF.lib" }
