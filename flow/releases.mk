@@ -1,12 +1,13 @@
-# Releases 1.0 to 1.3, each rebuilt from its release commit in build/releases/RELEASE
+# Releases 1.0 to 1.4, each rebuilt from its release commit in build/releases/RELEASE
 
-RELEASES := 1.0 1.1 1.2 1.3
+RELEASES := 1.0 1.1 1.2 1.3 1.4
 RELEASES_BUILD := build/releases
 
 RELEASE_COMMIT_1.0 := c509c18316a1ab95b18378a2dec40c5b60b998f5
 RELEASE_COMMIT_1.1 := 40973a88cc26c48cc707f6d57f550b31d18b89e7
 RELEASE_COMMIT_1.2 := 092b61e7b3ad8e0f1cd3609e14828ec63e35c90c
 RELEASE_COMMIT_1.3 := af4b85b47a328006c9e2ba64774dc795b36cac21
+RELEASE_COMMIT_1.4 := 08d63b6bea4e4fc2e28004dc96b3d3ae6c8bc7d3
 
 # Worktree of the release commit in src, with its build/ a link to the folder beside it.
 # A dry run makes the worktree too, since only the release's own make can list its commands.
@@ -27,14 +28,18 @@ $(RELEASE_WORKTREES): release-worktree-%:
 
 # The release's own make, one step a call and serial as in its release run. It gets none
 # of this make's command-line variables, so every release runs at the thread counts that
-# its own tools/flow.mk and rules pin (THREADS := 4 for each layout step in all four).
+# its own tools/flow.mk and rules pin. Releases 1.0 to 1.3 keep THREADS := 4 for every
+# layout step. Release 1.4's flow.mk says 4 as well, but its release run built the top at 8,
+# so its levels are built by its own release-builds, which passes THREADS=4 to the
+# partition and THREADS=8 to the top.
 release_make = $(MAKE) -j1 -C $(RELEASES_BUILD)/$(1)/src
 RELEASE_TARGETS := $(foreach release,$(RELEASES),release-$(release) release-$(release)-signoff)
 .PHONY: $(RELEASE_TARGETS)
-$(RELEASE_TARGETS) r13-finals: MAKEOVERRIDES :=
+$(RELEASE_TARGETS) r13-finals r14-finals: MAKEOVERRIDES :=
 
-# A release's own sign-off runs in its worktree and finds the lock as the sign-off command
-# finds it for any tree; that was not tried from a worktree under build/.
+# A release's own sign-off runs in its worktree, where the sign-off command finds no lock
+# beside the tree, so its lock check has nothing to compare (release 1.4's early runs there
+# report lock not applicable).
 
 # Release 1.0: both levels and their hand-off views
 release-1.0: release-worktree-1.0
@@ -87,23 +92,51 @@ release-1.3: release-worktree-1.3
 release-1.3-signoff: release-worktree-1.3
 	+$(call release_make,1.3) signoff-r13 R13_SIGNOFF_FLAGS=--release
 
+# Release 1.4: both levels at the thread counts of its release run, then the hand-off views
+# of both grades (build/views.sha256)
+release-1.4: release-worktree-1.4
+	+$(call release_make,1.4) release-builds
+	+$(call release_make,1.4) views
+
+# Run 2026-12-23-r14-release: 1 h 30 min in two lanes. Its signoff target applies the release
+# bars by default, and its frozen start rebuilds release 1.3 inside the worktree's build.
+release-1.4-signoff: release-worktree-1.4
+	+$(call release_make,1.4) signoff
+
+# One line for each DEF in $(3): its sha256 against the released one in $(2), which names it
+# as release $(1)'s own tree does
+release_finals_check = status=0; \
+  $(foreach def,$(3),released=$$(grep -E '^[0-9a-f]{64}  $(def:$(RELEASES_BUILD)/$(1)/%=%)$$' $(2) | cut -c1-64); \
+  if [ -z "$$released" ]; then echo "FAIL $(def): no released sha256 in $(2)"; status=1; \
+  elif [ ! -f $(def) ]; then echo "FAIL $(def): missing"; status=1; \
+  elif actual=$$(sha256sum < $(def) | cut -c1-64) && [ "$$actual" = "$$released" ]; then \
+    echo "PASS $(def): sha256 $$actual as released"; \
+  else echo "FAIL $(def): sha256 $$actual, released $$released"; status=1; fi;) \
+  exit $$status
+
+# The check seen to fail on release $(1)'s built DEFs, partition $(3) and top $(4): the
+# partition's released sum in $(2) with its first digit changed, and a DEF $(5) that is
+# listed but was never built
+define release_finals_probe
+@mkdir -p $(RELEASES_BUILD)/$(1)/finals_probe
+@{ sed '1s/^0/1/;t;1s/^./0/' $(2); sed -n '2s|  .*|  $(5:$(RELEASES_BUILD)/$(1)/%=%)|p' $(2); } \
+  > $(RELEASES_BUILD)/$(1)/finals_probe/sums.sha256
+@if ( $(call release_finals_check,$(1),$(RELEASES_BUILD)/$(1)/finals_probe/sums.sha256,$(3) $(4) $(5)) ) \
+  > $(RELEASES_BUILD)/$(1)/finals_probe/check.log; then cat $(RELEASES_BUILD)/$(1)/finals_probe/check.log; \
+  echo "FINALS PROBE FAIL: the check passed"; exit 1; fi
+@cat $(RELEASES_BUILD)/$(1)/finals_probe/check.log
+@grep -q '^FAIL $(3): sha256' $(RELEASES_BUILD)/$(1)/finals_probe/check.log && \
+  grep -q '^FAIL $(5): missing' $(RELEASES_BUILD)/$(1)/finals_probe/check.log || \
+  { echo "FINALS PROBE FAIL: the check did not fail on both the changed sum and the missing DEF"; exit 1; }
+@echo "FINALS PROBE PASS: the check failed on a changed sum and on a missing DEF"
+endef
+
 # Release 1.3's final databases, the frozen start of the next stepping: the base partition
 # and the shipped top (the base top with ECO 2), with the views of both
 R13_FINALS_SUMS := flow/release_13_finals.sha256
 export R13_BANK_FINAL_DEF := $(RELEASES_BUILD)/1.3/build/r13/flow-bank/final.def
 export R13_TOP_FINAL_DEF := $(RELEASES_BUILD)/1.3/build/r13/eco2/henna_cbc_final.def
 export R13_BANK_VIEWS := $(RELEASES_BUILD)/1.3/build/r13/flow-bank/views
-
-# One line for each DEF in $(2): its sha256 against the released one in $(1), which names
-# it as the release's own tree does
-r13_finals_check = status=0; \
-  $(foreach def,$(2),released=$$(grep -E '^[0-9a-f]{64}  $(def:$(RELEASES_BUILD)/1.3/%=%)$$' $(1) | cut -c1-64); \
-  if [ -z "$$released" ]; then echo "FAIL $(def): no released sha256 in $(1)"; status=1; \
-  elif [ ! -f $(def) ]; then echo "FAIL $(def): missing"; status=1; \
-  elif actual=$$(sha256sum < $(def) | cut -c1-64) && [ "$$actual" = "$$released" ]; then \
-    echo "PASS $(def): sha256 $$actual as released"; \
-  else echo "FAIL $(def): sha256 $$actual, released $$released"; status=1; fi;) \
-  exit $$status
 
 # A dry run stops at eco2-layout, because af4b85b's rule for it reads the base top's
 # database, which only the make that top-base starts writes
@@ -112,24 +145,33 @@ r13-finals: release-worktree-1.3
 	+$(call release_make,1.3) eco-sources eco2-sources
 	+$(call release_make,1.3) top-base
 	+$(call release_make,1.3) eco2-layout
-	@$(call r13_finals_check,$(R13_FINALS_SUMS),$(R13_BANK_FINAL_DEF) $(R13_TOP_FINAL_DEF))
+	@$(call release_finals_check,1.3,$(R13_FINALS_SUMS),$(R13_BANK_FINAL_DEF) $(R13_TOP_FINAL_DEF))
 
 r13-finals-check:
-	@$(call r13_finals_check,$(R13_FINALS_SUMS),$(R13_BANK_FINAL_DEF) $(R13_TOP_FINAL_DEF))
+	@$(call release_finals_check,1.3,$(R13_FINALS_SUMS),$(R13_BANK_FINAL_DEF) $(R13_TOP_FINAL_DEF))
 
-# The check seen to fail on built DEFs: the partition's released sum with its first digit
-# changed, and a DEF that is listed but was never built
-R13_FINALS_PROBE := $(RELEASES_BUILD)/1.3/finals_probe
 R13_ABSENT_DEF := $(RELEASES_BUILD)/1.3/build/r13/absent.def
 r13-finals-probe:
-	@mkdir -p $(R13_FINALS_PROBE)
-	@{ sed '1s/^0/1/;t;1s/^./0/' $(R13_FINALS_SUMS); sed -n '2s|  .*|  build/r13/absent.def|p' $(R13_FINALS_SUMS); } \
-	  > $(R13_FINALS_PROBE)/sums.sha256
-	@if ( $(call r13_finals_check,$(R13_FINALS_PROBE)/sums.sha256,$(R13_BANK_FINAL_DEF) $(R13_TOP_FINAL_DEF) $(R13_ABSENT_DEF)) ) \
-	  > $(R13_FINALS_PROBE)/check.log; then cat $(R13_FINALS_PROBE)/check.log; \
-	  echo "FINALS PROBE FAIL: the check passed"; exit 1; fi
-	@cat $(R13_FINALS_PROBE)/check.log
-	@grep -q '^FAIL $(R13_BANK_FINAL_DEF): sha256' $(R13_FINALS_PROBE)/check.log && \
-	  grep -q '^FAIL $(R13_ABSENT_DEF): missing' $(R13_FINALS_PROBE)/check.log || \
-	  { echo "FINALS PROBE FAIL: the check did not fail on both the changed sum and the missing DEF"; exit 1; }
-	@echo "FINALS PROBE PASS: the check failed on a changed sum and on a missing DEF"
+	$(call release_finals_probe,1.3,$(R13_FINALS_SUMS),$(R13_BANK_FINAL_DEF),$(R13_TOP_FINAL_DEF),$(R13_ABSENT_DEF))
+
+# Release 1.4's final databases, the frozen start of the 1.2 GHz bin, with the partition's
+# views
+R14_FINALS_SUMS := flow/release_14_finals.sha256
+export R14_BANK_FINAL_DEF := $(RELEASES_BUILD)/1.4/build/flow-bank/final.def
+export R14_TOP_FINAL_DEF := $(RELEASES_BUILD)/1.4/build/flow-top/henna_cbc_final.def
+export R14_BANK_VIEWS := $(RELEASES_BUILD)/1.4/build/flow-bank/views
+
+# Both levels come from 08d63b6's own release-builds, the partition at 4 threads and the top
+# at 8. The top is routed with the thread count that its release run used, so that its DEF
+# can repeat the released one byte for byte.
+.PHONY: r14-finals r14-finals-check r14-finals-probe
+r14-finals: release-worktree-1.4
+	+$(call release_make,1.4) release-builds
+	@$(call release_finals_check,1.4,$(R14_FINALS_SUMS),$(R14_BANK_FINAL_DEF) $(R14_TOP_FINAL_DEF))
+
+r14-finals-check:
+	@$(call release_finals_check,1.4,$(R14_FINALS_SUMS),$(R14_BANK_FINAL_DEF) $(R14_TOP_FINAL_DEF))
+
+R14_ABSENT_DEF := $(RELEASES_BUILD)/1.4/build/absent.def
+r14-finals-probe:
+	$(call release_finals_probe,1.4,$(R14_FINALS_SUMS),$(R14_BANK_FINAL_DEF),$(R14_TOP_FINAL_DEF),$(R14_ABSENT_DEF))
