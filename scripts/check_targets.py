@@ -21,14 +21,20 @@ TOP_SIGNAL_LAYERS = ["M%d" % n for n in range(1, 8)]
 TOP_POWER_ONLY = ["M8", "M9"]
 LATENCY_MAX_CYCLES = 8
 # Sign-off's own bound for registers on port paths in ASAP7, 5% of the period, taken here
-# across both levels. The period is the clock's as the flat timing run read it from the
-# grade's constraints, and each report states it.
+# across both levels. The period is the bin's, which the make rule passes for its checks
+# folder, and the flat report must state the same one, so a run at another bin's period fails.
 PORT_SKEW_SHARE = 0.05
+# Release 1.4's mean clock arrival at the top's port registers, from its budget files. The
+# south-edge budgets count from it and the chip's facing registers follow it.
+ARRIVAL_REFERENCE_PS = {"SS": 430.8, "FF": 247.1}
+ARRIVAL_TOLERANCE_PS = 10.0
 PHYSICAL_CELLS = ("TAPCELL", "FILLER", "DECAP")
 PARTITION_CELL = "cbc_bank"
 PARTITIONS = ["u_bank%d" % index for index in range(8)]
 # Release 1.3's top own power is known only to one decimal, from the level's figures
 TOP_OWN_TOLERANCE_MW = 0.2
+# Release 1.4's block power is stated to one decimal
+BLOCK_TOLERANCE_MW = 0.1
 
 
 class CheckError(Exception):
@@ -224,15 +230,19 @@ def latency(results, log_path):
                  f"{low:g} to {high:g} cycles over the eight banks (at most {LATENCY_MAX_CYCLES}, all equal) in {log_path}")
 
 
-def port_skew(results, report_path):
+def port_skew(results, report_path, period):
     if not os.path.exists(report_path):
         results.item(False, "port register clocks", f"not run: no flat timing report {report_path}")
         return
     text = read_text(report_path)
-    period = re.search(r"^period ([0-9.]+) ps$", text, re.M)
-    if not period:
+    stated = re.search(r"^period ([0-9.]+) ps$", text, re.M)
+    if not stated:
         raise CheckError(f"{report_path}: no period line")
-    limit = PORT_SKEW_SHARE * float(period.group(1))
+    if abs(float(stated.group(1)) - period) > 0.05:
+        results.item(False, "port register clocks",
+                     f"{report_path} is timed at {float(stated.group(1)):g} ps, but its bin's period is {period:g} ps")
+        return
+    limit = PORT_SKEW_SHARE * period
     match = re.search(r"^port_registers\n(.*?)^end port_registers", text, re.S | re.M)
     if not match:
         raise CheckError(f"{report_path}: no port_registers section")
@@ -250,7 +260,43 @@ def port_skew(results, report_path):
     results.item(spread <= limit, "port register clocks",
                  f"insertion delay {statistics.mean(arrivals['outside']):.1f} ps at the top's port registers, "
                  f"{statistics.mean(arrivals['inside']):.1f} ps at the partitions'; every one within {spread:.1f} ps "
-                 f"of the mean {mean:.1f} ps (at most {limit:.1f}, 5% of the period {period.group(1)} ps) in {report_path}")
+                 f"of the mean {mean:.1f} ps (at most {limit:.2f} ps, 5% of the period {period:g} ps) in {report_path}")
+
+
+def budget_arrival(results, path, period):
+    """The mean clock arrival that a top's budget file counts from, against release 1.4's."""
+    text = read_text(path)
+    head = re.match(r"# (\S+) port budgets at (\S+), ", text)
+    means = re.findall(r"^# registers, here (-?[0-9.]+) ps on ", text, re.M)
+    clocks = re.findall(r"^create_clock -name clk -period ([0-9.]+) ", text, re.M)
+    if not head or len(means) != 1 or len(clocks) != 1:
+        raise CheckError(f"{path}: no title line, or not one mean arrival line and one clk")
+    design, corner = head.groups()
+    if design != "henna_cbc":
+        raise CheckError(f"{path}: budgets of {design}, not of the top")
+    if corner not in ARRIVAL_REFERENCE_PS:
+        raise CheckError(f"{path}: corner {corner} has no reference arrival")
+    if period is not None and abs(float(clocks[0]) - period) > 0.05:
+        raise CheckError(f"{path} is written for {float(clocks[0]):g} ps, but its bin's period is {period:g} ps")
+    mean = float(means[0])
+    reference = ARRIVAL_REFERENCE_PS[corner]
+    results.item(abs(mean - reference) <= ARRIVAL_TOLERANCE_PS, f"mean clock arrival at {corner}",
+                 f"{mean:.1f} ps at the top's port registers in {path}, {mean - reference:+.1f} ps from "
+                 f"release 1.4's {reference:.1f} ps (at most {ARRIVAL_TOLERANCE_PS:g} ps either way)")
+    return corner
+
+
+def report_period(report, folder):
+    """The signed-off period in ps. A run of the power check alone has no period_ns, so its
+    period comes from the check's own period item."""
+    figures = report.get("figures", {})
+    if "period_ns" in figures:
+        return 1e3 * float(figures["period_ns"])
+    for item in report.get("checks", {}).get("power", {}).get("items", []):
+        stated = re.search(r"signs it off at ([0-9.]+) ns$", item.get("text", ""))
+        if item.get("name") == "period/clk" and stated:
+            return 1e3 * float(stated.group(1))
+    raise CheckError(f"{folder}/report.json: no period_ns and no period item in its power check")
 
 
 def power_level(folder):
@@ -273,7 +319,7 @@ def power_level(folder):
     if abs(cells_mw + added_mw - figures["power_mw"]) > power_breakdown.TOLERANCE * figures["power_mw"]:
         raise CheckError(f"{path}: {cells_mw:.3f} mW and {added_mw:.3f} mW added to the macros, against the "
                          f"sign-off's power_mw {figures['power_mw']:.3f} mW")
-    label = f"{report.get('name', folder)} at {1e3 * float(figures.get('period_ns', 0)):.0f} ps"
+    label = f"{report.get('name', folder)} at {report_period(report, folder):.0f} ps"
     return report, path, instances, label, cells_mw, added_mw
 
 
@@ -284,18 +330,18 @@ def top_own_power(folder):
         raise CheckError(f"{path}: {PARTITION_CELL} instances {', '.join(partitions) or 'none'}, "
                          f"expected u_bank0 to u_bank7")
     own = [instance for instance in instances if instance.name.split(".", 1)[0] not in PARTITIONS]
-    return label, path, len(own), 1e3 * sum(instance.total for instance in own)
+    return label, path, len(own), 1e3 * sum(instance.total for instance in own), report
 
 
 def top_own_goal(results, folder, limit):
-    label, path, count, power = top_own_power(folder)
+    label, path, count, power, _ = top_own_power(folder)
     results.item(power <= limit, f"top own power {label}",
                  f"{power:.2f} mW over the {count:,} instances outside u_bank0 to u_bank7 in {path} "
                  f"(at most {limit:g} mW)")
 
 
 def top_own_expected(results, folder, expected):
-    label, path, count, power = top_own_power(folder)
+    label, path, count, power, _ = top_own_power(folder)
     results.item(abs(power - expected) <= TOP_OWN_TOLERANCE_MW, f"top own power {label}",
                  f"{power:.2f} mW over the {count:,} instances outside u_bank0 to u_bank7 in {path} "
                  f"({expected:g} mW expected, within {TOP_OWN_TOLERANCE_MW:g} mW)")
@@ -307,6 +353,50 @@ def level_power_goal(results, folder, limit):
     results.item(power <= limit, f"power {label}",
                  f"{power:.2f} mW, the sign-off's power_mw, of which {cells_mw:.2f} mW in {path} and "
                  f"{added_mw:.2f} mW added to the macros (at most {limit:g} mW)")
+
+
+def signed_period(report, folder, period):
+    signed = report_period(report, folder)
+    if abs(signed - period) > 0.5:
+        raise CheckError(f"{folder} is signed off at {signed:.0f} ps, but its bin's period is {period:g} ps")
+
+
+def block_power(partition_folder, top_folder, period):
+    """Eight partitions at their own bin's figure and the top's own power."""
+    partition = power_level(partition_folder)[0]
+    _, path, count, own, top = top_own_power(top_folder)
+    signed_period(partition, partition_folder, period)
+    signed_period(top, top_folder, period)
+    each = partition["figures"]["power_mw"]
+    total = len(PARTITIONS) * each + own
+    text = (f"{len(PARTITIONS)} x {each:.2f} mW ({partition.get('name', partition_folder)}) + {own:.2f} mW of the "
+            f"top's own over {count:,} instances in {path} = {total:.2f} mW")
+    for note in top.get("checks", {}).get("power", {}).get("notes", []):
+        counted = re.match(r"each cbc_bank counts with the ([0-9.]+) mW", note)
+        if counted:
+            text += f"; the top's sign-off counts each partition at {counted.group(1)} mW"
+    return total, text
+
+
+def block_goal(results, partition_folder, top_folder, period, limit):
+    total, text = block_power(partition_folder, top_folder, period)
+    results.item(total <= limit, f"block power at {period:g} ps", f"{text} (at most {limit:g} mW)")
+
+
+def block_expected(results, partition_folder, top_folder, period, expected):
+    total, text = block_power(partition_folder, top_folder, period)
+    results.item(abs(total - expected) <= BLOCK_TOLERANCE_MW, f"block power at {period:g} ps",
+                 f"{text} ({expected:g} mW expected, within {BLOCK_TOLERANCE_MW:g} mW)")
+
+
+def block_goals(parser, rows):
+    goals = []
+    for partition, top, period, power in rows or []:
+        try:
+            goals.append((partition, top, float(period), float(power)))
+        except ValueError:
+            parser.error(f"not a period in ps and a figure in mW: {period} {power}")
+    return goals
 
 
 def power_goals(parser, pairs):
@@ -328,25 +418,41 @@ def main():
     parser.add_argument("--top-routed", action="store_true", help="the top's DEF is routed")
     parser.add_argument("--latency-log", help="log of the bench's latency run")
     parser.add_argument("--skew-report", action="append", help="flat timing report of the top")
+    parser.add_argument("--period", type=float, help="the bin's clock period in ps, which every flat report must state")
+    parser.add_argument("--budgets", action="append", help="a port budget file of the top, at one corner")
     parser.add_argument("--power-max", nargs=2, action="append", metavar=("SIGNOFF", "MW"),
                         help="a whole sign-off's folder, and the most that its power_mw may be")
     parser.add_argument("--top-own-max", nargs=2, action="append", metavar=("SIGNOFF", "MW"),
                         help="a top's whole sign-off folder, and the most that its own power may be")
     parser.add_argument("--top-own-expect", nargs=2, action="append", metavar=("SIGNOFF", "MW"),
                         help="a top's whole sign-off folder, and the own power that it is known to have")
-    parser.add_argument("--only", choices=["power"], help="the power goals alone")
+    parser.add_argument("--block-max", nargs=4, action="append", metavar=("PARTITION", "TOP", "PS", "MW"),
+                        help="one bin's whole sign-offs of both levels, its period, and the most that the block may draw")
+    parser.add_argument("--block-expect", nargs=4, action="append", metavar=("PARTITION", "TOP", "PS", "MW"),
+                        help="one bin's whole sign-offs of both levels, its period, and the block power they are known to give")
+    parser.add_argument("--only", choices=["power", "clocks"],
+                        help="the power goals alone, or the clock spread and mean arrival alone")
     arguments = parser.parse_args()
     level_goals = power_goals(parser, arguments.power_max)
     top_goals = power_goals(parser, arguments.top_own_max)
     top_expected = power_goals(parser, arguments.top_own_expect)
+    block_limits = block_goals(parser, arguments.block_max)
+    block_known = block_goals(parser, arguments.block_expect)
+    skew_reports = arguments.skew_report or []
+    budgets = arguments.budgets or []
     if arguments.only == "power":
-        if not (level_goals or top_goals or top_expected):
-            parser.error("--only power needs --power-max, --top-own-max or --top-own-expect")
+        if not (level_goals or top_goals or top_expected or block_limits or block_known):
+            parser.error("--only power needs --power-max, --top-own-max, --top-own-expect, --block-max or --block-expect")
+    elif arguments.only == "clocks":
+        if not (skew_reports or budgets):
+            parser.error("--only clocks needs --skew-report or --budgets")
     else:
-        needed = ["bank_floorplan", "bank_final", "bank_lef", "top_def", "latency_log", "skew_report"]
+        needed = ["bank_floorplan", "bank_final", "bank_lef", "top_def", "latency_log", "skew_report", "budgets"]
         missing = ["--" + name.replace("_", "-") for name in needed if not getattr(arguments, name)]
         if missing:
             parser.error(f"the arguments {', '.join(missing)} are required")
+    if skew_reports and arguments.period is None:
+        parser.error("--skew-report needs --period, the period of the report's bin")
     results = Results()
 
     # Power
@@ -356,10 +462,28 @@ def main():
         results.guarded(f"top own power {folder}", lambda: top_own_goal(results, folder, limit))
     for folder, expected in top_expected:
         results.guarded(f"top own power {folder}", lambda: top_own_expected(results, folder, expected))
+    for partition, top, period, limit in block_limits:
+        results.guarded(f"block power at {period:g} ps", lambda: block_goal(results, partition, top, period, limit))
+    for partition, top, period, expected in block_known:
+        results.guarded(f"block power at {period:g} ps",
+                        lambda: block_expected(results, partition, top, period, expected))
     if arguments.only == "power":
         print(f"TARGETS {'FAIL' if results.failures else 'PASS'}: {results.failures} failed "
               f"(power goals alone; the layout, bench and timing targets not run)")
         return 1 if results.failures else 0
+
+    # Clock spread and mean arrival at the port registers
+    for report in skew_reports:
+        results.guarded("port register clocks", lambda: port_skew(results, report, arguments.period))
+    corners = set()
+    for path in budgets:
+        results.guarded(f"mean clock arrival {path}", lambda: corners.add(budget_arrival(results, path, arguments.period)))
+    if arguments.only == "clocks":
+        print(f"TARGETS {'FAIL' if results.failures else 'PASS'}: {results.failures} failed "
+              f"(clock spread and mean arrival alone; the layout, bench and power targets not run)")
+        return 1 if results.failures else 0
+    for corner in sorted(set(ARRIVAL_REFERENCE_PS) - corners):
+        results.item(False, f"mean clock arrival at {corner}", "no budget file of this corner could be read")
 
     lef_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
     lefs = [os.path.join(lef_dir, name) for name in (
@@ -378,10 +502,8 @@ def main():
     results.guarded("top SLVT share", lambda: slvt_share(results, "top", top))
     results.guarded("top routing layers", lambda: top_layers(results, top, arguments.top_routed))
 
-    # Bench and flat timing
+    # Bench
     results.guarded("read latency", lambda: latency(results, arguments.latency_log))
-    for report in arguments.skew_report:
-        results.guarded("port register clocks", lambda: port_skew(results, report))
 
     print(f"TARGETS {'FAIL' if results.failures else 'PASS'}: {results.failures} failed")
     return 1 if results.failures else 0

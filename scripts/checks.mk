@@ -81,13 +81,9 @@ xcheck:
 LATENCY_LOG ?= build/tb/verilator-logs/test=latency.log
 TARGET_TOP_DEF = $(if $(wildcard $(TOP_FINAL_DEF)),$(TOP_FINAL_DEF) --top-routed,$(TOP_BUILD)/henna_cbc_place.def)
 
-# Flat timing reports whose port registers' clocks are held to 5% of the period
-SKEW_REPORTS ?= $(CHECKS_BUILD)/flat/henna_cbc_func_SS.rpt $(CHECKS_BUILD)/flat/henna_cbc_func_FF.rpt
-
+# Targets at the layout's own period; check-targets-bins runs all three bins (flow/targets.mk)
 check-targets: $(BANK_FLOORPLAN)
-	python3 scripts/check_targets.py --bank-floorplan $(BANK_FLOORPLAN) --bank-final $(BANK_FINAL) \
-	  --bank-lef $(BANK_VIEWS)/cbc_bank.lef --top-def $(TARGET_TOP_DEF) --latency-log '$(LATENCY_LOG)' \
-	  $(foreach report,$(SKEW_REPORTS),--skew-report $(report))
+	$(call target_check,1200)
 
 # Flat timing: $(call flat_timing,TOP,NETLISTS,PARTITION_SPEF,SPEF), every mode at SS and FF, one corner a session
 define flat_timing
