@@ -1,7 +1,7 @@
 # Henna-CBC build: every result is made in build/ from the committed files.
 # Stages rerun when the content of their inputs changes (keys/*.sha), not on dates alone.
-# Main holds release 1.4: one layout of both speed grades, built at 909 ps with spare cells,
-# signed off with the 1.0 GHz and the 1.1 GHz limits. Earlier releases build from their own
+# Main holds release 1.5: one layout of all three speed bins, built at 833 ps with spare cells,
+# signed off with the 1.0, 1.1 and 1.2 GHz limits. Earlier releases build from their own
 # commits (flow/releases.mk).
 
 include tools/flow.mk
@@ -13,9 +13,9 @@ all: bank top
 bank: check-bank-place timing-bank equivalence-bank early-bank views-bank timing-bank-routed picture-bank
 
 BANK := build/flow-bank
-# Folder of the constraints that the layout reads: the 1.1 GHz grade's, whose files set the
+# Folder of the constraints that the layout reads: the 1.2 GHz bin's, whose files set the
 # period and source the common ones in constraints/. Synthesis finds those there.
-SDC_DIR := constraints/1100
+SDC_DIR := constraints/1200
 export SYNTH_SDC_DIR := constraints
 BANK_FILES ?= rtl/bank.f
 BANK_SOURCES = $(shell grep -v '^\#' $(BANK_FILES) 2>/dev/null)
@@ -28,9 +28,9 @@ BANK_PLACE_FILES ?= flow/scripts/spare_place.tcl
 BANK_SDC := $(SDC_DIR)/cbc_bank_func.sdc
 # The constraints that a grade's file reads count among a stage's inputs too
 BANK_SDC_FILES := $(sort $(BANK_SDC) constraints/cbc_bank_func.sdc)
-# Early sign-off and CI read the grade's configuration; the whole sign-off runs both
-BANK_SIGNOFF_CONFIG := signoff/cbc_bank_1100.toml
-BANK_SIGNOFF_CONFIGS := signoff/cbc_bank.toml signoff/cbc_bank_1100.toml
+# Early sign-off and CI read the 1.2 GHz bin's configuration; the whole sign-off runs all three
+BANK_SIGNOFF_CONFIG := signoff/cbc_bank_1200.toml
+BANK_SIGNOFF_CONFIGS := signoff/cbc_bank.toml signoff/cbc_bank_1100.toml signoff/cbc_bank_1200.toml
 BANK_WORK := $(abspath $(BANK))/flow
 BANK_RESULTS := $(BANK_WORK)/results/asap7/cbc_bank/base
 BANK_NETLIST := $(BANK)/synth/cbc_bank.v
@@ -54,7 +54,7 @@ $(eval $(call key,floorplan,$(BANK_CONFIGS) $(BANK_SDC_FILES) flow/cbc_bank/pins
   flow/scripts/check_supplies.tcl))
 $(eval $(call key,place,$(BANK_CONFIGS) flow/scripts/scan_stitch.tcl $(BANK_PLACE_FILES)))
 $(eval $(call key,cts,$(BANK_CONFIGS) $(BANK_SDC_FILES) flow/scripts/sram_clock_detach.tcl flow/scripts/post_cts.tcl))
-$(eval $(call key,eco,$(BANK_SDC_FILES) flow/scripts/eco.tcl))
+$(eval $(call key,eco,$(BANK_SDC_FILES) flow/scripts/eco.tcl flow/scripts/hold_repair.tcl))
 
 # Synthesis
 synth-bank: $(BANK_NETLIST)
@@ -212,16 +212,18 @@ BENCH_FILES = $(addprefix $(BENCH_SRC)/,$(shell cat tb/bench.f))
 
 # Sign-off of the sources and the bench, as continuous integration runs it: the bench,
 # coverage and mutants with the 1.0 GHz configuration of each level, lock and design with
-# the grade's
+# the other bins'
 CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 CI_SIGNOFF_CORES := 8
 ci-signoff-bank: bench-sources
 	signoff run signoff/cbc_bank.toml -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) --out build/signoff-ci/cbc_bank
 	signoff run signoff/cbc_bank_1100.toml -j $(CI_SIGNOFF_CORES) --only lock,design --out build/signoff-ci/cbc_bank_1100
+	signoff run signoff/cbc_bank_1200.toml -j $(CI_SIGNOFF_CORES) --only lock,design --out build/signoff-ci/cbc_bank_1200
 
 ci-signoff-top: bench-sources
 	signoff run signoff/henna_cbc.toml -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF_CHECKS) --out build/signoff-ci/henna_cbc
 	signoff run signoff/henna_cbc_1100.toml -j $(CI_SIGNOFF_CORES) --only lock,design --out build/signoff-ci/henna_cbc_1100
+	signoff run signoff/henna_cbc_1200.toml -j $(CI_SIGNOFF_CORES) --only lock,design --out build/signoff-ci/henna_cbc_1200
 
 # Top level, from its own include, which names its targets in TOP_TARGETS and TOP_CI_STEPS
 TOP_TARGETS ?=
@@ -280,6 +282,7 @@ include flow/release.mk
 
 # Power of both levels from their sign-offs, and the power goals
 include flow/power.mk
+include flow/targets.mk
 
 # Two lists of make steps side by side, each step after the other in its lane; every step
 # runs, and the call fails if one does: $(call two_lanes,STEPS,OTHER_STEPS,NAME)

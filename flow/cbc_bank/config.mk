@@ -1,4 +1,4 @@
-# cbc_bank partition: one layout for both speed grades, built at 909 ps with spare cells
+# cbc_bank partition: one layout for all three speed bins, built at 833 ps with spare cells
 export DESIGN_NAME = cbc_bank
 export DESIGN_NICKNAME = cbc_bank
 export PLATFORM = asap7
@@ -8,7 +8,7 @@ export ASAP7_USE_VT = LVT SLVT RVT
 export CORNER = WC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
-export SDC_FILE = constraints/1100/cbc_bank_func.sdc
+export SDC_FILE = constraints/1200/cbc_bank_func.sdc
 
 # Corners: setup at SS, hold at FF, the SRAM's only view in both
 export CORNERS = slow fast
@@ -46,13 +46,13 @@ export TNS_END_PERCENT = 100
 
 # Clock tree: LVT buffers, skew bounded, SRAMs off the tree builder's macro tree
 export PRE_CTS_TCL = flow/scripts/sram_clock_detach.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 12 \
   -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # Timing repair after the tree, with the port budgets taken against it
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/post_cts.tcl
-export BANK_SDC = constraints/1100/cbc_bank_func.sdc
+export BANK_SDC = constraints/1200/cbc_bank_func.sdc
 export HOLD_SLACK_MARGIN = 10
 
 # Spare grid: the SRAMs' halo, and the distance from any row to a group that the grid aims at
