@@ -9,7 +9,13 @@ report_clock_latency -include_internal_latency
 report_worst_slack -max
 report_worst_slack -min
 
-repair_timing_helper
+source flow/scripts/hold_repair.tcl
+if {[hold_underated]} {
+  repair_timing_helper -setup
+  repair_hold_underated $::env(TOP_SDC) $::env(HOLD_SLACK_MARGIN)
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 

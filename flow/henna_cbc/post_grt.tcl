@@ -10,7 +10,14 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-repair_timing_helper
+source flow/scripts/hold_repair.tcl
+if {[hold_underated]} {
+  repair_timing_helper -setup
+  repair_hold_underated $::env(TOP_SDC) $::env(HOLD_SLACK_MARGIN)
+  estimate_parasitics -global_routing
+} else {
+  repair_timing_helper
+}
 
 global_route -start_incremental
 detailed_placement
