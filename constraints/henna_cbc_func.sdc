@@ -71,3 +71,16 @@ set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# The layout flow holds the south-edge ports to a margin (FLOW_PORT_MARGIN: output and hold, ps).
+# The flat run counts each budget from the mean clock arrival of every register, whose
+# partitions clock earlier than the top, so an output there reads about 30 ps tighter than here
+# and an input's hold about 15 ps tighter.
+if {[info exists ::env(FLOW_PORT_MARGIN)]} {
+  lassign $::env(FLOW_PORT_MARGIN) output_margin hold_margin
+  foreach {ports budget} [list [get_ports {req_ready* req_draw_done* ret_*}] 400 [get_ports fill_ready] 450 \
+      [get_ports {pf_valid pf_addr* pf_id*}] 500 [get_ports scan_out*] $scan_budget] {
+    set_output_delay {*}$outside -max [expr {$budget + $output_margin}] $ports
+  }
+  set_input_delay {*}$outside -min [expr {-$hold_margin}] [concat $request_in $fill_in [get_ports {pf_ready rst_n scan_en scan_in*}]]
+}

@@ -1,20 +1,22 @@
-# henna_cbc top level: one layout for both speed grades, built at 909 ps with spare cells
+# henna_cbc top level: one layout for all three speed bins, built at 833 ps with spare cells
 
 # design
 export DESIGN_NAME = henna_cbc
 export DESIGN_NICKNAME = henna_cbc
 export PLATFORM = asap7
-export SDC_FILE = constraints/1100/henna_cbc_func.sdc
+export SDC_FILE = constraints/1200/henna_cbc_func.sdc
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT RVT
 export ADDITIONAL_LEFS = $(WORK_HOME)/views/cbc_bank.lef
-export ADDITIONAL_LIBS = $(WORK_HOME)/views/cbc_bank_SS.lib
+export ADDITIONAL_LIBS = $(WORK_HOME)/cts_views/cbc_bank_SS.lib
 export ADDITIONAL_GDS = $(WORK_HOME)/views/cbc_bank.gds
 
-# corners: setup at SS, hold at FF, each with the partition's view of that corner
+# corners: setup at SS, hold at FF, each with the partition's view of that corner. The flow
+# reads a copy whose clock insertion is the mean arrival at the partition's registers
+# (scripts/cts_view.py), so that the tree clocks them with the top's own; timing is the same.
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(WORK_HOME)/views/cbc_bank_SS.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(WORK_HOME)/views/cbc_bank_FF.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(WORK_HOME)/cts_views/cbc_bank_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(WORK_HOME)/cts_views/cbc_bank_FF.lib
 
 # wire estimates, with clock wires on M5
 export LAYER_PARASITICS_FILE = flow/henna_cbc/wire_rc.tcl
@@ -60,10 +62,16 @@ export CTS_ARGS = -repair_clock_nets -max_skew 25 -root_buf BUFx12_ASAP7_75t_L \
 # timing repair after the tree, with the port budgets taken against it
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/henna_cbc/post_cts.tcl
-export TOP_SDC = constraints/1100/henna_cbc_func.sdc
-# With a margin of 10 ps, routed hold at the fill FIFO came out 10 ps under the global
-# route's, at +0.0 ps.
-export HOLD_SLACK_MARGIN = 20
+export TOP_SDC = constraints/1200/henna_cbc_func.sdc
+# Hold is repaired with the clock paths underated (flow/scripts/hold_repair.tcl), since the
+# repair times it without clock reconvergence pessimism removal. The aim covers the
+# derate on the unshared part of the tree, about 10 ps at FF between branches.
+export HOLD_CLOCK_UNDERATED = 1
+
+# Margins of the south-edge ports in the flow's constraints alone: output setup and input hold
+# (ps), for the flat run's earlier reference (constraints/henna_cbc_func.sdc)
+export FLOW_PORT_MARGIN = 15 0
+export HOLD_SLACK_MARGIN = 15
 
 # routing: signals up to M7, M8 and M9 carry the power mesh alone
 export MIN_ROUTING_LAYER = M2

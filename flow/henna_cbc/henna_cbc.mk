@@ -35,6 +35,15 @@ $(TOP_VIEWS): $(TOP_BUILD)/flow/views/%: $(BANK_VIEWS)/% top-views-changed
 .PHONY: top-views-changed
 top-views-changed:
 
+# The flow's own copy of the partition's views at SS and FF, with the clock insertion that the
+# tree aims at taken from the registers' mean arrival in the port budgets of that corner
+TOP_CTS_VIEWS = $(TOP_BUILD)/flow/cts_views/cbc_bank_SS.lib $(TOP_BUILD)/flow/cts_views/cbc_bank_FF.lib
+$(TOP_CTS_VIEWS): $(TOP_BUILD)/flow/cts_views/cbc_bank_%.lib: $(BANK_VIEWS)/cbc_bank_%.lib $(BANK_VIEWS)/cbc_bank_budgets_%.sdc \
+  scripts/cts_view.py top-views-changed
+	@mkdir -p $(@D)
+	python3 scripts/cts_view.py $(BANK_VIEWS)/cbc_bank_$*.lib $(BANK_VIEWS)/cbc_bank_budgets_$*.sdc $@.tmp
+	@cmp -s $@.tmp $@ && rm $@.tmp || mv $@.tmp $@
+
 # The partition's own chains come from its routed DEF, for the inversions of each whole chain.
 BANK_DEF ?= $(BANK)/final.def
 
@@ -63,8 +72,8 @@ TOP_LAYOUT_FILES = tools/flow.mk $(sort flow/henna_cbc/config.mk $(TOP_CONFIG)) 
 
 # floorplan, partitions, pins, scan flops and power grid
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_VIEWS) $(TOP_LAYOUT_FILES)
-	sha256sum $(TOP_NETLIST) $(TOP_VIEWS) $(TOP_LAYOUT_FILES) > $(TOP_BUILD)/inputs.sha
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_VIEWS) $(TOP_CTS_VIEWS) $(TOP_LAYOUT_FILES)
+	sha256sum $(TOP_NETLIST) $(TOP_VIEWS) $(TOP_CTS_VIEWS) $(TOP_LAYOUT_FILES) > $(TOP_BUILD)/inputs.sha
 	$(call TOP_FLOW,do-yosys do-1_synth do-floorplan)
 
 # global placement, scan chains, a first timing repair, placed DEF, and slow-corner timing
@@ -107,7 +116,7 @@ top-picture: place-top
 
 # clock tree from clk, balanced against the partitions' insertion delay, then repair at SS and FF
 cts-top: $(TOP_BUILD)/henna_cbc_cts.def
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/henna_cbc/post_cts.tcl flow/henna_cbc/wire_rc.tcl
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/henna_cbc/post_cts.tcl flow/henna_cbc/wire_rc.tcl flow/scripts/hold_repair.tcl
 	rm -rf $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	$(call TOP_FLOW,do-cts)
 $(TOP_BUILD)/henna_cbc_cts.def: $(TOP_RESULTS)/4_cts.odb
@@ -115,7 +124,7 @@ $(TOP_BUILD)/henna_cbc_cts.def: $(TOP_RESULTS)/4_cts.odb
 
 # global routing, and timing repair on its wires
 grt-top: $(TOP_BUILD)/henna_cbc_grt.def
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/henna_cbc/post_grt.tcl flow/scripts/recover_grt.tcl flow/scripts/recover_power.tcl
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/henna_cbc/post_grt.tcl flow/scripts/hold_repair.tcl flow/scripts/recover_grt.tcl flow/scripts/recover_power.tcl
 	rm -rf $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	$(call TOP_FLOW,do-5_1_grt)
 $(TOP_BUILD)/henna_cbc_grt.def: $(TOP_RESULTS)/5_1_grt.odb
@@ -132,22 +141,26 @@ $(TOP_BUILD)/henna_cbc_route.def: $(TOP_RESULTS)/5_3_fillcell.odb
 # repair on the extracted wires at SS and FF, with the partitions by their views, and a new
 # route of what it changed; where nothing fails the routed database goes on unchanged
 eco-top: $(TOP_BUILD)/henna_cbc_eco.def
-# Aims of the repair on extracted wires (ps), set for the 909 ps build
+# Aims of the repair on extracted wires (ps), set for the 833 ps build
 TOP_ECO_HOLD_MARGIN ?= 10
 TOP_ECO_SETUP_MARGIN ?= 25
-# Hold aim of a second pass at the slow corner alone; empty for none. The flat run counts the
-# port budgets from a register inside the partitions, whose clock arrives about 27 ps before
-# the top's own mean at SS, so a fill input that met hold there by 22 ps in the top's repair
-# missed it by 5 ps flat. The same aim at FF would have padded over 12,000 endpoints.
-TOP_ECO_SLOW_HOLD_MARGIN ?= 40
+# Hold aim of a second pass at the slow corner alone; empty for none. It was 40 ps for the
+# flat run's earlier reference at the fill inputs, which the flow's port margin
+# (FLOW_PORT_MARGIN) now covers at both corners; at 833 ps that pass padded 6,672 endpoints.
+TOP_ECO_SLOW_HOLD_MARGIN ?=
 # Power recovery on the extracted wires: thresholds raised where every path keeps this
-# setup slack (ps) at 909 ps; empty for none
+# setup slack (ps) at 833 ps; empty for none
 TOP_RECOVER_MARGIN ?= 30
-TOP_ECO_RUN = FLOW_SCAN_FREE=1 SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) SDC=$(SDC_DIR)/henna_cbc_func.sdc BANK_VIEWS=$(TOP_BUILD)/flow/views \
+TOP_FLOW_PORT_MARGIN ?= 15 0
+# Hold at the capturing pins after the repair (ps at FF on paths from ports and from registers),
+# for the flat run's reference and the repair's underated clock paths
+TOP_HOLD_PIN_MARGIN ?= 12 2
+TOP_ECO_RUN = FLOW_SCAN_FREE=1 FLOW_PORT_MARGIN='$(TOP_FLOW_PORT_MARGIN)' SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) SDC=$(SDC_DIR)/henna_cbc_func.sdc BANK_VIEWS=$(TOP_BUILD)/flow/views \
   LAYER_PARASITICS_FILE=flow/henna_cbc/wire_rc.tcl DONT_USE_CELLS='$(FLOW_DONT_USE)'
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl flow/scripts/recover_power.tcl
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl flow/scripts/recover_power.tcl flow/scripts/hold_repair.tcl
 	rm -rf $(TOP_RESULTS)/5_4_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
-	$(TOP_ECO_RUN) HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) RECOVER_MARGIN=$(TOP_RECOVER_MARGIN) ODB=$< OUTPUT=$(TOP_RESULTS)/5_4_eco.odb \
+	$(TOP_ECO_RUN) HOLD_CLOCK_UNDERATED=1 HOLD_PIN_MARGIN='$(TOP_HOLD_PIN_MARGIN)' HOLD_PIN_CELL=BUFx2_ASAP7_75t_R HOLD_PIN_SETUP=20 ICG_SETUP_SLACK=10 \
+	  HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) RECOVER_MARGIN=$(TOP_RECOVER_MARGIN) ODB=$< OUTPUT=$(TOP_RESULTS)/5_4_eco.odb \
 	  REPORT=$(TOP_BUILD)/eco.rpt $(call pnr,flow/scripts/eco.tcl,$(TOP_BUILD)/eco.log)
 	$(if $(TOP_ECO_SLOW_HOLD_MARGIN),$(TOP_ECO_RUN) ECO_CORNERS=slow HOLD_MARGIN=$(TOP_ECO_SLOW_HOLD_MARGIN) \
 	  ODB=$(TOP_RESULTS)/5_4_eco.odb OUTPUT=$(TOP_RESULTS)/5_4_eco_slow.odb REPORT=$(TOP_BUILD)/eco_slow.rpt \
@@ -203,8 +216,8 @@ $(TOP_BUILD)/henna_cbc_route.png: $(TOP_FINAL) flow/henna_cbc/picture.tcl
 # Whole sign-off of the top on the routed layout and its views with both grades' limits,
 # each with its own constraints. It runs long at this size, so it keeps its logs and takes
 # the cores that one sign-off may use. Early sign-off reads the grade's configuration.
-TOP_SIGNOFF_CONFIG ?= signoff/henna_cbc_1100.toml
-TOP_SIGNOFF_CONFIGS ?= signoff/henna_cbc.toml signoff/henna_cbc_1100.toml
+TOP_SIGNOFF_CONFIG ?= signoff/henna_cbc_1200.toml
+TOP_SIGNOFF_CONFIGS ?= signoff/henna_cbc.toml signoff/henna_cbc_1100.toml signoff/henna_cbc_1200.toml
 TOP_SIGNOFF_FLAGS ?=
 TOP_SIGNOFF_CORES ?= 8
 signoff-top: final-top views-top

@@ -63,3 +63,28 @@ for {set port 0} {$port < 8} {incr port} {
   }
   utl::info FLW 3 "port $port: [llength $names] registers in x $left to $right"
 }
+
+# The prefetch registers stand in a strip of their own above the prefetch pins, since pf_ready
+# reaches the address registers through their increment's select and pf_addr leaves from them,
+# both within half the period
+set left 1e9
+set right -1e9
+set members {}
+foreach bterm [$block getBTerms] {
+  if {[string match pf_* [$bterm getName]]} {
+    set box [$bterm getBBox]
+    set left [expr {min($left, [ord::dbu_to_microns [$box xMin]])}]
+    set right [expr {max($right, [ord::dbu_to_microns [$box xMax]])}]
+    lappend members {*}[pin_registers $bterm]
+  }
+}
+set region [odb::dbRegion_create $block prefetch]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $strip_bottom] \
+  [ord::microns_to_dbu $right] [ord::microns_to_dbu [expr {$strip_bottom + $strip_height}]]
+set group [odb::dbGroup_create $region prefetch]
+set names [lsort -unique [lmap inst $members {$inst getName}]]
+foreach name $names {
+  $group addInst [$block findInst $name]
+}
+utl::info FLW 4 "prefetch: [llength $names] registers in x $left to $right"

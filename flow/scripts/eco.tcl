@@ -196,7 +196,29 @@ if {[dict size $limited]} {
 # 3.3 ps worse than their timing views.
 set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : -0.001}]
 set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 0}]
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+# Clock gates whose enable misses its setup at SS by less than ICG_SETUP_SLACK (ps) take
+# the same gate in SLVT. The repair leaves clock gates as they are, and a gate near the
+# tree's root leaves its enable 150 ps less than a register's input.
+if {[info exists ::env(ICG_SETUP_SLACK)] && $::env(ICG_SETUP_SLACK) ne ""} {
+  set swapped_gates 0
+  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $::env(ICG_SETUP_SLACK)] {
+    set cell [get_cells -of_objects [get_property $path_end endpoint]]
+    if {[regexp {^(ICGx[0-9a-z]+_ASAP7_75t)_(R|L)$} [get_property $cell ref_name] -> base]} {
+      replace_cell $cell [get_lib_cells -quiet */${base}_SL]
+      incr swapped_gates
+    }
+  }
+  puts "eco: $swapped_gates clock gates to SLVT"
+}
+
+source flow/scripts/hold_repair.tcl
+if {[hold_underated]} {
+  repair_timing -setup -setup_margin $setup_margin
+  repair_hold_underated $::env(SDC) $hold_margin
+} else {
+  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+}
 
 # Power recovery (RECOVER_MARGIN, in ps): smaller buffers and higher thresholds where every
 # path through a cell keeps that margin (recover_power.tcl), then hold repair. The
@@ -223,8 +245,46 @@ if {[info exists ::env(RECOVER_MARGIN)] && $::env(RECOVER_MARGIN) ne ""} {
   set ::env(RECOVER_HOLD) [expr {$hold_margin > 0 ? $hold_margin : 0}]
   set ::env(RECOVER_REPORT) $recover_dir/recover_changes.txt
   source flow/scripts/recover_power.tcl
-  repair_timing -hold -hold_margin $hold_margin
+  if {[hold_underated]} {
+    repair_hold_underated $::env(SDC) $hold_margin
+  } else {
+    repair_timing -hold -hold_margin $hold_margin
+  }
   endpoint_slacks $recover_dir/recover_slack_after.txt
+}
+# Hold at the capturing pins (HOLD_PIN_MARGIN: on paths from ports and from registers, ps at
+# FF, with the clock paths' full derates and their common part removed): one buffer
+# (HOLD_PIN_CELL) before each pin under its margin a pass, where setup keeps HOLD_PIN_SETUP at SS.
+# Buffers at the pin leave a path's common part and the clock gates' enables as they are.
+if {[info exists ::env(HOLD_PIN_MARGIN)] && $::env(HOLD_PIN_MARGIN) ne ""} {
+  lassign $::env(HOLD_PIN_MARGIN) port_margin register_margin
+  set pin_count 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set pins {}
+    foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 1000000 -endpoint_path_count 1 \
+        -slack_max [expr {max($port_margin, $register_margin)}]] {
+      set start [get_property $path_end startpoint]
+      set end [get_property $path_end endpoint]
+      set margin [expr {[get_property $start is_port] ? $port_margin : $register_margin}]
+      if {[get_property $path_end slack] >= $margin || [get_property $end is_port]} {
+        continue
+      }
+      set setup [lindex [find_timing_paths -to $end -path_delay max -corner slow] 0]
+      if {$setup ne "" && [get_property $setup slack] < $::env(HOLD_PIN_SETUP)} {
+        continue
+      }
+      lappend pins $end
+    }
+    if {![llength $pins]} {
+      break
+    }
+    foreach pin $pins {
+      insert_buffer -buffer_cell $::env(HOLD_PIN_CELL) -load_pins $pin -buffer_name hold_pin -net_name hold_pin
+    }
+    incr pin_count [llength $pins]
+    puts "eco: hold pass $pass, [llength $pins] pins buffered"
+  }
+  puts "eco: $pin_count hold buffers at capturing pins"
 }
 lassign [layout_state $block] new_cells new_nets
 
