@@ -603,3 +603,115 @@ release run (``make signoff``), whose record is
        release run: partition 12.44 / 13.65 mW, top's own 27.31 / 30.00 mW,
        every goal met; the gate saved 3.4 mW a partition at 1.0 GHz, since
        the power workload opens the gates in about 42% and 32% of its cycles.
+
+Review of release 1.5
+---------------------
+
+The plan's section on release 1.5 (the 1.2 GHz bin, one layout built at
+833 ps and signed off with the 1.0, 1.1 and 1.2 GHz limits) was reviewed in
+the same way, with the whole plan and the project as built, against the
+budgets and limits, in mode changes and at each bin. It found no
+high-severity fault. The findings were checked against the integration notes,
+the release scripts, the sign-off command's help on levels and the run
+records, and fixed in the plan. Where a row's run is the release run of
+release 1.5, that run has not been made, and the row gives no result.
+
+.. list-table:: Findings on release 1.5
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - The frozen table keeps pins, pin order and outline, but the
+       south-edge budgets count from the mean clock arrival at the port
+       registers, which the chip's facing registers follow. The mean moved
+       from 445.9 to 430.8 ps at SS between releases 1.3 and 1.4, and the
+       833 ps clock and placement work will move it again. A block whose
+       mean lands 15 ps later turns the chip's 400 ps return-output budget
+       into 385 ps.
+     - medium
+     - The mean arrival at the port registers stays within 10 ps of release
+       1.4's, 430.8 ps at SS and 247.1 ps at FF.
+     - The target script compares the mean in each bin's budget files with
+       release 1.4's (``scripts/check_targets.py --budgets``, in ``make
+       check-targets-bins``), in the release run of release 1.5. Its probe
+       ``make check-targets-arrival-probe`` moves the SS budgets' mean to
+       11 ps after release 1.4's, which fails on that item alone, and to
+       9 ps after it, which passes.
+   * - D2
+     - With one layout the spread in ps is the same in every bin, so only
+       the 833 ps limit of 41.65 ps binds. The only probe wrote 46 ps, which
+       fails at every period, so a script that applied 909 ps to the 1.2 GHz
+       run would pass a 43 ps spread unseen.
+     - low
+     - The spread probe is run at 833 ps with a spread between 41.7 and
+       45.4 ps.
+     - ``make check-targets-spread-probe`` at 833 ps: a report with one port
+       register 43 ps from the mean fails on that item alone, and one at
+       40 ps passes. The target script also fails on a report that states
+       another period than its bin's. The spread of release 1.5 itself in
+       ``make check-targets-bins``, in the release run of release 1.5.
+   * - D3
+     - The top's sign-off counts each partition at the newest whole
+       partition run on its GDS, which is why both of release 1.4's tops
+       used 13.65 mW. If ``cbc_bank`` runs after ``cbc_bank_1200``, the
+       1.2 GHz top counts about 12.4 mW a partition instead of about
+       14.9 mW, and its drop reads about 1.33% instead of 1.53%.
+     - low
+     - Each top configuration points its partition's macro entry at its own
+       bin's partition report.
+     - ``bank_report`` in ``signoff/henna_cbc.toml``,
+       ``signoff/henna_cbc_1100.toml`` and ``signoff/henna_cbc_1200.toml``,
+       which the partition's macro entry reads, names the report of
+       ``cbc_bank``, ``cbc_bank_1100`` and ``cbc_bank_1200`` in turn. The release record gives the partition
+       figure that each top used, from the release run of release 1.5.
+   * - D4
+     - The plan's SRAM row left out the 5 ps SRAM derate, so the inputs are
+       36 and 32 ps short, not 31 and 27 ps. Delaying the macro clock by
+       36 ps at SS costs about 20 ps of the SRAM's hold at FF (+22.4 and
+       +20.7 ps now), which leaves about 2 ps.
+     - low
+     - Shortfalls of 36 and 32 ps. The SRAM inputs close in the logic ahead
+       of the pins, and any clock move on the macro records its hold at FF.
+     - The first 833 ps record,
+       `2026-12-23-r15-start <../runs/2026-12-23-r15-start.rst>`__, section
+       SRAM inputs: against the 55 ps window, setup at SS -35.7 ps (even)
+       and -32.2 ps (odd), hold at FF +22.4 and +20.7 ps. Closing the even
+       macro by its clock would leave +2.6 ps of hold, so the macro clock
+       was not moved.
+   * - D5
+     - Release 1.4's top was built at 8 threads, which its record needed to
+       repeat its DEFs, while the rebuild rules of releases 1.0 to 1.3 build
+       at 4. A rule written like them may not reproduce hash
+       ``53203011751e``, and only 12 hex digits of release 1.4's hashes were
+       recorded.
+     - low
+     - Release 1.4 is rebuilt at its release run's thread counts (4 for the
+       partition, 8 for the top), and the full sha256 of both DEFs is
+       committed.
+     - ``make r14-finals`` rebuilds both levels from 08d63b6 and holds both
+       final DEFs to the full sha256 in ``flow/release_14_finals.sha256``.
+       Both repeat. ``make r14-finals-probe`` fails on a changed sum and on
+       a missing DEF.
+
+The reviewer also noted that the scan outputs in ``func``, timed at half a
+period each way, lose 38 ps rather than 76 ps (+26.6 ps flat at 909 ps
+becomes about -11 ps), and the plan now lists them as a class of their own.
+The first 833 ps record keeps them apart in its class table, with one failing
+endpoint at -14.6 ps flat, a partition's chain end that runs to the south
+edge through seven SLVT repeaters.
+
+Budgets that the reviewer recomputed and found to hold: 833 ps as 1.2 GHz
+rounded down, the partition, top, flat and SRAM read figures at 833 ps, the
+south edge with 403, 403, 353 and 303 ps inside the block after uncertainty,
+the 10-cycle multicycle on ``scan_en`` (8.33 ns, tighter than the 10 ns
+shift period), the SRAM gate enable at about +151 ps, 3.5 / 0.833 = 4.20 mW
+rounded up to 4.21 mW, the three power ceilings, which are consistent with
+each other for one layout, the drop at about 0.27% in the partition and
+1.53% at the top (1.60% at the power ceiling), and SLVT and latency, which do
+not depend on the period. The reviewer did not read the RTL, the benches, the
+interface specification or the flow's Tcl beyond searches.

@@ -1418,3 +1418,293 @@ at the typical corner. The one layout must still meet 909 ps, where release
 1.3's flat setup margin was +13.2 ps. Recovery therefore touches only paths
 with at least 30 ps of setup slack at 909 ps in the flow's own extraction, and
 leaves every other path as it is.
+
+
+Release 1.5: the 1.2 GHz bin
+============================
+
+Release 1.4 is signed off with the 1.0 and 1.1 GHz limits from one layout
+built at 909 ps. The product adds a 1.2 GHz bin of the same part, so release
+1.5 is a third stepping: one new layout of both levels, built at 833 ps and
+signed off with the 1.0, 1.1 and 1.2 GHz limits. The period is 1.2 GHz
+rounded down to the picosecond (833.3 ps gives 833 ps), so the bin's
+constraints are never looser than its clock. Release 1.5 keeps release 1.4's
+function, the SRAM clock gates with their enable, the kept read sums, the
+spare-cell scheme, the pins, pin order, outline and bump map, and it is a
+drop-in for release 1.4 at both levels.
+
+Read latency stays 8 cycles for every bank, and throughput 8 reads and 32
+bytes of fill per cycle. No stage is added or moved, so the read pipeline
+table above holds as it stands. Every other target holds in every bin: the
+south-edge budgets of 400, 400, 450 and 500 ps, uncertainty of 30 and 8 ps,
+5% OCV, SLVT at most 28% of each level's cells, the drop split of 0.5% and
+2.5%, the layers, channels and outlines, and scan shift at 100 MHz. An SRAM
+draws the same energy per access, so it counts 3.5 / 0.833 = 4.20 mW while
+active at 833 ps, which the bin's limits round up to 4.21 mW.
+
+What is short at 833 ps
+-----------------------
+
+Hold does not depend on the period. The SRAM read (C5) took about 380 ps as
+placed (591 ps of slack at 1,000 ps), so it keeps about 420 ps at 833 ps.
+Everything else loses 909 - 833 = 76 ps against release 1.4. The scan pins
+carry no data in ``func`` and are timed at half a period each way, so their
+paths lose half as much, 38 ps. As in the 1.1 GHz grade, each shortfall is
+taken from the extraction that the next level reads, so a partition that
+closes in its own sign-off must also close in the top's views and in the flat
+run.
+
+Before any layout we timed release 1.4's routed databases of both levels
+with the bin's constraints (run record
+`2026-12-23-r15-start <../runs/2026-12-23-r15-start.rst>`__). The expected
+figures below are release 1.4's less 76 ps, or 38 ps for the scan outputs,
+and the measured ones are that record's.
+
+.. list-table:: Release 1.4's layout timed at 833 ps
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Expected
+     - Measured
+   * - partition setup, own sign-off
+     - about -25 ps
+     - -25.1 ps
+   * - partition setup, flow's extraction that the top reads
+     - about -36 ps
+     - -35.6 ps
+   * - SRAM input setup at SS, even / odd, with the 5 ps SRAM derate
+     - about -36 / -32 ps
+     - -35.7 / -32.2 ps
+   * - top setup, own sign-off
+     - about -50 ps
+     - -50.3 ps
+   * - flat setup across both levels
+     - about -53 ps
+     - -52.5 ps
+   * - prefetch outputs, flat
+     - about -40 ps
+     - -45.6 ps
+   * - scan outputs in ``func``, flat
+     - about -11 ps
+     - -14.6 ps
+   * - port register clock spread at SS (limit 41.65 ps)
+     - 39.4 ps
+     - 39.4 ps
+   * - hold at FF, partition / top / flat
+     - unchanged
+     - +7.5 / +15.5 / +8.3 ps
+
+No path between the two levels fails. In the partition the failing paths are
+the request queues' pointers and the SRAM inputs. At the top they are inside
+``u_request``, at the fill, prefetch and reset inputs, and at the outputs,
+which read worse flat. Release 1.4's power recovery raised thresholds wherever
+30 ps remained at 909 ps, so most of these paths now run through RVT cells,
+and LVT on them is the first lever before SLVT (the partition holds 9 SLVT
+cells).
+
+The flat run reads output paths tighter than the top's own run. It counts the
+south-edge budgets from the mean clock arrival of every register, and the
+partitions' registers clock 31.1 ps earlier than the top's at SS, so that
+mean falls from 430.8 to 408.8 ps. That is why the prefetch outputs read
+-45.6 ps flat against -6.0 ps in the flow. The scan outputs in ``func`` are
+kept as a class of their own, because they lose only 38 ps, and they too read
+worse flat. Their one failing path runs from a partition's chain end to the
+south edge through seven SLVT repeaters.
+
+The SRAM inputs close in the logic ahead of the macro's pins. The C4 budget at
+the pins is 833 - 30 - 55 = 748 ps, 685 ps after the launching flop's 63 ps.
+A later macro clock would buy setup there, but the macro's clock moves at FF by
+about 0.56 of its move at SS. Delaying the even macro's clock by the 35.7 ps
+that it needs would take about 19.8 ps of its +22.4 ps of hold at FF (with the
+derate, so against the 55 ps window) and leave +2.6 ps. The macro clock
+therefore stays where it is, and any later move of it records the SRAM's hold
+at FF. The hold buffers on the SRAM inputs cost setup on the same pins (110 ps
+of three buffers on the worst path), so they belong on the short branches
+ahead of the selects where the logic allows.
+
+Budgets at 833 ps
+-----------------
+
+The south-edge budgets outside the block are unchanged, so every data port
+keeps 76 ps less inside the block, and the scan pins 38 ps less.
+
+.. list-table:: South-edge budgets of ``henna_cbc`` at 833 ps
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Ports
+     - Outside
+     - Left inside (after 30 ps uncertainty)
+   * - request inputs, ``rst_n``
+     - 400 ps
+     - 403 ps to the C1 register
+   * - ``req_ready``, ``req_draw_done``, return outputs
+     - 400 ps
+     - 403 ps from the output register
+   * - fill inputs, ``fill_ready``
+     - 450 ps
+     - 353 ps
+   * - ``pf_ready``, prefetch outputs
+     - 500 ps
+     - 303 ps
+   * - scan pins in ``func``
+     - 416.5 ps, half the period
+     - 386.5 ps
+
+The partition's ports keep half the period on each side, 416.5 ps outside and
+386.5 ps inside after uncertainty. The layout flow times ``scan_en`` in
+``func`` with a multicycle of 10 cycles, which is 8.33 ns at 833 ps, tighter
+than the 10 ns shift period that it stands for, so the flow's check stays on
+the safe side.
+
+The clock spread at the port registers is held to 5% of each bin's period,
+50, 45.45 and 41.65 ps. With one layout the spread in ps is the same in every
+bin, so only the 833 ps limit binds. Release 1.4's layout reads 39.4 ps,
+2.25 ps inside it.
+
+A drop-in also keeps the clock reference of the south-edge budgets. The chip
+clocks its facing registers at the ``clk`` pin's arrival plus the mean arrival
+at the block's port registers. That mean moved from 445.9 to 430.8 ps at SS
+between releases 1.3 and 1.4, and a mean 15 ps later would turn the chip's
+400 ps return-output budget into 385 ps. Release 1.5 therefore holds the mean
+in the budget files within 10 ps of release 1.4's, 430.8 ps at SS and
+247.1 ps at FF (review finding D1).
+
+Flow changes for 833 ps
+-----------------------
+
+The causes in the first record set the following changes to the flow. Each
+cause was measured on release 1.4's layout in that record. No run record of a
+layout built with the changes exists yet, so what each one gains at 833 ps is
+still being measured, and the record of the first 833 ps layout will give it.
+
+.. list-table:: Flow changes of release 1.5
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - Change
+     - Cause, as measured on release 1.4's layout
+     - Effect
+   * - Hold repair at the top with the clock paths underated
+       (``flow/scripts/hold_repair.tcl``, ``HOLD_CLOCK_UNDERATED``). The
+       repair times hold without clock reconvergence pessimism removal, so
+       the derates on the tree that launch and capture share read as skew.
+       It now runs with the clock paths' derates at 1 and an aim that covers
+       their unshared part, and the constraints are read again afterwards.
+       The routed repair's second pass at SS (40 ps aim) is left out.
+     - 22,080 hold buffers on 12,741 endpoints. Without CRPR the worst hold
+       at FF is -14.4 ps with 11,318 endpoints under the 20 ps aim, and with
+       CRPR, as sign-off times it, +15.8 ps with 277. The buffers cost
+       171 ps of setup on the worst fill input and 79 ps on
+       ``req_ready[2]``.
+     - being measured
+   * - The partition's tree is built with ``-max_skew 12`` (was 25).
+     - The partition's worst path loses 32.6 ps to the clock, 13.8 ps of
+       it real skew between two branches, which ``-max_skew 25`` allows.
+     - being measured
+   * - A margin on the south-edge ports in the flow's constraints alone
+       (``FLOW_PORT_MARGIN``: output setup and input hold). Sign-off reads
+       the same constraints without it.
+     - The flat run's mean arrival is 22.0 ps earlier at SS (408.8 against
+       430.8 ps), and on ``pf_addr[39]`` the flat required time is 39.7 ps
+       tighter than the flow's.
+     - being measured
+   * - The prefetch registers are placed in a strip of their own above the
+       prefetch pins.
+     - ``pf_ready`` to the address registers fails by 45.8 ps in the flow,
+       and ``pf_addr[39]`` carries 72 ps of wire.
+     - being measured
+   * - The top's tree aims at the partitions' mean register arrival. The
+       flow reads its own copy of the partition's views
+       (``scripts/cts_view.py``), whose clock insertion is lowered to the mean
+       arrival that the partition's budget file states. Timing arcs, checks
+       and the views that sign-off reads are unchanged.
+     - Balanced on the partition's latest register (222.8 ps from its pin),
+       the partition's registers (199.6 ps on average) clock about 23 ps
+       early, about 31 ps with the derates.
+     - being measured
+   * - Hold buffers at capturing pins in the top's routed repair. An endpoint
+       still under its hold margin at FF, timed with the full derates and
+       CRPR, gets one buffer before its pin, where setup keeps a margin at
+       SS. A buffer at the pin leaves other paths through the same logic and
+       the clock gates' enables as they are.
+     - Follows from the two changes above. The underated repair leaves the
+       derate on the unshared tree to its aim, and the flat run's earlier
+       reference takes hold from the inputs.
+     - being measured
+
+Moving the top's tree costs partition-to-top hold, which must be read at FF,
+and it can move the mean arrival that review finding D1 holds, so the target
+script checks each bin's budget files against release 1.4's. The record's
+other proposals (LVT on the failing paths before SLVT, the SRAM inputs' hold
+buffers on the short branches, and placement of the reset, return valid and
+bank index registers towards their pins) are not among these changes.
+
+Power ceilings
+--------------
+
+One layout serves every bin, so what the faster layout costs in power the
+1.0 and 1.1 GHz parts pay too. The block's power is the eight partitions at
+their own bin's figure plus the top's own power, summed by the target script
+from each bin's sign-offs. The top's whole figure is not used, because it
+counts each partition at whichever partition report its sign-off reads
+(review findings C5 and D3).
+
+Release 1.4 reads 8 x 12.44 + 27.31 = 126.8 mW with the 1.0 GHz limits and
+8 x 13.65 + 30.00 = 139.2 mW with the 1.1 GHz limits. The ceilings allow 5%
+more, and the 1.2 GHz ceiling is the 1.1 GHz one scaled by 909 / 833.
+
+.. list-table:: Block power ceilings of release 1.5
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Limits
+     - Release 1.4
+     - Ceiling
+     - Derivation
+   * - 1.0 GHz
+     - 126.8 mW
+     - 133.2 mW
+     - 1.05 x 126.82
+   * - 1.1 GHz
+     - 139.2 mW
+     - 146.2 mW
+     - 1.05 x 139.20
+   * - 1.2 GHz
+     - 151.8 mW
+     - 159.5 mW
+     - 146.2 x 909 / 833
+
+Release 1.4's 151.8 mW with the 1.2 GHz limits comes from the power check
+alone on its layout (8 x 14.89 mW and 32.73 mW of the top's own, run record
+`2026-12-23-r14-power <../runs/2026-12-23-r14-power.rst>`__), so the 833 ps
+layout has 7.7 mW for SLVT cells and repair before the ceiling binds. ``make
+check-block-power`` holds each bin to its ceiling, and ``make
+check-block-power-probe`` fails on a block over its ceiling and on a missing
+sign-off. Power recovery on the new layout touches
+only paths with at least 30 ps of setup slack at 833 ps in the flow's
+extraction, and paths to output ports are held to more, as in release 1.4.
+
+Sign-off and drop-in
+--------------------
+
+Sign-off has six configurations, ``cbc_bank``, ``cbc_bank_1100``,
+``cbc_bank_1200``, ``henna_cbc``, ``henna_cbc_1100`` and
+``henna_cbc_1200``. Each includes its locked limits unchanged and reads its
+own bin's constraints. Each top configuration points its partition at the
+report of its own bin's partition sign-off, so that the top's levels check,
+power and drop count the partitions at that bin's figure and not at whichever
+partition run finished last (review finding D3).
+
+Each level's frozen table keeps pins, pin order and outline against release
+1.4's final database of that level. ``make r14-finals`` rebuilds both from
+08d63b6 at the thread counts of release 1.4's release run (4 for the
+partition and 8 for the top) and holds both final DEFs to the full sha256 in
+``flow/release_14_finals.sha256``. Both repeat. Release 1.4 stays buildable
+from its commit, as the earlier releases are.
+
+The project's own checks run at all three periods: flat timing across both
+levels, the targets with the clock spread at 5% of each period and the mean
+arrival against release 1.4's, the power ceilings, scan shift, the
+gated-clock simulation, the spare grid, pin order, floorplan and chains.
