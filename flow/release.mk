@@ -4,6 +4,8 @@
 # fails if one does. RELEASE_FLAGS=--release for the release bars.
 
 RELEASE_FLAGS ?= --release
+# The tops' flags; RELEASE_TOP_FLAGS='--release --record' renews their rows of runs/signoff.csv
+RELEASE_TOP_FLAGS ?= $(RELEASE_FLAGS)
 CHECKS_1000 := build/checks-1000
 CHECKS_1100 := build/checks-1100
 
@@ -31,20 +33,20 @@ check-spares-grades:
 define bin_views
 	mkdir -p $(1)
 	for mode in $(VIEW_MODES); do \
-	  CORNER=SS ODB=$(BANK_RESULTS)/6_final.odb SPEF=$(BANK_VIEWS)/cbc_bank.spef SDC=$(2)/cbc_bank_$$$$mode.sdc \
-	    OUT=$(1)/cbc_bank_$$$$mode.sdc FIGURES=$(1)/cbc_bank_$$$$mode.figures \
-	    $(call pnr,flow/scripts/write_mode_sdc.tcl,$(1)/cbc_bank_sdc_$$$$mode.log) || exit 1; \
-	  CORNER=SS ODB=$(TOP_RESULTS)/6_final.odb SPEF=$(TOP_OUT)/henna_cbc.spef SDC=$(2)/henna_cbc_$$$$mode.sdc \
-	    BANK_VIEWS=$(TOP_BANK_VIEWS) OUT=$(1)/henna_cbc_$$$$mode.sdc FIGURES=$(1)/henna_cbc_$$$$mode.figures \
-	    $(call pnr,flow/scripts/write_mode_sdc.tcl,$(1)/henna_cbc_sdc_$$$$mode.log) || exit 1; \
+	  CORNER=SS ODB=$(BANK_RESULTS)/6_final.odb SPEF=$(BANK_VIEWS)/cbc_bank.spef SDC=$(2)/cbc_bank_$$mode.sdc \
+	    OUT=$(1)/cbc_bank_$$mode.sdc FIGURES=$(1)/cbc_bank_$$mode.figures \
+	    $(call pnr,flow/scripts/write_mode_sdc.tcl,$(1)/cbc_bank_sdc_$$mode.log) || exit 1; \
+	  CORNER=SS ODB=$(TOP_RESULTS)/6_final.odb SPEF=$(TOP_OUT)/henna_cbc.spef SDC=$(2)/henna_cbc_$$mode.sdc \
+	    BANK_VIEWS=$(TOP_BANK_VIEWS) OUT=$(1)/henna_cbc_$$mode.sdc FIGURES=$(1)/henna_cbc_$$mode.figures \
+	    $(call pnr,flow/scripts/write_mode_sdc.tcl,$(1)/henna_cbc_sdc_$$mode.log) || exit 1; \
 	done
 	for corner in $(TIMING_CORNERS); do \
-	  CORNER=$$$$corner ODB=$(BANK_RESULTS)/6_final.odb SPEF=$(BANK_VIEWS)/cbc_bank.spef SDC=$(2)/cbc_bank_func.sdc \
-	    OUT=$(1)/cbc_bank_budgets_$$$$corner.sdc \
-	    $(call pnr,flow/scripts/write_budgets.tcl,$(1)/cbc_bank_budgets_$$$$corner.log) || exit 1; \
-	  CORNER=$$$$corner ODB=$(TOP_RESULTS)/6_final.odb SPEF=$(TOP_OUT)/henna_cbc.spef SDC=$(2)/henna_cbc_func.sdc \
-	    BANK_VIEWS=$(TOP_BANK_VIEWS) OUT=$(1)/henna_cbc_budgets_$$$$corner.sdc \
-	    $(call pnr,flow/scripts/write_budgets.tcl,$(1)/henna_cbc_budgets_$$$$corner.log) || exit 1; \
+	  CORNER=$$corner ODB=$(BANK_RESULTS)/6_final.odb SPEF=$(BANK_VIEWS)/cbc_bank.spef SDC=$(2)/cbc_bank_func.sdc \
+	    OUT=$(1)/cbc_bank_budgets_$$corner.sdc \
+	    $(call pnr,flow/scripts/write_budgets.tcl,$(1)/cbc_bank_budgets_$$corner.log) || exit 1; \
+	  CORNER=$$corner ODB=$(TOP_RESULTS)/6_final.odb SPEF=$(TOP_OUT)/henna_cbc.spef SDC=$(2)/henna_cbc_func.sdc \
+	    BANK_VIEWS=$(TOP_BANK_VIEWS) OUT=$(1)/henna_cbc_budgets_$$corner.sdc \
+	    $(call pnr,flow/scripts/write_budgets.tcl,$(1)/henna_cbc_budgets_$$corner.log) || exit 1; \
 	done
 endef
 bin_sdc = $(foreach mode,$(VIEW_MODES),$(1)/cbc_bank_$(mode).sdc $(1)/henna_cbc_$(mode).sdc) \
@@ -113,7 +115,7 @@ RELEASE_CHECK_STEPS = flat-timing-bins scan-shift gated-clock-sim gated-clock-pr
 signoff:
 	$(MAKE) --no-print-directory bench-sources
 	$(call two_lanes,frozen-start,release-builds,frozen-start)
-	$(MAKE) --no-print-directory BANK_SIGNOFF_FLAGS='$(RELEASE_FLAGS)' TOP_SIGNOFF_FLAGS='$(RELEASE_FLAGS)' \
+	$(MAKE) --no-print-directory BANK_SIGNOFF_FLAGS='$(RELEASE_FLAGS)' TOP_SIGNOFF_FLAGS='$(RELEASE_TOP_FLAGS)' \
 	  TOP_SIGNOFF_CORES=$(RELEASE_TOP_SIGNOFF_CORES) RELEASE_SIGNOFF_LANE=1 release-lanes
 .PHONY: release-lanes
 release-lanes:

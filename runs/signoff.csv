@@ -3,18 +3,18 @@ cbc_bank,bench_fill_bytes_per_cycle,31.787
 cbc_bank,bench_read_latency_max_cycles,8
 cbc_bank,bench_read_latency_min_cycles,8
 cbc_bank,bench_reads_per_cycle,8
-cbc_bank,cell_area_um2,2849.3
+cbc_bank,cell_area_um2,2916.26
 cbc_bank,core_area_um2,9712.1
 cbc_bank,die_area_um2,10142.5
 cbc_bank,excepted_endpoints,0
 cbc_bank,exceptions,2
-cbc_bank,hold_slack_ns,0.007532
+cbc_bank,hold_slack_ns,0.008393
 cbc_bank,period_ns,1
-cbc_bank,power_mw,12.4387
-cbc_bank,setup_slack_ns,0.141887
-cbc_bank,synth_cells,11183
-cbc_bank,timed_endpoints,18388
-cbc_bank,wire_length_um,120138
+cbc_bank,power_mw,12.5555
+cbc_bank,setup_slack_ns,0.226036
+cbc_bank,synth_cells,11306
+cbc_bank,timed_endpoints,18484
+cbc_bank,wire_length_um,123703
 cbc_bank-base,bench_fill_bytes_per_cycle,31.787
 cbc_bank-base,bench_read_latency_max_cycles,8
 cbc_bank-base,bench_read_latency_min_cycles,8
@@ -35,18 +35,18 @@ cbc_bank_1100,bench_fill_bytes_per_cycle,31.787
 cbc_bank_1100,bench_read_latency_max_cycles,8
 cbc_bank_1100,bench_read_latency_min_cycles,8
 cbc_bank_1100,bench_reads_per_cycle,8
-cbc_bank_1100,cell_area_um2,2849.3
+cbc_bank_1100,cell_area_um2,2916.26
 cbc_bank_1100,core_area_um2,9712.1
 cbc_bank_1100,die_area_um2,10142.5
 cbc_bank_1100,excepted_endpoints,0
 cbc_bank_1100,exceptions,2
-cbc_bank_1100,hold_slack_ns,0.007532
+cbc_bank_1100,hold_slack_ns,0.008393
 cbc_bank_1100,period_ns,0.909
-cbc_bank_1100,power_mw,13.6496
-cbc_bank_1100,setup_slack_ns,0.050887
-cbc_bank_1100,synth_cells,11239
-cbc_bank_1100,timed_endpoints,18388
-cbc_bank_1100,wire_length_um,120138
+cbc_bank_1100,power_mw,13.7778
+cbc_bank_1100,setup_slack_ns,0.135036
+cbc_bank_1100,synth_cells,11306
+cbc_bank_1100,timed_endpoints,18484
+cbc_bank_1100,wire_length_um,123703
 cbc_bank_1100-base,bench_fill_bytes_per_cycle,31.787
 cbc_bank_1100-base,bench_read_latency_max_cycles,8
 cbc_bank_1100-base,bench_read_latency_min_cycles,8
@@ -63,6 +63,22 @@ cbc_bank_1100-base,setup_slack_ns,0.069895
 cbc_bank_1100-base,synth_cells,11202
 cbc_bank_1100-base,timed_endpoints,18440
 cbc_bank_1100-base,wire_length_um,118732
+cbc_bank_1200,bench_fill_bytes_per_cycle,31.787
+cbc_bank_1200,bench_read_latency_max_cycles,8
+cbc_bank_1200,bench_read_latency_min_cycles,8
+cbc_bank_1200,bench_reads_per_cycle,8
+cbc_bank_1200,cell_area_um2,2916.26
+cbc_bank_1200,core_area_um2,9712.1
+cbc_bank_1200,die_area_um2,10142.5
+cbc_bank_1200,excepted_endpoints,0
+cbc_bank_1200,exceptions,2
+cbc_bank_1200,hold_slack_ns,0.008393
+cbc_bank_1200,period_ns,0.833
+cbc_bank_1200,power_mw,15.0266
+cbc_bank_1200,setup_slack_ns,0.059036
+cbc_bank_1200,synth_cells,11306
+cbc_bank_1200,timed_endpoints,18484
+cbc_bank_1200,wire_length_um,123703
 henna_cbc,bench_fill_bytes_per_cycle,31.787
 henna_cbc,bench_read_latency_max_cycles,8
 henna_cbc,bench_read_latency_min_cycles,8
