@@ -6,30 +6,30 @@ The chip team receives ``henna_cbc`` as one hard block, and with it the
 views of the partition ``cbc_bank`` that the block holds eight times. Every
 view is written from the routed database of its level (stage ``6_final``) and
 its own extraction, and views are never committed. The views handed off are
-those of release 1.4, which ``make views`` builds from main: the partition's
+those of release 1.5, which ``make views`` builds from main: the partition's
 in ``build/flow-bank/views`` (``make views-bank``) and the top's in
 ``build/flow-top/views`` (``make views-top``). ``make views`` also lists a
 checksum of every view in one manifest, ``build/views.sha256``, and stops if
 one is missing.
 
-Release 1.4 is one layout for both speed grades, like release 1.3. The GDS,
-abstracts, netlists, parasitics and Liberty views serve both grades. The
-constraints by mode and the port budget files are written twice: with the
-1.1 GHz constraints (``constraints/1100``) beside the other views, and with
-the 1.0 GHz constraints (``constraints/``) in ``build/views-1000``, and the
-manifest lists both sets. A 1.0 GHz part takes the second set. The pins, pin
-order, outline and supply pins are those of release 1.3 at both levels, so
-the pin side of each abstract is the same, while everything that holds a
+Release 1.5 is one layout for three speed bins, built at 833 ps. The GDS,
+abstracts, netlists, parasitics and Liberty views serve every bin. The
+constraints by mode and the port budget files are written three times: with
+the 1.2 GHz constraints (``constraints/1200``) beside the other views, with
+the 1.1 GHz constraints (``constraints/1100``) in ``build/views-1100`` and
+with the 1.0 GHz constraints (``constraints/``) in ``build/views-1000``, and
+the manifest lists all three sets. A part takes the set of its bin. The pins,
+pin order, outline and supply pins are those of release 1.4 at both levels,
+so the pin side of each abstract is the same, while everything that holds a
 delay or a cell differs, since both levels are laid out anew. What differs
-for the chip team, the SRAM clock gates and the spare cells are in
-`Henna-CBC integration notes <integration.rst>`__, section Release 1.4: a
-second stepping.
+for the chip team is in `Henna-CBC integration notes <integration.rst>`__,
+section Release 1.5: the 1.2 GHz bin.
 
-The views of releases 1.0 to 1.3 are built from their own commits, by the
+The views of releases 1.0 to 1.4 are built from their own commits, by the
 rules that this page describes as they stood there
 (`Henna-CBC releases <releases.rst>`__). Release 1.1 is release 1.0's top
-with ECO 1, release 1.2 the 1.1 GHz grade, and release 1.3 the first layout
-for both grades, with ECO 2 on its top.
+with ECO 1, release 1.2 the 1.1 GHz grade, release 1.3 the first layout
+for both grades, with ECO 2 on its top, and release 1.4 its second stepping.
 
 How the chip team places, clocks and powers the block is in `Henna-CBC
 integration notes <integration.rst>`__, and the budgets are derived in

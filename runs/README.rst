@@ -260,3 +260,30 @@ Before the clock tree they rest on ideal clocks.
      - 0 (frozen against release 1.3: pins, pin order, outline unchanged)
      - 0 router violations, 0 DRC violations in the windows drawn at both levels
      - power 12.44 / 13.65 mW a partition, top's own 27.31 / 30.00 mW; placed 15,947 per partition; SIGNOFF PASS at all four configurations
+   * - `2026-12-23-r15-start <2026-12-23-r15-start.rst>`_
+     - both, release 1.4's layout timed at 833 ps
+     - no layout: both sign-offs' timing, the flow's extraction, flat timing, classes of failing endpoints
+     - -25.1 partition, -50.3 top (sign-off); flat -52.5
+     - 1,627 partition, 35,000 top (sign-off)
+     - +7.5 partition, +15.5 top (FF, sign-off); +8.3 flat
+     - not routed anew
+     - not run
+     - release 1.4's
+   * - `2026-12-23-r14-power <2026-12-23-r14-power.rst>`_
+     - both, release 1.4's sign-off tables
+     - no layout: power at three bins (1.2 GHz from the power check alone)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - block 126.8 / 139.2 / 151.8 mW at 1.0 / 1.1 / 1.2 GHz
+   * - `2026-12-23-r15-layout <2026-12-23-r15-layout.rst>`_
+     - both, four development builds at 833 ps
+     - routed and extracted; partition sign-off, the top's routed reports, flat timing, targets
+     - +59.0 partition (sign-off), +5.8 top (views), flat +14.0
+     - 0
+     - +8.4 partition (sign-off), +2.1 top and flat (FF)
+     - 0 router violations
+     - not run
+     - top's hold buffers 8,539 (release 1.4: 22,080)
