@@ -1575,9 +1575,8 @@ Flow changes for 833 ps
 -----------------------
 
 The causes in the first record set the following changes to the flow. Each
-cause was measured on release 1.4's layout in that record. No run record of a
-layout built with the changes exists yet, so what each one gains at 833 ps is
-still being measured, and the record of the first 833 ps layout will give it.
+cause was measured on release 1.4's layout in that record, and what each
+gained at 833 ps in the four development builds of run 2026-12-23-r15-layout.
 
 .. list-table:: Flow changes of release 1.5
    :header-rows: 1
@@ -1598,23 +1597,23 @@ still being measured, and the record of the first 833 ps layout will give it.
        CRPR, as sign-off times it, +15.8 ps with 277. The buffers cost
        171 ps of setup on the worst fill input and 79 ps on
        ``req_ready[2]``.
-     - being measured
+     - The top's hold buffers fell to 8,539 (run 4), with hold +2.1 ps at FF through the views and flat.
    * - The partition's tree is built with ``-max_skew 12`` (was 25).
      - The partition's worst path loses 32.6 ps to the clock, 13.8 ps of
        it real skew between two branches, which ``-max_skew 25`` allows.
-     - being measured
+     - The partition reads +59.0 ps setup and +8.4 ps hold at 833 ps in its own sign-off, with 11.9 ps of skew.
    * - A margin on the south-edge ports in the flow's constraints alone
        (``FLOW_PORT_MARGIN``: output setup and input hold). Sign-off reads
        the same constraints without it.
      - The flat run's mean arrival is 22.0 ps earlier at SS (408.8 against
        430.8 ps), and on ``pf_addr[39]`` the flat required time is 39.7 ps
        tighter than the flow's.
-     - being measured
+     - With 35 ps on outputs and 15 ps on inputs' hold (run 2) the flat outputs passed, but the input margin padded the fill FIFO's gate enables (-20.2 ps); kept at 15 ps on outputs alone.
    * - The prefetch registers are placed in a strip of their own above the
        prefetch pins.
      - ``pf_ready`` to the address registers fails by 45.8 ps in the flow,
        and ``pf_addr[39]`` carries 72 ps of wire.
-     - being measured
+     - ``pf_ready`` still missed by 9.5 ps in run 2; the path met once the tree's aim moved (run 3).
    * - The top's tree aims at the partitions' mean register arrival. The
        flow reads its own copy of the partition's views
        (``scripts/cts_view.py``), whose clock insertion is lowered to the mean
@@ -1623,7 +1622,7 @@ still being measured, and the record of the first 833 ps layout will give it.
      - Balanced on the partition's latest register (222.8 ps from its pin),
        the partition's registers (199.6 ps on average) clock about 23 ps
        early, about 31 ps with the derates.
-     - being measured
+     - Budgets' mean arrival 427.7 / 252.4 ps (463.5 / 272.8 ps before it), port register spread 33.1 ps (49.5 ps before), flat setup +14.0 ps.
    * - Hold buffers at capturing pins in the top's routed repair. An endpoint
        still under its hold margin at FF, timed with the full derates and
        CRPR, gets one buffer before its pin, where setup keeps a margin at
@@ -1632,14 +1631,18 @@ still being measured, and the record of the first 833 ps layout will give it.
      - Follows from the two changes above. The underated repair leaves the
        derate on the unshared tree to its aim, and the flat run's earlier
        reference takes hold from the inputs.
-     - being measured
+     - 154 pins in run 3 and 232 in run 4; the flat run's hold at FF +2.1 ps.
 
 Moving the top's tree costs partition-to-top hold, which must be read at FF,
 and it can move the mean arrival that review finding D1 holds, so the target
 script checks each bin's budget files against release 1.4's. The record's
 other proposals (LVT on the failing paths before SLVT, the SRAM inputs' hold
 buffers on the short branches, and placement of the reset, return valid and
-bank index registers towards their pins) are not among these changes.
+bank index registers towards their pins) are not among these changes. One
+more change came from the third build: the fill FIFO's six clock gates sit
+halfway down the tree, so their enables have 150 ps less than a register's
+input, and the routed repair swaps a gate whose enable keeps less than 10 ps
+of setup to SLVT, which took the top from -15.0 to +5.8 ps.
 
 Power ceilings
 --------------
