@@ -4,8 +4,6 @@
 # fails if one does. RELEASE_FLAGS=--release for the release bars.
 
 RELEASE_FLAGS ?= --release
-# The tops' flags; RELEASE_TOP_FLAGS='--release --record' renews their rows of runs/signoff.csv
-RELEASE_TOP_FLAGS ?= $(RELEASE_FLAGS)
 CHECKS_1000 := build/checks-1000
 CHECKS_1100 := build/checks-1100
 
@@ -115,7 +113,7 @@ RELEASE_CHECK_STEPS = flat-timing-bins scan-shift gated-clock-sim gated-clock-pr
 signoff:
 	$(MAKE) --no-print-directory bench-sources
 	$(call two_lanes,frozen-start,release-builds,frozen-start)
-	$(MAKE) --no-print-directory BANK_SIGNOFF_FLAGS='$(RELEASE_FLAGS)' TOP_SIGNOFF_FLAGS='$(RELEASE_TOP_FLAGS)' \
+	$(MAKE) --no-print-directory BANK_SIGNOFF_FLAGS='$(RELEASE_FLAGS)' TOP_SIGNOFF_FLAGS='$(RELEASE_FLAGS)' \
 	  TOP_SIGNOFF_CORES=$(RELEASE_TOP_SIGNOFF_CORES) RELEASE_SIGNOFF_LANE=1 release-lanes
 .PHONY: release-lanes
 release-lanes:

@@ -83,19 +83,19 @@ henna_cbc,bench_fill_bytes_per_cycle,31.787
 henna_cbc,bench_read_latency_max_cycles,8
 henna_cbc,bench_read_latency_min_cycles,8
 henna_cbc,bench_reads_per_cycle,8
-henna_cbc,cell_area_um2,9850.36
+henna_cbc,cell_area_um2,8817.66
 henna_cbc,core_area_um2,38996.4
 henna_cbc,die_area_um2,128334
 henna_cbc,excepted_endpoints,0
 henna_cbc,exceptions,2
-henna_cbc,hold_slack_ns,0.015462
+henna_cbc,hold_slack_ns,0.001356
 henna_cbc,period_ns,1
-henna_cbc,power_mw,136.508
+henna_cbc,power_mw,126.888
 henna_cbc,read_latency_spread_cycles,0
-henna_cbc,setup_slack_ns,0.077352
-henna_cbc,synth_cells,31015
-henna_cbc,timed_endpoints,55784
-henna_cbc,wire_length_um,1.13326e+06
+henna_cbc,setup_slack_ns,0.118237
+henna_cbc,synth_cells,31168
+henna_cbc,timed_endpoints,55968
+henna_cbc,wire_length_um,1.11442e+06
 henna_cbc-eco1,bench_fill_bytes_per_cycle,31.787
 henna_cbc-eco1,bench_read_latency_max_cycles,8
 henna_cbc-eco1,bench_read_latency_min_cycles,8
@@ -134,19 +134,19 @@ henna_cbc_1100,bench_fill_bytes_per_cycle,31.787
 henna_cbc_1100,bench_read_latency_max_cycles,8
 henna_cbc_1100,bench_read_latency_min_cycles,8
 henna_cbc_1100,bench_reads_per_cycle,8
-henna_cbc_1100,cell_area_um2,9850.36
+henna_cbc_1100,cell_area_um2,8817.66
 henna_cbc_1100,core_area_um2,38996.4
 henna_cbc_1100,die_area_um2,128334
 henna_cbc_1100,excepted_endpoints,0
 henna_cbc_1100,exceptions,2
-henna_cbc_1100,hold_slack_ns,0.015462
+henna_cbc_1100,hold_slack_ns,0.001356
 henna_cbc_1100,period_ns,0.909
-henna_cbc_1100,power_mw,139.201
+henna_cbc_1100,power_mw,139.27
 henna_cbc_1100,read_latency_spread_cycles,0
-henna_cbc_1100,setup_slack_ns,0.025746
-henna_cbc_1100,synth_cells,31193
-henna_cbc_1100,timed_endpoints,55784
-henna_cbc_1100,wire_length_um,1.13326e+06
+henna_cbc_1100,setup_slack_ns,0.072737
+henna_cbc_1100,synth_cells,31168
+henna_cbc_1100,timed_endpoints,55968
+henna_cbc_1100,wire_length_um,1.11442e+06
 henna_cbc_1100-base,bench_fill_bytes_per_cycle,31.787
 henna_cbc_1100-base,bench_read_latency_max_cycles,8
 henna_cbc_1100-base,bench_read_latency_min_cycles,8
@@ -181,3 +181,19 @@ henna_cbc_1100-eco2,setup_slack_ns,0.028354
 henna_cbc_1100-eco2,synth_cells,30994
 henna_cbc_1100-eco2,timed_endpoints,55968
 henna_cbc_1100-eco2,wire_length_um,1.13973e+06
+henna_cbc_1200,bench_fill_bytes_per_cycle,31.787
+henna_cbc_1200,bench_read_latency_max_cycles,8
+henna_cbc_1200,bench_read_latency_min_cycles,8
+henna_cbc_1200,bench_reads_per_cycle,8
+henna_cbc_1200,cell_area_um2,8817.66
+henna_cbc_1200,core_area_um2,38996.4
+henna_cbc_1200,die_area_um2,128334
+henna_cbc_1200,excepted_endpoints,0
+henna_cbc_1200,exceptions,2
+henna_cbc_1200,hold_slack_ns,0.001356
+henna_cbc_1200,period_ns,0.833
+henna_cbc_1200,power_mw,151.896
+henna_cbc_1200,setup_slack_ns,0.015158
+henna_cbc_1200,synth_cells,31168
+henna_cbc_1200,timed_endpoints,55968
+henna_cbc_1200,wire_length_um,1.11442e+06
