@@ -70,7 +70,7 @@
   "flow": {
     "config": "flow/cbc_bank/config.mk",
     "sdc": [
-      "constraints/1100/cbc_bank_func.sdc"
+      "constraints/1200/cbc_bank_func.sdc"
     ]
   },
   "goal": {

@@ -70,7 +70,7 @@
   "flow": {
     "config": "flow/henna_cbc/config.mk",
     "sdc": [
-      "constraints/1100/henna_cbc_func.sdc"
+      "constraints/1200/henna_cbc_func.sdc"
     ]
   },
   "goal": {
