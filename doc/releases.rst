@@ -3,10 +3,11 @@ Henna-CBC releases
 ==================
 
 Henna-CBC, the constant-buffer cache of one GPU shader core, has been signed
-off five times. Release 1.4, a second stepping with new base layers and
-power recovery, is the design that main now holds. A release is a commit of
+off five times. Release 1.5, a third stepping that adds a 1.2 GHz bin, is the
+design that main now holds; its release run is recorded in
+`2026-12-23-r15-release <../runs/2026-12-23-r15-release.rst>`__. A release is a commit of
 this repository together with the record of its release run in ``runs/``.
-Main carries only release 1.4's flow, constraints and sign-off
+Main carries only release 1.5's flow, constraints and sign-off
 configurations. The flows, ECO scripts and sign-off configurations of the
 earlier releases stay with their commits.
 
@@ -50,6 +51,13 @@ earlier releases stay with their commits.
      - `2026-12-23-r14-release <../runs/2026-12-23-r14-release.rst>`__
      - second stepping: release 1.3's function with new base layers, SRAM
        clock gates and power recovery
+     - ``make release-1.4``
+     - ``make release-1.4-signoff``
+   * - 1.5
+     - see the record
+     - `2026-12-23-r15-release <../runs/2026-12-23-r15-release.rst>`__
+     - third stepping: one layout at 833 ps for the 1.0, 1.1 and 1.2 GHz
+       bins
      - ``make bank top``
      - ``make signoff``
 
@@ -62,12 +70,39 @@ command and flags that its record gives. The other releases have targets of
 the same form. ``make r13-finals`` rebuilds release 1.3's two final DEFs, the
 base partition's and the shipped top's, and compares their hashes with the
 ones in release 1.3's record (``5edb95f2da77`` and ``a2fafc46e530``, the
-first 12 digits of the sha256). Those two DEFs are the start of release 1.4's
-frozen tables, and ``make signoff`` rebuilds them first.
+first 12 digits of the sha256). Those two DEFs were the start of release
+1.4's frozen tables. ``make r14-finals`` rebuilds release 1.4's two final
+DEFs from 08d63b6 at the thread counts of its release run (the partition at
+4, the top at 8, through that commit's own ``release-builds``) and holds them
+to the full sha256 in ``flow/release_14_finals.sha256``
+(``1af35c9c63d7...`` and ``53203011751e...``); ``make r14-finals-probe``
+shows that check failing on a changed sum and on a missing DEF. Those two
+DEFs are the start of release 1.5's frozen tables, and ``make signoff``
+rebuilds them first. Both repeated byte for byte in their first rebuild.
 
 Figures that pass through the SRAMs rest on the macro's typical-only model
 and are estimates, and so do the power and the drop, in every release.
 
+
+Release 1.4: a second stepping
+==============================
+
+Release 1.4 is commit 08d63b6, a second stepping of release 1.3 with new base
+layers, signed off at both grades of its time in run 2026-12-23-r14-release:
+SIGNOFF PASS at ``cbc_bank``, ``cbc_bank_1100``, ``henna_cbc`` and
+``henna_cbc_1100`` with the release bars, and all 22 of its steps passed. It
+holds release 1.3's function with ECO 1 and ECO 2 written into the RTL, a
+clock gate on every SRAM with a simulation of its own, the page tracker's read
+counts as two kept port sums (so that the top's RTL comparison is a full
+proof), and power recovery. Its figures with the 1.0 / 1.1 GHz limits were
+setup +141.9 / +50.9 ps in the partition, +77.4 / +25.7 ps at the top and
++68.9 / +23.4 ps flat, hold +7.5, +15.5 and +8.3 ps, and power 12.44 / 13.65 mW
+a partition and 27.31 / 30.00 mW for the top's own logic, against goals of
+14.5 / 15.9 and 27.6 / 30.3 mW. After its release run, main added a check of
+the enable's terms to the gated-clock simulation (commit 2c0accb). Release
+1.4 left open its small margins to the top's power goals, the partition's
+hold of +7.5 ps, DRC on a sample of windows, and the items carried from
+release 1.3.
 
 Release 1.3: one layout for both grades
 =======================================
