@@ -18,7 +18,8 @@ block laid out anew as a 1.1 GHz grade, and the section after that says what
 differs for the chip. Release 1.3 is one new layout for both grades, with
 spare cells and ECO 2, in the section after that. Release 1.4, a second
 stepping of release 1.3 with new base layers, SRAM clock gates and power
-recovery, follows it, with the way a metal fix would be made on it.
+recovery, follows it, with the way a metal fix would be made on it. Release
+1.5, one layout for a 1.0, a 1.1 and a 1.2 GHz part, follows that.
 
 
 Release 1.1
@@ -495,6 +496,89 @@ and a new fix replaces it with a patch of its own in the same form. The
 scripts are written for the top, which reads the partition as a macro, so a
 fix inside ``cbc_bank`` needs them adapted to the partition.
 
+
+Release 1.5: the 1.2 GHz bin
+============================
+
+Release 1.5 is a third stepping: one new layout of both levels built at
+833 ps, which serves a 1.0, a 1.1 and a 1.2 GHz part. It has release 1.4's
+function, SRAM clock gates, kept read sums and spare-cell scheme, and it is a
+drop-in for release 1.4 at both levels. The pins, their shapes and order, the
+outline, the supply pins and the bump map are those of release 1.4, and every
+sign-off configuration compares its final DEF with release 1.4's, rebuilt
+from its commit and held to its full sha256: 0 changes in pins, pin order and
+outline (run 2026-12-23-r15-release). Every layer is new, so every view
+differs from release 1.4's. The chip takes release 1.5's views with the
+constraints by mode and port budget files of its bin (*Hand-off views*).
+
+The clock reference of the south-edge budgets is kept: the mean clock arrival
+at the top's port registers is 427.7 ps at SS and 252.4 ps at FF, 3.1 ps
+earlier and 5.3 ps later than release 1.4's, so the chip's facing registers
+need no new clock placement. The figures below come from the release run of
+release 1.5 (its top sign-offs rerun once their record was renewed) and, for
+release 1.4 at 1.2 GHz, from its power check alone (run 2026-12-23-r14-power).
+
+.. list-table:: Release 1.5 against release 1.4, by bin
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - Figure
+     - 1.0 GHz limits, release 1.4 / 1.5
+     - 1.1 GHz limits, release 1.4 / 1.5
+     - 1.2 GHz limits, release 1.5
+   * - setup at SS, top's sign-off
+     - +77.4 / +118.2 ps
+     - +25.7 / +72.7 ps
+     - +15.2 ps (release 1.4: -50.3 ps)
+   * - setup at SS, partition's sign-off
+     - +141.9 / +226.0 ps
+     - +50.9 / +135.0 ps
+     - +59.0 ps (release 1.4: -25.1 ps)
+   * - flat timing across both levels, setup at SS
+     - +68.9 / +97.5 ps
+     - +23.4 / +52.0 ps
+     - +14.0 ps (release 1.4: -52.5 ps)
+   * - hold at FF: top's sign-off, partition's, flat
+     - +15.5, +7.5, +8.3 / +1.4, +8.4, +2.1 ps
+     - the same
+     - the same
+   * - mean clock arrival at the port registers, SS / FF
+     - 430.8 / 247.1 / 427.7 / 252.4 ps
+     - the same
+     - 427.7 / 252.4 ps
+   * - spread of that arrival at SS (flat, all port registers)
+     - 39.4 / 33.1 ps
+     - the same
+     - 33.1 ps (limit 41.65 ps)
+   * - power of one partition
+     - 12.44 / 12.56 mW
+     - 13.65 / 13.78 mW
+     - 15.03 mW (release 1.4: 14.89 mW)
+   * - power of the top's own logic
+     - 27.31 / 26.45 mW
+     - 30.00 / 29.05 mW
+     - 31.68 mW (release 1.4: 32.73 mW)
+   * - power of the block (eight partitions at their bin and the top's own)
+     - 126.8 / 126.9 mW (ceiling 133.2)
+     - 139.2 / 139.3 mW (ceiling 146.2)
+     - 151.9 mW, ceiling 159.5 (release 1.4: 151.8 mW)
+   * - current a rail at 0.70 V, whole block / one partition
+     - about 181 / 181 mA and 17.8 / 17.9 mA
+     - about 199 / 199 mA and 19.5 / 19.7 mA
+     - about 217 mA and 21.5 mA
+   * - static drop, partition / top (limits 0.5% / 2.5%)
+     - 0.23% / 1.28% (release 1.4: 0.23% / 1.40%)
+     - 0.26% / 1.41% (release 1.4: 0.25% / 1.40%)
+     - 0.28% / 1.54%
+
+Each top configuration counts the partitions at their own bin's partition
+sign-off, so the top's whole figure and the block's power are the same
+number in every bin. The top's hold at FF is +1.4 ps in its sign-off, the
+smallest margin of the release: the chip should keep the strip's hold margin
+on the port paths that section *Timing* gives. The SRAM macros are clocked as
+in release 1.4, through their gates, and the macro clock was not moved for the
+SRAMs' setup at 833 ps. Power and drop rest on the SRAM's typical-only model
+and are estimates.
 
 Outline and placement
 =====================

@@ -287,3 +287,12 @@ Before the clock tree they rest on ideal clocks.
      - 0 router violations
      - not run
      - top's hold buffers 8,539 (release 1.4: 22,080)
+   * - `2026-12-23-r15-release <2026-12-23-r15-release.rst>`_
+     - both, release run of release 1.5 (``make signoff``), tops run again after their record
+     - whole sign-off of the six configurations with the release bars, and the project's checks at 833, 909 and 1,000 ps
+     - +226.0 / +135.0 / +59.0 partition, +118.2 / +72.7 / +15.2 top (1.0 / 1.1 / 1.2 GHz limits); flat +97.5 / +52.0 / +14.0
+     - 0
+     - +8.4 partition, +1.4 top (FF, sign-off); +2.1 flat
+     - 0 (frozen against release 1.4: pins, pin order, outline unchanged)
+     - 0 router violations, 0 DRC violations in the windows drawn
+     - block 126.9 / 139.3 / 151.9 mW; SIGNOFF PASS at five configurations, ``henna_cbc_1200`` FAIL on its record alone

@@ -193,6 +193,7 @@ henna_cbc_1200,exceptions,2
 henna_cbc_1200,hold_slack_ns,0.001356
 henna_cbc_1200,period_ns,0.833
 henna_cbc_1200,power_mw,151.896
+henna_cbc_1200,read_latency_spread_cycles,0
 henna_cbc_1200,setup_slack_ns,0.015158
 henna_cbc_1200,synth_cells,31168
 henna_cbc_1200,timed_endpoints,55968
