@@ -871,8 +871,9 @@ collector forgets its outstanding reads.
      - low from cycle r+1. No read transferred in cycle r or earlier is
        answered from then on.
    * - ``ret_tag``, ``ret_data``
-     - not reset. They hold their last value and carry no meaning while
-       ``ret_valid`` is low.
+     - not reset. They carry no meaning while ``ret_valid`` is low, and hold
+       their last value, except in cycles r+1 and r+2 of a reset, when returns
+       that were under way may still load them.
    * - ``fill_valid``, ``fill_config``, ``fill_id``, ``fill_data``
      - not taken while ``fill_ready`` is low. A transfer in cycle r is lost.
    * - ``fill_ready``

@@ -221,7 +221,8 @@ in which ``ret_tag[4*p +: 4]`` is the request's tag and
 ``ret_data[128*p +: 128]`` is the slot. The return port has no back-pressure,
 and the collector takes every return. While ``ret_valid[p]`` is low,
 ``ret_tag`` and ``ret_data`` of port p carry no meaning (the block holds their
-last value).
+last value, except in cycles r+1 and r+2 of a reset (section Reset), when
+returns that were under way may still load them).
 
 Latency
 -------
@@ -746,8 +747,9 @@ Registers seen at the ports
 
 Data outputs (``ret_tag``, ``ret_data``, ``pf_addr``, ``pf_id``) are not
 reset and carry no meaning while their valid is low. ``ret_tag`` and
-``ret_data`` hold their last value then. No control output is unknown after
-reset.
+``ret_data`` hold their last value then, except in cycles r+1 and r+2 of a
+reset, when returns that were under way may still load them. No control
+output is unknown after reset.
 
 Internal state shows at the ports only as follows.
 
