@@ -230,7 +230,10 @@ Latency
 A read transferred in cycle 0 that meets no other traffic at its bank returns
 in cycle 8, whichever bank it reads. Reads from several ports to one slot,
 presented in the same cycle with no other traffic at that bank or for those
-ports, all return in cycle 8. Under contention a read returns later, and no
+ports, all return in cycle 8. Traffic here is a read of another slot of that
+bank transferred in cycle 0, or a read transferred earlier to that bank or by
+one of those ports that is still outstanding in cycle 0 and returns more than
+8 cycles after its transfer. Under contention a read returns later, and no
 upper bound is specified.
 
 Ordering
