@@ -331,7 +331,9 @@ head starts when the prefetch streamer is idle and at least as many pages are
 free as its mask marks. For each marked range, in ascending order, the
 streamer then spends one cycle with ``pf_valid`` low to take a free page and
 write the rename entry, and sends the range's 128 prefetches. The command
-leaves the queue one cycle after its last prefetch is taken.
+leaves the queue one cycle after its last prefetch is taken. The next draw
+then starts at edge c+3 at the earliest, where c is the cycle of that last
+prefetch transfer, and presents its first prefetch in cycle c+4.
 
 The page is the lowest-numbered free page of the preferred parity, or the
 lowest-numbered free page if none of that parity is free. The preferred
@@ -352,11 +354,12 @@ Prefetch
 
 The streamer presents one prefetch at a time. ``pf_valid`` stays high, with
 ``pf_addr`` and ``pf_id`` unchanged, until a cycle with ``pf_ready`` high,
-which is the transfer. The next prefetch can follow in the cycle after a
-transfer, so the streamer sends up to one prefetch per cycle. For each marked
-range, in ascending order of range, it requests beats 0 to 127, with
-``pf_addr`` = base_r + beat and ``pf_id`` = {page, beat}, with one cycle of
-``pf_valid`` low before each range. The prefetches of one draw are all sent
+which is the transfer. The next prefetch follows in the cycle after a
+transfer, so inside a range the streamer sends one prefetch in every cycle in
+which ``pf_ready`` is high. For each marked range, in ascending order of
+range, it requests beats 0 to 127, with ``pf_addr`` = base_r + beat and
+``pf_id`` = {page, beat}, with one cycle of ``pf_valid`` low before each
+range. The prefetches of one draw are all sent
 before those of the next draw start. While ``pf_valid`` is low, ``pf_addr``
 and ``pf_id`` carry no meaning.
 

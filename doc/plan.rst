@@ -210,9 +210,15 @@ after a stall of the head. We double that to six, so that a head waiting for
 pending-write credits for a few cycles does not lower ``fill_ready``, and gaps
 in L1's returns overlap with such waits instead of adding to them.
 
-The streamer spends one cycle with ``pf_valid`` low to allocate each range, so
-a draw of four ranges loses about three cycles of fill. The ``+test=workload``
-run measures 31.787 fill bytes per cycle instead of 32.
+The streamer leaves ``pf_valid`` low for one cycle before each later range of
+a draw, to allocate its page, and for three cycles between the last prefetch
+of one draw and the first of the next, the last of which allocates the first
+range (`Henna-CBC interface <interface.rst>`__, section Draw start and
+allocation). So a draw of four ranges loses six cycles of fill when draws
+follow back to back, and the sustained fill is at most 512 / 518 x 32 = 31.63
+bytes per cycle, above the 30.4-byte target. The ``+test=workload`` run counts
+from the 32nd to the 480th accepted beat of one draw, which leaves the gap
+between draws out, and measures 31.787 fill bytes per cycle inside a draw.
 
 Command queue and pages
 -----------------------
@@ -1203,7 +1209,7 @@ stands, through the top. Its runs and the review cases that each one covers
 are listed in `Henna-CBC design review <design_review.rst>`__. All twelve
 runs pass in Verilator and in the simulator. The uncontended latency is 8
 cycles for every bank, and the workload run gives 8.000 reads and 31.787 fill
-bytes per cycle, the figures that the partition's sign-off records in
+bytes per cycle inside a draw, the figures that the partition's sign-off records in
 `2026-12-21-bank-route <../runs/2026-12-21-bank-route.rst>`__. The hand-off
 to the chip team is described in
 `Henna-CBC integration notes <integration.rst>`__.

@@ -38,13 +38,16 @@ record); the three bins share one layout.
 | partition power / top's own | reported | 12.56 / 26.45 mW | 13.78 / 29.05 mW | 15.03 / 31.68 mW |
 | static IR drop, partition / top | 0.5% / 2.5% per rail | 0.23% / 1.28% | 0.26% / 1.41% | 0.28% / 1.54% |
 | scan shift, 100 MHz | every chain shifts | 2 + 16 chains | same | same |
-| read latency, throughput | 8 cycles all banks; 8 reads, 32 fill bytes | 8 cycles; 8 reads, 31.8 bytes | same | same |
+| read latency, throughput | 8 cycles all banks; 8 reads, 32 fill bytes | 8 cycles; 8 reads; fill 31.8 bytes inside a draw, 31.63 sustained | same | same |
 | pins, order, outline vs 1.4 | unchanged | 0 changes | same | same |
 | SLVT share | at most 28% | 0.4% / 6.5% | same | same |
 | die areas, layers, channels | as specified | 10,143 / 128,334 um2; M1-M6 / M1-M7; 11.61 um | same | same |
 
 SRAM, power and drop figures rest on the macro's typical-only model and are
-estimates.
+estimates. The bench's workload run measures the fill inside one draw (31.8
+bytes per cycle). The sustained 31.63 is computed, not measured here: draws of
+four ranges back to back leave `pf_valid` low for six cycles in every 518
+(plan, section Fill FIFO).
 
 ## Closed and open
 
