@@ -316,7 +316,9 @@ is in cycle d+2 at the earliest. A beat transferred in cycle f is dispatched
 at edge f+2 at the earliest, so the pulse comes at least four cycles after the
 last beat of the draw was transferred. A draw-begin with an empty mask takes
 its turn at the head of the command queue like any other, starts once the
-streamer is idle, and pulses two cycles after the edge at which it starts.
+streamer is idle, and pulses in the cycle in which a draw with ranges starting
+at the same edge would present its first prefetch (cycle f+4 for a draw-begin
+transferred in cycle f while the streamer is idle and the fill FIFO empty).
 
 The first pulse of ``req_draw_done[t]`` after the cycle in which a draw-begin
 of tag t was transferred belongs to that draw. A read transferred in the cycle
@@ -345,7 +347,10 @@ The top counts per page the outstanding reads (11 bits), the outstanding
 prefetches (8 bits) and the dispatched beats (8 bits), each updated one cycle
 late from registered inputs. A page is freed when it is ending, both its
 outstanding counts are zero and no read or prefetch of it is still waiting to
-be counted. A read transferred no later than the cycle in which its draw-end
+be counted. An ending page whose prefetches have all been answered can be
+taken by an allocation from cycle max(e, R) + 2, where e is the cycle in which
+its draw-end is at the FIFO head and R the cycle in which its last read
+returns. A read transferred no later than the cycle in which its draw-end
 is transferred therefore still holds the page.
 
 
