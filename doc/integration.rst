@@ -905,154 +905,14 @@ shift, and ``clk`` then runs at 100 MHz (10,000 ps in
 through a slice of the top's flops, the lockup latch ``scan_lockup_k`` and one
 chain of a partition to ``scan_out[k]``. The kit's scan flop has only an
 inverted output and the latch does not invert, so a chain of odd length
-returns the inverse of the bit shifted in. The table comes from
-``build/flow-top/scan_chains_final.txt``, traced from the final DEF of run
-2026-12-21-release and the partition's final DEF.
+returns the inverse of the bit shifted in. The chain of ``scan_in[k]`` passes
+through ``u_bank<k/2>/scan_in[k%2]``. The number of flops in each chain, its
+length and whether it returns the inverse are given in the table Scan chains
+of *Henna-CBC interface*, section Scan and modes, with the shift cycles of a
+full load.
 
-.. list-table:: Scan chains
-   :header-rows: 1
-   :widths: 8 14 14 10 24 10 10 10
-
-   * - Chain
-     - In
-     - Out
-     - Top flops
-     - Partition chain
-     - Partition flops
-     - Length
-     - Output
-   * - 0
-     - ``scan_in[0]``
-     - ``scan_out[0]``
-     - 769
-     - ``u_bank0/scan_in[0]``
-     - 2,162
-     - 2,931
-     - inverted
-   * - 1
-     - ``scan_in[1]``
-     - ``scan_out[1]``
-     - 770
-     - ``u_bank0/scan_in[1]``
-     - 2,162
-     - 2,932
-     - as shifted in
-   * - 2
-     - ``scan_in[2]``
-     - ``scan_out[2]``
-     - 769
-     - ``u_bank1/scan_in[0]``
-     - 2,162
-     - 2,931
-     - inverted
-   * - 3
-     - ``scan_in[3]``
-     - ``scan_out[3]``
-     - 770
-     - ``u_bank1/scan_in[1]``
-     - 2,162
-     - 2,932
-     - as shifted in
-   * - 4
-     - ``scan_in[4]``
-     - ``scan_out[4]``
-     - 769
-     - ``u_bank2/scan_in[0]``
-     - 2,162
-     - 2,931
-     - inverted
-   * - 5
-     - ``scan_in[5]``
-     - ``scan_out[5]``
-     - 770
-     - ``u_bank2/scan_in[1]``
-     - 2,162
-     - 2,932
-     - as shifted in
-   * - 6
-     - ``scan_in[6]``
-     - ``scan_out[6]``
-     - 769
-     - ``u_bank3/scan_in[0]``
-     - 2,162
-     - 2,931
-     - inverted
-   * - 7
-     - ``scan_in[7]``
-     - ``scan_out[7]``
-     - 770
-     - ``u_bank3/scan_in[1]``
-     - 2,162
-     - 2,932
-     - as shifted in
-   * - 8
-     - ``scan_in[8]``
-     - ``scan_out[8]``
-     - 769
-     - ``u_bank4/scan_in[0]``
-     - 2,162
-     - 2,931
-     - inverted
-   * - 9
-     - ``scan_in[9]``
-     - ``scan_out[9]``
-     - 770
-     - ``u_bank4/scan_in[1]``
-     - 2,162
-     - 2,932
-     - as shifted in
-   * - 10
-     - ``scan_in[10]``
-     - ``scan_out[10]``
-     - 770
-     - ``u_bank5/scan_in[0]``
-     - 2,162
-     - 2,932
-     - as shifted in
-   * - 11
-     - ``scan_in[11]``
-     - ``scan_out[11]``
-     - 770
-     - ``u_bank5/scan_in[1]``
-     - 2,162
-     - 2,932
-     - as shifted in
-   * - 12
-     - ``scan_in[12]``
-     - ``scan_out[12]``
-     - 770
-     - ``u_bank6/scan_in[0]``
-     - 2,162
-     - 2,932
-     - as shifted in
-   * - 13
-     - ``scan_in[13]``
-     - ``scan_out[13]``
-     - 770
-     - ``u_bank6/scan_in[1]``
-     - 2,162
-     - 2,932
-     - as shifted in
-   * - 14
-     - ``scan_in[14]``
-     - ``scan_out[14]``
-     - 770
-     - ``u_bank7/scan_in[0]``
-     - 2,162
-     - 2,932
-     - as shifted in
-   * - 15
-     - ``scan_in[15]``
-     - ``scan_out[15]``
-     - 770
-     - ``u_bank7/scan_in[1]``
-     - 2,162
-     - 2,932
-     - as shifted in
-
-A full load takes 2,932 shift cycles, or 29.32 us. ``scan_in[0:7]``
-and ``scan_out[0:7]`` open the centre group of pins and ``scan_in[8:15]`` and
-``scan_out[8:15]`` close it, all on M7. ``scan_en`` is on M5 beside ``clk``.
+``scan_in[0:7]`` and ``scan_out[0:7]`` open the centre group of pins and
+``scan_in[8:15]`` and ``scan_out[8:15]`` close it, all on M7. ``scan_en`` is on M5 beside ``clk``.
 
 Each lockup latch is a ``DLLx1_ASAP7_75t_L`` on ``clk`` ahead of any clock
 gate, transparent while the clock is low. The partition's first flop thus

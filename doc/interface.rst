@@ -712,18 +712,20 @@ so a chain inverts once per flop.
      - Partition flops
      - Length
      - ``scan_out[k]`` after length cycles
-   * - 0, 2, 4, 6, 8
-     - 769
-     - 2,162
-     - 2,931
+   * - 0, 1, 2, 4, 6, 8, 10, 12, 14
+     - 775
+     - 2,180
+     - 2,955
      - the inverse of the bit shifted in
-   * - 1, 3, 5, 7 and 9 to 15
-     - 770
-     - 2,162
-     - 2,932
+   * - 3, 5, 7, 9, 11, 13, 15
+     - 776
+     - 2,180
+     - 2,956
      - the bit shifted in
 
-The order of the flops in each chain comes from the stitched netlist.
+The figures are those of release 1.5's layout, read from its stitched
+netlist. A full load takes 2,956 shift cycles. The order of the flops in each
+chain comes from the stitched netlist.
 
 
 Registers seen at the ports

@@ -763,9 +763,9 @@ Scan
 Scan is full scan with muxed scan flops. There are 16 chains, and chains 2b
 and 2b+1 pass through ``u_bank<b>``. Each chain is a slice of the top's
 registers followed by one chain of a partition, and both are stitched by
-location in the layout. Each partition has two chains of 2,162 flops. At the
-top, every flop becomes an LVT ``SDFH`` scan flop of its own drive, and the
-12,315 flops are cut by location into 16 slices of 769 or 770.
+location in the layout. Each partition has two chains. At the top, every flop
+becomes an LVT ``SDFH`` scan flop of its own drive, and the top's flops are
+cut by location into 16 slices that differ by at most one flop.
 
 Chain j runs from ``scan_in[j]`` through its top slice to the lockup latch
 ``scan_lockup_j``, then into ``u_bank(j/2)/scan_in[j%2]``, through the
@@ -775,34 +775,15 @@ gate and is open while the clock is low. The partition's first flop therefore
 takes at its next rising edge what the top's last flop launched at the
 previous one, however late the partition's own tree is within half a period.
 
-.. list-table:: Scan chains as built
-   :header-rows: 1
-
-   * - Chains
-     - Top flops
-     - Partition flops
-     - Whole chain
-     - Output
-   * - 0, 2, 4, 6, 8
-     - 769
-     - 2,162
-     - 2,931
-     - inverted
-   * - 1, 3, 5, 7 and 9 to 15
-     - 770
-     - 2,162
-     - 2,932
-     - not inverted
-
-The plan's first estimate was about 2,000 flops per chain. The eight
-partitions and the top hold 8 x 4,324 + 12,315 = 46,907 flops, so the chains
-are about 2,932 flops long, 29.3 us at the 100 MHz shift clock. The kit's
-scan flop has only an inverted output, so every flop inverts. The chains hold
-no other inverter and the latch does not invert, so a chain inverts once per
-flop, and a bit shifted into a chain of odd length comes out inverted.
-``scan_en`` reaches all 12,315 scan enables of the top through a buffer tree
-of 829 nets with at most 32 loads on a net. The chain figures come from the
-trace of the placed top in `2026-12-21-top-scan <../runs/2026-12-21-top-scan.rst>`__.
+The plan's first estimate was about 2,000 flops per chain. The chains as
+built, with their flops, lengths and outputs, are given in the table Scan
+chains of `Henna-CBC interface <interface.rst>`__, section Scan and modes. The
+kit's scan flop has only an inverted output, so every flop inverts. The chains
+hold no other inverter and the latch does not invert, so a chain inverts once
+per flop, and a bit shifted into a chain of odd length comes out inverted.
+In run `2026-12-21-top-scan <../runs/2026-12-21-top-scan.rst>`__, ``scan_en``
+reached all 12,315 scan enables of the top through a buffer tree of 829 nets
+with at most 32 loads on a net.
 
 Clock gates are ``cbc_clock_gate`` instances, built on the kit's ICG, on
 register arrays of 64 bits or more that load under an enable. Their test
