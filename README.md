@@ -61,6 +61,14 @@ SLVT on six clock gates; release 1.4 rebuilt with its full DEF sha256; the
 mean arrival, spread and block power checks with their probes; six sign-off
 configurations, each top reading its own bin's partition report.
 
+Closed in the documents after the release run: seven statements at the ports
+in the [interface](doc/interface.rst), corrected or completed, with the
+integration notes and plan following: the return data in cycles r+1 and r+2
+of a reset, the traffic that makes a read contended, the prefetch rate inside
+a range, the gap between draws and the sustained fill, the done pulse of an
+empty-mask draw, the cycle from which a freed page can be taken, and the scan
+chain lengths of release 1.5's layout.
+
 Open:
 
 - The top's hold at FF is +1.4 ps in its sign-off and +2.1 ps flat (release
