@@ -88,8 +88,8 @@ Open:
 
 ## Building and checking
 
-`make ci` is what CI runs from a clean checkout (646 s in a clean clone of
-fc439e7 with an empty HOME): the sign-off's lock, design,
+`make ci` is what CI runs from a clean checkout (503 s in a clean clone of
+ca2e7ab with an empty HOME): the sign-off's lock, design,
 bench, coverage and mutant checks, the gated-clock simulation and its probes,
 the page release case, the early sign-off of the 1.2 GHz configurations, and
 the flow through placement.
