@@ -66,17 +66,19 @@ review-draw: bench-sources
 	  > build/review-draw.log 2>&1; status=$$?; tail -30 build/review-draw.log; exit $$status
 
 # Two further draws of the sign-off's DRC windows at each level on the released GDS, and the
-# windows that the whole sign-off and these drew together. The top's draws read the
-# partition's whole sign-off for its GDS, so they run after it.
+# windows that the whole sign-off and these drew together. The top's configuration names the
+# partition's whole sign-off report, and drc-windows reads the whole sign-offs and every draw,
+# so in the release run all three run in the sign-off lane, in that order.
 DRC_SEEDS := 2 3
 DRC_SEED_BUILD := build/drc-seeds
 DRC_SEED_LEVELS := cbc_bank_1200 henna_cbc_1200
+DRC_SEED_CORES ?= 4
 drc-seeds:
 	@mkdir -p $(DRC_SEED_BUILD)
 	@status=0; \
 	for level in $(DRC_SEED_LEVELS); do \
 	  for seed in $(DRC_SEEDS); do \
-	    signoff run signoff/$$level.toml -j 4 --only drc --seed $$seed --out $(DRC_SEED_BUILD)/$$level-$$seed \
+	    signoff run signoff/$$level.toml -j $(DRC_SEED_CORES) --only drc --seed $$seed --out $(DRC_SEED_BUILD)/$$level-$$seed \
 	      > $(DRC_SEED_BUILD)/$$level-$$seed.log 2>&1 || status=1; \
 	    echo "$$level seed $$seed: $$(tail -1 $(DRC_SEED_BUILD)/$$level-$$seed.log)"; \
 	  done; \
@@ -102,19 +104,21 @@ frozen-start: r14-finals
 release-builds:
 	$(MAKE) --no-print-directory THREADS=$(BANK_THREADS) bank
 	$(MAKE) --no-print-directory THREADS=$(TOP_THREADS) top
-# The top's sign-offs run mostly after the checks lane has ended; their DRC windows are
-# separate jobs, so they take 12 cores (the job count sets how many tools run at once)
+# The top's sign-offs and the further DRC draws run mostly after the checks lane has ended;
+# their DRC windows are separate jobs, so they take 12 cores (the job count sets how many
+# tools run at once). Steps that read another step's results follow it in the same lane.
 RELEASE_TOP_SIGNOFF_CORES := 12
-RELEASE_SIGNOFF_STEPS = signoff-bank signoff-top check-block-power check-block-power-probe power-compare-r15 drc-windows
+RELEASE_SIGNOFF_STEPS = signoff-bank signoff-top check-block-power check-block-power-probe power-compare-r15 drc-seeds drc-windows
 RELEASE_CHECK_STEPS = flat-timing-bins scan-shift gated-clock-sim gated-clock-probe-open gated-clock-probe-miss gated-clock-probe-term \
   xcheck page-release-case check-top-final check-spares-grades views check-targets-bins check-targets-spread-probe \
-  check-targets-arrival-probe review-draw review-survivor-xcheck stepping-mutants drc-seeds
+  check-targets-arrival-probe review-draw review-survivor-xcheck stepping-mutants
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory bench-sources
 	$(call two_lanes,frozen-start,release-builds,frozen-start)
 	$(MAKE) --no-print-directory BANK_SIGNOFF_FLAGS='$(RELEASE_FLAGS)' TOP_SIGNOFF_FLAGS='$(RELEASE_FLAGS)' \
-	  TOP_SIGNOFF_CORES=$(RELEASE_TOP_SIGNOFF_CORES) RELEASE_SIGNOFF_LANE=1 release-lanes
+	  TOP_SIGNOFF_CORES=$(RELEASE_TOP_SIGNOFF_CORES) DRC_SEED_CORES=$(RELEASE_TOP_SIGNOFF_CORES) \
+	  RELEASE_SIGNOFF_LANE=1 release-lanes
 .PHONY: release-lanes
 release-lanes:
 	$(call two_lanes,$(RELEASE_CHECK_STEPS),$(RELEASE_SIGNOFF_STEPS),checks)

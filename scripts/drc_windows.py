@@ -38,6 +38,8 @@ def window_keys(folder):
 
 
 def verdict(report_path):
+    if not os.path.isfile(report_path):
+        raise SystemExit(f"DRC WINDOWS FAIL: no sign-off report {report_path}")
     report = json.load(open(report_path))
     drc = report["checks"].get("drc")
     if drc is None:
