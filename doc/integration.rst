@@ -515,7 +515,7 @@ The clock reference of the south-edge budgets is kept: the mean clock arrival
 at the top's port registers is 427.7 ps at SS and 252.4 ps at FF, 3.1 ps
 earlier and 5.3 ps later than release 1.4's, so the chip's facing registers
 need no new clock placement. The figures below come from the release run of
-release 1.5 (its top sign-offs rerun once their record was renewed) and, for
+release 1.5 (run 2026-12-25-r15-release, commit 670b050) and, for
 release 1.4 at 1.2 GHz, from its power check alone (run 2026-12-23-r14-power).
 
 .. list-table:: Release 1.5 against release 1.4, by bin

@@ -3,8 +3,10 @@ Henna-CBC releases
 ==================
 
 Henna-CBC, the constant-buffer cache of one GPU shader core, has been signed
-off five times. Release 1.5, a third stepping that adds a 1.2 GHz bin, is the
+off six times. Release 1.5, a third stepping that adds a 1.2 GHz bin, is the
 design that main now holds; its release run is recorded in
+`2026-12-25-r15-release <../runs/2026-12-25-r15-release.rst>`__, and an
+earlier run of the same layout, whose 1.2 GHz top failed on its record, in
 `2026-12-23-r15-release <../runs/2026-12-23-r15-release.rst>`__. A release is a commit of
 this repository together with the record of its release run in ``runs/``.
 Main carries only release 1.5's flow, constraints and sign-off
@@ -54,8 +56,8 @@ earlier releases stay with their commits.
      - ``make release-1.4``
      - ``make release-1.4-signoff``
    * - 1.5
-     - see the record
-     - `2026-12-23-r15-release <../runs/2026-12-23-r15-release.rst>`__
+     - 670b050
+     - `2026-12-25-r15-release <../runs/2026-12-25-r15-release.rst>`__
      - third stepping: one layout at 833 ps for the 1.0, 1.1 and 1.2 GHz
        bins
      - ``make bank top``

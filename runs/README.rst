@@ -296,3 +296,12 @@ Before the clock tree they rest on ideal clocks.
      - 0 (frozen against release 1.4: pins, pin order, outline unchanged)
      - 0 router violations, 0 DRC violations in the windows drawn
      - block 126.9 / 139.3 / 151.9 mW; SIGNOFF PASS at five configurations, ``henna_cbc_1200`` FAIL on its record alone
+   * - `2026-12-25-r15-release <2026-12-25-r15-release.rst>`_
+     - both, release run of release 1.5 (``make signoff``) from a clean clone of 670b050
+     - whole sign-off of the six configurations with the release bars, the project's checks at 833, 909 and 1,000 ps, and two further DRC draws at each level
+     - +226.0 / +135.0 / +59.0 partition, +118.2 / +72.7 / +15.2 top (1.0 / 1.1 / 1.2 GHz limits); flat +97.5 / +52.0 / +14.0
+     - 0
+     - +8.4 partition, +1.4 top (FF, sign-off); +2.1 flat
+     - 0 (frozen against release 1.4: pins, pin order, outline unchanged)
+     - 0 router violations; 0 DRC violations in 60 of 121 partition windows and 450 of 1,320 top windows
+     - block 126.9 / 139.3 / 151.9 mW; SIGNOFF PASS at all six configurations

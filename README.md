@@ -11,22 +11,20 @@ spare cells at both levels, serves a 1.0, a 1.1 and a 1.2 GHz part. Release
 1.5 is a third stepping: release 1.4's function, pins and outline, laid out
 anew for the 1.2 GHz bin.
 
-**Release 1.5 is built but not yet signed off as a release.** Its release
-run from a clean clone of 8609932 gave SIGNOFF PASS at `cbc_bank`,
-`cbc_bank_1100`, `cbc_bank_1200`, `henna_cbc` and `henna_cbc_1100` with the
-release bars, and every project check passed at all three periods. However,
-`henna_cbc_1200` failed on its record alone: one figure had no row in
-`runs/signoff.csv`. That row is now committed, and the 1.2 GHz top's whole
-sign-off has to run again. Release 1.4 (08d63b6) remains the signed-off
-release.
+**Release 1.5 is signed off.** Its release run from a clean clone of 670b050
+([2026-12-25-r15-release](runs/2026-12-25-r15-release.rst)) gave SIGNOFF
+PASS at all six configurations, `cbc_bank`, `cbc_bank_1100`, `cbc_bank_1200`,
+`henna_cbc`, `henna_cbc_1100` and `henna_cbc_1200`, with the release bars,
+and every step of the run passed, the project's checks at all three periods
+and the further DRC draws of both levels included.
 
 ![Release 1.5's top level routed (run 2026-12-23-r15-release): eight partitions around the crossbar band](runs/2026-12-23-r15-top.png)
 
 ## Targets of release 1.5
 
-Measured in the release run [2026-12-23-r15-release](runs/2026-12-23-r15-release.rst)
-of commit 8609932 (its top sign-offs rerun at 3bf555d, which renewed their
-record); the three bins share one layout.
+Measured in the release run [2026-12-25-r15-release](runs/2026-12-25-r15-release.rst)
+of commit 670b050; the three bins share one layout. The earlier release run
+of the same layout (2026-12-23-r15-release) gave the same figures.
 
 | target | specification | 1.0 GHz limits | 1.1 GHz limits | 1.2 GHz limits |
 |---|---|---|---|---|
@@ -69,16 +67,18 @@ a range, the gap between draws and the sustained fill, the done pulse of an
 empty-mask draw, the cycle from which a freed page can be taken, and the scan
 chain lengths of release 1.5's layout.
 
+Closed by the release run of 670b050: the whole sign-off of all six
+configurations in one run, `henna_cbc_1200` with its record row; the release
+run's order, in which the further DRC draws now run in the sign-off lane
+before the windows count that reads them; the top's second further DRC draw.
+
 Open:
 
 - The top's hold at FF is +1.4 ps in its sign-off and +2.1 ps flat (release
   1.4: +15.5 and +8.3 ps), and the 1.2 GHz bin's setup +15.2 ps at the top.
-- The release run's first pass failed its top sign-offs, which had been given
-  `--record` with `--release`; they ran again on the same build after their
-  record was renewed in runs of their own (3bf555d).
-- DRC ran on the sign-offs' samples and two further draws of the partition
-  (60 of 121 windows); the top's sample and one further draw (383 of 1,320
-  windows); its second further draw was not run.
+- DRC ran on samples of windows, not on the whole die: the sign-offs' samples
+  and two further draws at each level drew 60 of the partition's 121
+  windows and 450 of the top's 1,320, with 0 violations in every run.
 - The partition draw's two survivors in the SRAM gates' enable are caught only
   by the gated-clock simulation, and power rests on one workload and the
   SRAM's typical-only model.
@@ -88,8 +88,9 @@ Open:
 
 ## Building and checking
 
-`make ci` is what CI runs from a clean checkout (503 s in a clean clone of
-ca2e7ab with an empty HOME): the sign-off's lock, design,
+`make ci` is what CI runs from a clean checkout (1,036 s in a clean clone of
+670b050 with an empty HOME, on 2.0 GHz cores beside a release run; 503 s at
+ca2e7ab on an idle machine): the sign-off's lock, design,
 bench, coverage and mutant checks, the gated-clock simulation and its probes,
 the page release case, the early sign-off of the 1.2 GHz configurations, and
 the flow through placement.
@@ -116,7 +117,7 @@ which tool runs each step.
 | 1.2 | 092b61e | [2026-12-22-1100-release](runs/2026-12-22-1100-release.rst) | 1.1 GHz grade, laid out anew |
 | 1.3 | af4b85b | [2026-12-23-r13-release](runs/2026-12-23-r13-release.rst) | one layout for both grades, spare cells, ECO 2 |
 | 1.4 | 08d63b6 | [2026-12-23-r14-release](runs/2026-12-23-r14-release.rst) | second stepping: SRAM clock gates, kept read sums, power recovery |
-| 1.5 (not yet signed off) | 3bf555d | [2026-12-23-r15-release](runs/2026-12-23-r15-release.rst) | third stepping: one layout at 833 ps for the 1.0, 1.1 and 1.2 GHz bins |
+| 1.5 | 670b050 | [2026-12-25-r15-release](runs/2026-12-25-r15-release.rst) | third stepping: one layout at 833 ps for the 1.0, 1.1 and 1.2 GHz bins |
 
 Earlier releases' detail: [Henna-CBC releases](doc/releases.rst). Also in
 doc/: the [plan](doc/plan.rst), [interface](doc/interface.rst),
